@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Writes designs/tbims_lane.json and designs/tbims.json from the RTL folders.
+
+Generated files: run `python3 designs/gen_designs.py` after adding or removing
+an RTL file, and commit the result with it.
+"""
+import glob
+import json
+import os
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def sources(*patterns):
+    found = []
+    for pattern in patterns:
+        found += sorted(glob.glob(pattern, root_dir=ROOT))
+    return found
+
+
+PACKAGE = ["rtl/tbims_pkg.sv"]
+COMMON = sources("rtl/common/*.sv")
+LANE = sources("rtl/lane/*.sv")
+TOP = sources("rtl/top/*.sv")
+SRAM_FAULT = ["tb/models/tbims_sram_fault_pkg.sv"]
+
+LANE_BENCH = ["+test=workload", "+test=forwarding", "+test=binning", "+test=saturation",
+              "+test=corrector", "+test=clear", "+test=bist"]
+TOP_BENCH = ["+test=workload", "+test=boundaries", "+test=frames", "+test=stalls",
+             "+test=overrun", "+test=mbist", "+test=mbist_fault", "+test=resets",
+             "+test=timebase", "+test=ions", "+test=registers"]
+
+
+def bench_runs(bench_file, default):
+    # the bench's own list of runs, one '// run: +test=NAME' line each, wins
+    path = os.path.join(ROOT, bench_file)
+    if not os.path.exists(path):
+        return default
+    runs = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("// run:"):
+                runs.append(stripped[len("// run:"):].strip())
+    return runs or default
+
+
+lane = {
+    "top": "tbims_lane",
+    "files": PACKAGE + COMMON + LANE,
+    "inc": [],
+    "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
+    "reset": {"port": "rst_n", "active": "low", "sync": False},
+    "bench": {
+        "top": "tbims_lane_tb",
+        "files": SRAM_FAULT + ["tb/tbims_lane_tb.sv"],
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "plusargs": bench_runs("tb/tbims_lane_tb.sv", LANE_BENCH),
+    },
+    "spec": "doc/specification.rst",
+    "model": "model/tbims_model.py",
+    "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+    "platform": "ihp-sg13g2",
+    "flow": {"config": "flow/tbims_lane/config.mk", "sdc": ["constraints/tbims_lane/func.sdc"]},
+    "goal": {"figure": "correct_cycles_by_multipliers", "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+top = {
+    "top": "tbims",
+    "files": PACKAGE + COMMON + LANE + TOP,
+    "inc": [],
+    "clocks": [
+        {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+        {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0},
+        {"port": "tck", "period_ns": 50.0, "target_ns": 50.0},
+    ],
+    "reset": {"port": "rst_n", "active": "low", "sync": False},
+    "more_resets": [
+        {"port": "reg_rst_n", "active": "low", "sync": False},
+        {"port": "trst_n", "active": "low", "sync": False},
+    ],
+    "bench": {
+        "top": "tbims_tb",
+        "files": SRAM_FAULT + ["tb/tbims_tb.sv"],
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "plusargs": bench_runs("tb/tbims_tb.sv", TOP_BENCH),
+    },
+    "spec": "doc/specification.rst",
+    "model": "model/tbims_model.py",
+    "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+    "platform": "ihp-sg13g2",
+    "flow": {"config": "flow/tbims/config.mk", "sdc": ["constraints/tbims/func.sdc"]},
+    "goal": {"figure": "bench_deconv_cycles", "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+for name, design in (("tbims_lane", lane), ("tbims", top)):
+    with open(os.path.join(ROOT, "designs", name + ".json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")

@@ -1,0 +1,90 @@
+{
+  "top": "tbims",
+  "files": [
+    "rtl/tbims_pkg.sv",
+    "rtl/common/tbims_clock_gate.sv",
+    "rtl/common/tbims_reset_sync.sv",
+    "rtl/common/tbims_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tbims_tb",
+    "files": [
+      "tb/models/tbims_sram_fault_pkg.sv",
+      "tb/tbims_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=boundaries",
+      "+test=frames",
+      "+test=stalls",
+      "+test=overrun",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=resets",
+      "+test=timebase",
+      "+test=ions",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tbims_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tbims/config.mk",
+    "sdc": [
+      "constraints/tbims/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_deconv_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+{
+  "top": "tbims_lane",
+  "files": [
+    "rtl/tbims_pkg.sv",
+    "rtl/common/tbims_clock_gate.sv",
+    "rtl/common/tbims_reset_sync.sv",
+    "rtl/common/tbims_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tbims_lane_tb",
+    "files": [
+      "tb/models/tbims_sram_fault_pkg.sv",
+      "tb/tbims_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=binning",
+      "+test=saturation",
+      "+test=corrector",
+      "+test=clear",
+      "+test=bist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tbims_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tbims_lane/config.mk",
+    "sdc": [
+      "constraints/tbims_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "correct_cycles_by_multipliers",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
