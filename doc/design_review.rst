@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below was shown with a failing case. The plan and this specification carry the fix. A second reading of the plan gave the findings S1 to S4, which were settled in the specification before the RTL that they touch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Bins A, B, C, A in consecutive cycles lose a count if a read at edge n is taken to miss the writes at n and n - 1. The macro writes at the write edge, so the read misses the writes at n and n + 1.
+     - serious
+     - Two forwarding registers, the newer write first. The SRAM model returns random data on a same-edge collision.
+     - Lane bench run ``forwarding`` (distances 1 to 4 and every cycle)
+   * - DR2
+     - With the broadcast D cycles late, an event in the first cycles of chip k was binned k - 1, and at a frame boundary went to the bank being read out. ``ro_start`` one chip after the swap met late event writes.
+     - serious
+     - Same D to every lane, previous, current and next chip each with its own bank, ``ro_start`` one chip plus 16 cycles after the frame's last chip, minimum chip length 8.
+     - Top bench run ``boundaries``, lane bench run ``binning``
+   * - DR3
+     - Index 0 of the 512-point transform was never written, so every output word was offset by old data, and a 512th output word was undefined.
+     - serious
+     - The summer writes zero to index 0. The framer sends a header and 511 words, negated.
+     - Model check against the direct inverse, top bench run ``frames``
+   * - DR4
+     - A registered ``out_ready`` cannot follow a valid/ready transfer at full rate.
+     - serious
+     - ``out_ready`` drives the output register's load enable directly, with a two-entry buffer behind it.
+     - Top bench run ``stalls``, port timing at both corners
+   * - DR5
+     - A frame that ended during the previous transform started a readout, and the summer overwrote the transform's working set.
+     - serious
+     - Readout waits for the transform to finish. A swap waits for the other bank to be clear, extending the frame by whole periods.
+     - Top bench run ``overrun``
+   * - DR6
+     - An extended frame kept the configured K and scaled bins by 1.67 instead of 1.25.
+     - serious
+     - ``TAU_RATIO`` holds tau / chip length, divided by the true P at each frame end.
+     - Top bench run ``overrun``
+   * - DR7
+     - MBIST started during traffic raised the BIST enables with memory enables active and overwrote live banks.
+     - serious
+     - MBIST start stops acquisition and drains the datapath, memory enables are low around each BIST enable change, banks are cleared after MBIST, and restart needs a register write.
+     - Top bench runs ``mbist`` and ``mbist_fault``
+   * - DR8
+     - Events in the first cycles after a lane's reset met the bank clear.
+     - serious
+     - Events are ignored until the clear ends, and the gate starts only when all lanes are ready.
+     - Top bench run ``resets``
+   * - DR9
+     - A 101 um gap between the centre SRAM columns could not carry the readout buses and output stream.
+     - serious
+     - Centre region about 1.85 mm with a 280 um gap, 40 um halos.
+     - Global route of the top with no overflow
+   * - DR10
+     - Lockup latches were planned only at clock changes and top-to-lane steps, not between clock-tree branches.
+     - minor
+     - Shares ordered by branch, then by placement, with a latch at every clock or branch change.
+     - Scan shift simulation of every chain on the final netlist
+   * - DR11
+     - ``sg13g2_slgcp_1`` is on the platform's don't-use list, so the resizer cannot size it.
+     - minor
+     - The design's configuration takes it off the list.
+     - Clock-gate count in the synthesis and placement reports
+   * - DR12
+     - Taking the bank of an index as its low bit puts both operands of 2,048 butterflies in one single-port SRAM.
+     - minor
+     - Bank = XOR of all nine index bits.
+     - Assertion in the transform engine, model check
+   * - S1
+     - With ``out_ready`` held low after 100 words of frame N until frame N + 1 has ended, the first stage of frame N + 1's transform wrote pair B while the framer still read frame N from it.
+     - serious
+     - The transform's first stage waits until the framer has read the last word of the previous spectrum. The summer may fill pair A meanwhile.
+     - Top bench run ``stalls``
+   * - S2
+     - Nothing related the block's time base to the TDC's counter, so a core reset in mid-run left every event outside its window.
+     - serious
+     - The time base is defined from the first clock edge after ``rst_n`` release, a TDC restarted by ``rst_n`` matches it, and ``TIME_OFFSET`` takes any fixed difference.
+     - Top bench run ``timebase``
+   * - S3
+     - The first frame after a start lacked the ions released in the previous period, so its spectrum was wrong.
+     - serious
+     - Every start runs one priming period whose events are dropped. The first frame starts at the next sequence boundary.
+     - Top bench run ``ions``
+   * - S4
+     - A swap decided at the boundary came too late for the next-chip bank in the broadcast, so early events of chip 0 went to the finished frame.
+     - serious
+     - The swap is decided at the start of chip 510 of each period that could end the frame and held for the boundary.
+     - Top bench run ``boundaries``
