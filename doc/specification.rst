@@ -54,15 +54,15 @@ Number formats
 Dead-time correction
 --------------------
 
-Each count n is scaled by 1 / (1 - n K), with K = tau / t, where tau is the detector's dead time and t the live time of one bin over the frame, P periods of one chip. The register ``TAU_RATIO`` holds tau / (chip length), so frame control divides it by P at every frame end. It forms Q = floor(TAU_RATIO · 2^16 / P) (40 bits) with a sequential divider. With e the bit length of Q, ``K_MANT`` = Q >> (e - 24) and ``K_SHIFT`` = 40 - e when e > 24, and otherwise ``K_MANT`` = Q and ``K_SHIFT`` = 16.
+Each count n is scaled by 1 / (1 - n K), with K = tau / t, where tau is the detector's dead time and t the live time of one bin over the frame, P periods of one chip. The register ``TAU_RATIO`` holds tau / (chip length), so frame control divides it by P at every frame end. It forms Q = floor(TAU_RATIO · 2^16 / P) (40 bits, with P the header's 16-bit saturating count) with a sequential divider. With e the bit length of Q, ``K_MANT`` = Q >> (e - 24) and ``K_SHIFT`` = 40 - e when e > 24, and otherwise ``K_MANT`` = Q and ``K_SHIFT`` = 16.
 
 The corrector then takes, for each bin:
 
-1. the table index i = (n · K_MANT) >> (14 + K_SHIFT), that is n K in steps of 1/1024;
-2. R[i] = floor((2^35 + (2047 - 2i)) / (2 (2047 - 2i))), the value 2^23 / (1 - (i + 0.5) / 1024) rounded, held as a constant table in logic;
+1. the table index i = (n · K_MANT + 2^(13 + K_SHIFT)) >> (14 + K_SHIFT), that is n K rounded to the nearest step of 1/1024;
+2. R[i] = floor((2^34 + (1024 - i)) / (2 (1024 - i))), the value 2^23 / (1 - i / 1024) rounded, held as a constant table in logic, so R[0] = 2^23 and a count passes unscaled when K is zero;
 3. the corrected value y = (n · R[i]) >> 15.
 
-The table covers n K below 0.5. A bin with i ≥ 512 is out of range and gives 2^40 - 1. A value y ≥ 2^40 saturates to 2^40 - 1. The bin's saturation flag ``ro_sat`` is raised for either, and for n = 2^32 - 1.
+The table covers n K below 511.5 / 1024. A bin with i ≥ 512 is out of range and gives 2^40 - 1. A value y ≥ 2^40 saturates to 2^40 - 1. The bin's saturation flag ``ro_sat`` is raised for either, and for n = 2^32 - 1.
 
 Transform
 ---------
