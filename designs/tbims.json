@@ -4,7 +4,35 @@
     "rtl/tbims_pkg.sv",
     "rtl/common/tbims_clock_gate.sv",
     "rtl/common/tbims_reset_sync.sv",
-    "rtl/common/tbims_sync.sv"
+    "rtl/common/tbims_sync.sv",
+    "rtl/lane/tbims_accumulator.sv",
+    "rtl/lane/tbims_bank_sram.sv",
+    "rtl/lane/tbims_bist_collar.sv",
+    "rtl/lane/tbims_corrector.sv",
+    "rtl/lane/tbims_event_stage.sv",
+    "rtl/lane/tbims_lane.sv",
+    "rtl/lane/tbims_lane_config.sv",
+    "rtl/lane/tbims_multiplier.sv",
+    "rtl/lane/tbims_readout.sv",
+    "rtl/lane/tbims_recip_table.sv",
+    "rtl/top/tbims.sv",
+    "rtl/top/tbims_datapath.sv",
+    "rtl/top/tbims_frame_ctrl.sv",
+    "rtl/top/tbims_framer.sv",
+    "rtl/top/tbims_input_perm.sv",
+    "rtl/top/tbims_k_divider.sv",
+    "rtl/top/tbims_mbist.sv",
+    "rtl/top/tbims_out_stage.sv",
+    "rtl/top/tbims_output_perm.sv",
+    "rtl/top/tbims_reg_front.sv",
+    "rtl/top/tbims_regs.sv",
+    "rtl/top/tbims_seqgen.sv",
+    "rtl/top/tbims_summer.sv",
+    "rtl/top/tbims_tap.sv",
+    "rtl/top/tbims_transform.sv",
+    "rtl/top/tbims_ws_arbiter.sv",
+    "rtl/top/tbims_ws_collar.sv",
+    "rtl/top/tbims_ws_sram.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,12 +83,13 @@
     "plusargs": [
       "+test=workload",
       "+test=boundaries",
-      "+test=frames",
+      "+test=window",
+      "+test=frames +verilator+rand+reset+2",
       "+test=stalls",
       "+test=overrun",
       "+test=mbist",
       "+test=mbist_fault",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=timebase",
       "+test=ions",
       "+test=registers"

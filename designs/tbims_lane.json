@@ -4,7 +4,17 @@
     "rtl/tbims_pkg.sv",
     "rtl/common/tbims_clock_gate.sv",
     "rtl/common/tbims_reset_sync.sv",
-    "rtl/common/tbims_sync.sv"
+    "rtl/common/tbims_sync.sv",
+    "rtl/lane/tbims_accumulator.sv",
+    "rtl/lane/tbims_bank_sram.sv",
+    "rtl/lane/tbims_bist_collar.sv",
+    "rtl/lane/tbims_corrector.sv",
+    "rtl/lane/tbims_event_stage.sv",
+    "rtl/lane/tbims_lane.sv",
+    "rtl/lane/tbims_lane_config.sv",
+    "rtl/lane/tbims_multiplier.sv",
+    "rtl/lane/tbims_readout.sv",
+    "rtl/lane/tbims_recip_table.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,7 +46,7 @@
       "+test=binning",
       "+test=saturation",
       "+test=corrector",
-      "+test=clear",
+      "+test=clear +verilator+rand+reset+2",
       "+test=bist"
     ]
   },

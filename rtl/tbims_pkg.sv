@@ -14,7 +14,7 @@ package tbims_pkg;
   localparam int K_SHIFT_BITS = 5;
   localparam int MIN_CHIP_LEN = 8;
 
-  // gate sequence start state and output permutation start
+  // gate sequence start state, also the output permutation start, and the input permutation start
   localparam logic [8:0] LFSR_SEED = 9'h1FF;
   localparam logic [8:0] INPUT_PERM_SEED = 9'h100;
 
