@@ -51,7 +51,7 @@ Each reset must be held low for at least 250 ns. That is 29 periods of ``clk``, 
      - The TAP: controller to Test-Logic-Reset, instruction register to IDCODE, the MBIST start request low.
      - An MBIST run already started completes. Its result stays readable.
 
-No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low while the core or the register front end is in reset. Events are ignored while their lane is in reset and while it clears its banks after reset (about 520 cycles); ``STATUS.LANES_READY`` rises when all four lanes have finished.
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` does not rise while the core or the register front end is in reset. An acknowledge that was already high when the core reset began stays high until ``reg_req`` falls, so an access is never acknowledged twice. Events are ignored while their lane is in reset and while it clears its banks after reset (about 520 cycles); ``STATUS.LANES_READY`` rises when all four lanes have finished.
 
 Event inputs
 ------------
@@ -175,12 +175,12 @@ Register map
      - ``CONTROL``
      - RW
      - 0
-     - [0] RUN. Writing 1 while it is 0 starts acquisition, writing 0 stops it. MBIST clears it.
+     - [0] RUN. Writing 1 while it is 0 starts acquisition, writing 0 stops it. MBIST clears it, and writes to it are ignored while MBIST runs.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] RUNNING (gate sequence on), [1] LANES_READY, [2] PRIMING, [3] MBIST_BUSY, [4] MBIST_DONE, [5] MBIST_FAIL (any fail bit), [6] OVERRUN (sticky, write 1 to clear)
+     - [0] RUNNING (gate sequence on), [1] LANES_READY (no lane clears or reads out, and none is about to), [2] PRIMING, [3] MBIST_BUSY, [4] MBIST_DONE, [5] MBIST_FAIL (any fail bit), [6] OVERRUN (set when an extended frame ends, sticky, write 1 to clear)
    * - 0x000C
      - ``CHIP_LEN``
      - RW
@@ -220,12 +220,12 @@ Register map
      - ``LATE_COUNT``
      - RW
      - 0
-     - Late events of all lanes, saturating at 2^32 - 1. Any write clears it.
+     - Late events of all lanes, saturating at 2^32 - 1. Any write clears it, and wins over an increment in the same cycle.
    * - 0x002C
      - ``SAT_COUNT``
      - RW
      - 0
-     - Saturating increments of all lanes, saturating at 2^32 - 1. Any write clears it.
+     - Saturating increments of all lanes, saturating at 2^32 - 1. Any write clears it, and wins over an increment in the same cycle.
    * - 0x0030
      - ``MBIST_RESULT``
      - RO
@@ -246,7 +246,7 @@ Writing RUN = 1 starts acquisition as soon as ``LANES_READY`` is high. The gate 
 
 A frame ends at a sequence boundary only when the other bank has been read out and cleared. The decision is taken at the start of chip 510 of each period that could end the frame, and holds for that boundary. If the other bank is not clear, the frame is extended by one period and the decision is taken again at the next period's chip 510. An extended frame has P larger than ``FRAME_SEQS`` and its overrun bit set, and ``STATUS.OVERRUN`` is set. Its correction uses the true P, so it stays exact.
 
-Writing RUN = 0 stops the gate at once. The frame in progress is discarded. Frames that have already ended are read out, transformed and sent. The lanes then clear both banks, and ``LANES_READY`` rises again when they have finished.
+Writing RUN = 0 stops the gate at once. The frame in progress is discarded, and events still in flight are dropped, including those of a frame that ended in the last two cycles before the stop. Frames that have already ended are read out, transformed and sent. The lanes then clear both banks, and ``LANES_READY`` rises again when they have finished.
 
 Requests that meet
 ------------------
@@ -288,10 +288,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - Data register
    * - ``IDCODE``
      - 4'b0001
-     - 32 bits, 0x1B1D5001 (selected after reset)
+     - 32 bits, 0x1B1D5001 (selected after reset). ``tdo`` changes on the falling edge of ``tck`` and is low outside the Shift states.
    * - ``MBIST_START``
      - 4'b1000
-     - 1 bit. Update-DR with a 1 starts MBIST.
+     - 1 bit, captures 0. Update-DR with a 1 starts MBIST.
    * - ``MBIST_STATUS``
      - 4'b1001
      - 14 bits, captured at Capture-DR: [11:0] fail bit of each macro, [12] DONE, [13] BUSY
