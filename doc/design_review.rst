@@ -30,7 +30,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR4
      - A registered ``out_ready`` cannot follow a valid/ready transfer at full rate.
      - serious
-     - ``out_ready`` drives the output register's load enable directly, with a two-entry buffer behind it.
+     - ``out_ready`` drives the output register's load enable directly, with a four-entry buffer behind it, which covers the five cycles from a framer read to a freed slot, so words leave at full rate.
      - Top bench run ``stalls``, port timing at both corners
    * - DR5
      - A frame that ended during the previous transform started a readout, and the summer overwrote the transform's working set.

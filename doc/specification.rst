@@ -209,7 +209,7 @@ Top
    * - Transform engine
      - Nine stages on the working set, one butterfly a cycle
    * - Output framer
-     - Header and 511 words from pair B at the output-permuted index, through the output register and a two-entry buffer
+     - Header and 511 words from pair B at the output-permuted index, through the output register and a four-entry buffer, one word a cycle while ``out_ready`` is high
    * - Register block
      - Core-domain registers behind the register-port synchronizers
    * - TAP

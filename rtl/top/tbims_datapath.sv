@@ -62,7 +62,7 @@ module tbims_datapath (
   logic             word_valid;
   logic [63:0]      word_data;
   logic             word_last;
-  logic [1:0]       queued;
+  logic [2:0]       queued;
 
   // working set
   logic [3:0]       men;
@@ -81,7 +81,7 @@ module tbims_datapath (
   logic [8:0]       macro_addr;
   logic [63:0]      macro_din;
 
-  assign dp_idle = dp_accept && !summer_writing && !framer_busy && queued == 2'd0;
+  assign dp_idle = dp_accept && !summer_writing && !framer_busy && queued == 3'd0;
 
   tbims_summer u_summer (
     .clk               (clk),

@@ -7,7 +7,7 @@ module tbims_framer (
   input  logic [15:0]      frame_periods,
   input  logic             frame_overrun,
   input  logic [3:0]       frame_saturation,
-  input  logic [1:0]       queued,
+  input  logic [2:0]       queued,
   output logic             reading,
   output logic             busy,
   output logic             read_valid,
@@ -22,13 +22,13 @@ module tbims_framer (
   import tbims_pkg::*;
 
   // words that the output register and its buffer can hold
-  localparam logic [2:0] CAPACITY = 3'd3;
+  localparam logic [3:0] CAPACITY = 4'd5;
 
   logic        framer_clk;
   logic        clock_enable;
   logic        header_pending;
   logic        issue;
-  logic [2:0]  occupied;
+  logic [3:0]  occupied;
   logic [8:0]  index;
   logic        index_last;
 
@@ -66,7 +66,7 @@ module tbims_framer (
 
   // A word is issued only when the output stage can hold it and every word
   // ahead of it with out_ready held low.
-  assign occupied = 3'(queued) + 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]);
+  assign occupied = 4'(queued) + 4'(valid[0]) + 4'(valid[1]) + 4'(valid[2]);
   assign issue = reading && occupied < CAPACITY;
 
   always_ff @(posedge framer_clk or negedge rst_n) begin

@@ -4,7 +4,7 @@ module tbims_out_stage (
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic        word_last,
-  output logic [1:0]  queued,
+  output logic [2:0]  queued,
   output logic        frame_sent,
   output logic [63:0] out_data,
   output logic        out_valid,
@@ -17,22 +17,22 @@ module tbims_out_stage (
   logic             buffer_empty;
   logic             pop;
   logic             push;
-  logic [1:0]       count;
-  logic             read_pointer;
-  logic             write_pointer;
-  logic [1:0][63:0] buffer_data;
-  logic [1:0]       buffer_last;
+  logic [2:0]       count;
+  logic [1:0]       read_pointer;
+  logic [1:0]       write_pointer;
+  logic [3:0][63:0] buffer_data;
+  logic [3:0]       buffer_last;
 
   // out_ready drives the load enable through this one gate. A registered
   // ready cannot follow a transfer at full rate, so the framer keeps the
   // buffer from overflowing by counting words instead.
   assign load = out_ready || !out_valid;
 
-  assign buffer_empty = count == 2'd0;
+  assign buffer_empty = count == 3'd0;
   assign next_valid = word_valid || !buffer_empty;
   assign pop = load && !buffer_empty;
   assign push = word_valid && !(load && buffer_empty);
-  assign queued = 2'(out_valid) + count;
+  assign queued = 3'(out_valid) + count;
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,8 +49,9 @@ module tbims_out_stage (
     end
   end
 
-  // two-entry buffer; a word that goes straight to the output register is
-  // written to the free entry and not counted
+  // four entries cover the five cycles from a framer read to a freed slot,
+  // so words leave at full rate; a word that goes straight to the output
+  // register is written to the free entry and not counted
   always_ff @(posedge clk) begin
     if (word_valid) begin
       buffer_data[write_pointer] <= word_data;
@@ -61,15 +62,15 @@ module tbims_out_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
       frame_sent <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
       if (pop)
-        read_pointer <= !read_pointer;
+        read_pointer <= read_pointer + 1'b1;
       if (push)
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer + 1'b1;
       frame_sent <= out_valid && out_ready && out_last;
     end
   end
@@ -78,7 +79,7 @@ module tbims_out_stage (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (word_valid) begin
-      buffer_never_overflows: assert (count != 2'd2 || load);
+      buffer_never_overflows: assert (count != 3'd4 || load);
     end
   end
 
