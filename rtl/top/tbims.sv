@@ -628,7 +628,7 @@ module tbims (
   );
 
   // every lane delivers the same bin in the same cycle
-  assert property (@(posedge clk) !(|lane_ro_valid) || (lane_ro_valid == 4'hF));
-  assert property (@(posedge clk) !(lane_ro_valid[0]) || (lane_ro_bin[1] == lane_ro_bin[0] && lane_ro_bin[2] == lane_ro_bin[0] && lane_ro_bin[3] == lane_ro_bin[0]));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(|lane_ro_valid) || (lane_ro_valid == 4'hF));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(lane_ro_valid[0]) || (lane_ro_bin[1] == lane_ro_bin[0] && lane_ro_bin[2] == lane_ro_bin[0] && lane_ro_bin[3] == lane_ro_bin[0]));
 
 endmodule

@@ -202,8 +202,8 @@ module tbims_frame_ctrl (
     .k_shift   (k_shift)
   );
 
-  assert property (@(posedge clk) !(frame_end) || (!pending && !lanes_work && !divider_busy));
-  assert property (@(posedge clk) !(readout_go) || (lanes_ready && !lanes_work));
-  assert property (@(posedge clk) !(sequence_start) || (bank_clean == 2'b11));
+  assert property (@(posedge clk) disable iff (!rst_n) !(frame_end) || (!pending && !lanes_work && !divider_busy));
+  assert property (@(posedge clk) disable iff (!rst_n) !(readout_go) || (lanes_ready && !lanes_work));
+  assert property (@(posedge clk) disable iff (!rst_n) !(sequence_start) || (bank_clean == 2'b11));
 
 endmodule

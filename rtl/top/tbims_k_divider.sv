@@ -85,6 +85,6 @@ module tbims_k_divider (
   end
 
   // periods are counted from one
-  assert property (@(posedge clk) !(start) || (periods != 16'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start) || (periods != 16'd0));
 
 endmodule

@@ -110,6 +110,6 @@ module tbims_seqgen (
   end
 
   // chip 510 holds the state that steps back to the seed
-  assert property (@(posedge clk) !(running && last_chip) || (lfsr == 9'h0FF));
+  assert property (@(posedge clk) disable iff (!rst_n) !(running && last_chip) || (lfsr == 9'h0FF));
 
 endmodule
