@@ -1,0 +1,24 @@
+# synthesis and layout programs, included by the top Makefile ahead of flow/flow.mk
+
+SYNTH_PROGRAM ?= gatesyn
+LAYOUT_PROGRAM ?= /usr/local/bin/laypnr
+VIEWER_PROGRAM ?= openroad
+
+# the stock flow runs its OpenROAD steps in the layout program
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_PROGRAM)
+
+# layout scripts of our own (odb and OpenROAD commands only) run in the same program
+LAYOUT_RUN = $(LAYOUT_PROGRAM) -exit -no_splash -threads $(THREADS)
+
+# run_synthesis: top, RTL files, SDC, results folder, macro Liberty, macro LEF, hardened blocks
+# The platform's don't-use list is kept but for sg13g2_slgcp_1, which the RTL clock gate wrapper
+# instantiates; scan flops stay barred so that the later swap maps one flop to one scan flop.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_IOPad*
+
+define run_synthesis
+	mkdir -p $(4)
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_RESULTS='$(4)' \
+	SYNTH_MACRO_LIBS='$(5)' SYNTH_MACRO_LEFS='$(6)' SYNTH_BLACKBOXES='$(7)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH_PROGRAM) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; false)
+endef
