@@ -1,0 +1,20 @@
+# core clock; the BIST command paths into both macros are timed at the core period
+set core_period 8.695
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MBIST mode
+# test_mode low takes the resets through the lane's synchronizer
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional data input of every scan flop and leaves the clock gate to its enable
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/tbims_lane/ports.tcl
+
+# reset
+# rst_n is asserted asynchronously and released through the lane's two-stage synchronizer, so it has no
+# clock of its own; the bound keeps its assertion at every clear pin within one core period
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# hold is not checked on rst_n because it is asynchronous to clk and bounded above
+set_false_path -hold -from [get_ports rst_n]

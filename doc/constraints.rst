@@ -1,0 +1,182 @@
+Constraints
+===========
+
+Each level has one SDC file for each sign-off mode and one for the layout flow, under
+``constraints/tbims/`` and ``constraints/tbims_lane/``. The mode files set the clocks and the case
+analysis of their mode and then source the level's ``ports.tcl``, which holds the derates, the port
+drivers and loads and the port budgets. Exceptions stand in the mode files, each with its reason. All
+files are read from the project root.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 8.695 ns
+     - 40 ns
+     - 50 ns
+     - 0
+     - 0
+   * - ``mbist``
+     - 8.695 ns
+     - 40 ns
+     - 50 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns, same edge as ``clk``
+     - 50 ns
+     - 1
+     - 1
+   * - ``capture``
+     - 40 ns
+     - 40 ns, same edge as ``clk``
+     - 50 ns
+     - 1
+     - 0
+
+The lane has ``clk`` alone. In ``func`` and ``mbist`` the three clocks are asynchronous. In the test modes
+``clk`` and ``reg_clk`` come from one tester edge and are timed against each other, and ``tck`` stays
+asynchronous to both. The BIST paths into every macro are timed at the core period in ``func`` and in
+``mbist`` alike, so the two modes differ only in name and report.
+
+Every clock has an uncertainty of 0.26 ns for setup and 0.05 ns for hold. Cells and nets are derated by
+5%, early and late. Every input is driven by ``sg13g2_buf_4``, clocks included, and every output drives
+10 fF.
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of the sign-off
+helper), so they hold after the clock tree as well as before it.
+
+Top budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+     - Edge
+   * - ``evN_time``, ``evN_valid``
+     - ``clk``
+     - 3.9 ns
+     -
+     - south
+   * - ``out_data``, ``out_valid``, ``out_ready``
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+     - north
+   * - ``gate_out``
+     - ``clk``
+     -
+     - 3.5 ns
+     - east
+   * - register port
+     - ``reg_clk``
+     - 20 ns
+     - 20 ns
+     - west
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 20 ns
+     - 20 ns
+     - west
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 20 ns in the test modes, 3.48 ns (0.4 of the period) otherwise
+     - same
+     - west
+
+Every minimum delay is 0. In the test modes the resets are driven by the tester, with 20 ns on their own
+clock.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` between ``clk`` and
+       ``reg_clk``, and between ``clk`` and ``tck``, both ways
+     - ``func``, ``mbist``, flow; ``clk`` and ``tck`` also in the test modes
+     - The crossings are two-flop synchronizers on request and acknowledge, with the data held while the
+       request is high. The bound is the faster clock's period.
+   * - The same pair from ``rst_n``, ``reg_rst_n`` and ``trst_n`` (top) or ``rst_n`` (lane), bound one
+       core period
+     - ``func``, ``mbist``, flow
+     - Each reset is asserted asynchronously and released through a synchronizer of its own domain.
+   * - The same pair to the lanes' ``rst_n`` pins, bound two core periods
+     - ``func``, ``mbist``, flow
+     - Each lane synchronizes its reset again, so its pin is an asynchronous input. The bound covers the
+       reset wire along the strip.
+   * - Case analysis on ``test_mode`` and ``scan_en``
+     - every mode
+     - As in the table of modes.
+
+There are no clock groups and no false paths but these.
+
+Flow constraints
+----------------
+
+The layout flow reads ``flow.sdc`` of each level. It has the functional clocks, budgets and exceptions and
+holds ``test_mode`` low, but leaves ``scan_en`` free, so that the shift paths through the scan inputs of
+the flops are timed at the core period and get hold repair. ``scan_en`` has an input delay of 0 there,
+because it settles many shift cycles before a capture edge. The file names no port that scan stitching
+adds, since the scan ports stand in the RTL.
+
+Lane partition budgets
+----------------------
+
+Every lane port is registered on both sides, so a path across the lane edge runs from a register in one
+level to a register in the other. The top's side holds the long wires of the north and south channels,
+and the lane's side holds one register and its pin buffer. The budget therefore gives the top 0.6 of the
+period: an input delay of 5.22 ns and an output delay of 5.22 ns on ``clk``, and 24 ns in the test modes.
+The lane keeps 8.695 - 5.22 - 0.26 = 3.21 ns from its pin to its register, and from its register to its
+pin.
+
+The wire lengths come from the floorplan (``flow/floorplan.py``). The readout buses run from the column of
+each lane along the north channel to the summer in the gap between the working-set columns, about 2.5 mm
+from lanes 0 and 3 and 1.5 mm from lanes 1 and 2, routes included. The sequence broadcast and the
+configuration reach the far lanes over up to 4 mm. At placement, buffered wire on the top cost about
+0.6 ns per mm at the slow corner, so the longest of these, at 2.4 ns plus a register's 0.5 ns, fits the
+top's 5.22 ns with room for the clock skew between the levels.
+
+.. list-table:: Placed figures at the slow corner (func)
+   :header-rows: 1
+
+   * - Path
+     - Measured
+     - Budget
+   * - lane pin to register, setup included (lane model)
+     - 0.54 to 0.74 ns
+     - 3.21 ns
+   * - ``cfg_k_mant`` at the pin of lane 3, from the K divider
+     - 4.57 ns
+     - 5.22 ns
+   * - ``cfg_k_mant`` at the pin of lane 0
+     - 3.57 ns
+     - 5.22 ns
+   * - ``seq_start``, ``bist_addr`` at lane 3 (registered beside it)
+     - 0.75 ns, 1.41 ns
+     - 5.22 ns
+   * - ``ro_data`` from lane 3, arrival at its top register
+     - 2.18 ns
+     - 7.87 ns (required)
+
+The ``cfg_k_mant`` bus leaves the K divider without a register beside the lanes and keeps only 0.65 ns of
+its budget at lane 3. It is the one lane interface whose margin depends on where the top places the
+divider.

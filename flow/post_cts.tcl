@@ -1,0 +1,7 @@
+# port budgets count from the mean clock arrival, which exists only once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(TBIMS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,47 @@
+# settings shared by both levels, by stage of the flow
+
+export PLATFORM = ihp-sg13g2
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# corners; the SRAM views go into both repair corners
+export CORNERS = slow fast
+# hold into the SRAM pins is met only with this margin at the flow's own timing
+export HOLD_SLACK_MARGIN = 0.1
+
+# synthesis is done before the flow starts, which only reads the netlist
+export SYNTH_NETLIST_FILES = $(FLOW_ROOT)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
+export REMOVE_ABC_BUFFERS = 1
+
+# The platform appends its don't-use list to any set here, so flow/flow.mk gives DONT_USE_CELLS on the
+# command line instead, without sg13g2_slgcp_1, the clock gate of the RTL wrapper.
+
+# floorplan; die, core, macro and pin scripts come from flow/floorplan.py
+FLOORPLAN_DIR = $(FLOW_ROOT)/build/$(DESIGN_NAME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/rows.tcl
+export MAKE_TRACKS = $(FLOW_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+
+# clock tree; the port budgets follow the tree, so the constraints are read again after it
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+export TBIMS_SDC = $(SDC_FILE)
+
+# routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+# fill cells alone: the kit's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

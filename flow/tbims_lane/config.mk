@@ -1,0 +1,18 @@
+export DESIGN_NAME = tbims_lane
+export DESIGN_NICKNAME = tbims_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+# SRAM banks
+LANE_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LANE_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(LANE_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+
+# floorplan
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn_lane.tcl
+
+# placement: four scan segments, stitched by place once the cells have one
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export SCAN_SEGMENTS = 4
