@@ -32,3 +32,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# partition budgets: the top takes 0.6 of the period outside every port, and
+# 0.3 after the lockup latch that closes each scan segment, as derived in the
+# Constraints page, section Lane partition budgets
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 30]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 10
