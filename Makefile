@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all designs lint model bench bench-lane bench-top mutants early ci signoff clean
+.PHONY: all designs model bench bench-lane bench-top mutants early ci ci-function ci-flow ci-early clean
 
 all: bench
 
@@ -30,6 +30,26 @@ bench: bench-lane bench-top
 mutants:
 	$(SIGNOFF) run signoff/tbims_lane.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/tbims.toml --only lock,design,bench,mutants
+
+# continuous integration: RTL and benches with mutants at both levels, the model,
+# the lane flow through global placement with its own checks, equivalence,
+# and the early sign-off of every level
+CI_OUT = build/ci
+
+ci-function:
+	$(SIGNOFF) run signoff/tbims_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims_lane -j $(THREADS)
+	$(SIGNOFF) run signoff/tbims.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims -j $(THREADS)
+
+ci-flow: lane-place
+	DATABASE=$(LANE_RESULTS)/3_place.odb $(LAYOUT_RUN) flow/check_placed.tcl
+	$(PYTHON) flow/check_floorplan.py lane build/tbims_lane/tbims_lane_placed.def
+	! $(PYTHON) flow/check_floorplan.py lane tests/cases/floorplan_bad_lane.def
+
+ci-early: ci-flow top-synth
+	$(SIGNOFF) run signoff/tbims_lane.toml --early build/tbims_lane/tbims_lane_placed.def --out $(CI_OUT)/tbims_lane.early
+	$(SIGNOFF) run signoff/tbims.toml --early build/tbims/synth/tbims.v --out $(CI_OUT)/tbims.early
+
+ci: model-check ci-function ci-flow equiv-lane ci-early
 
 clean:
 	rm -rf build/*
