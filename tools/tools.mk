@@ -22,3 +22,8 @@ define run_synthesis
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH_PROGRAM) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; false)
 endef
+
+# the four-state simulator: plain run, random start of one scope, assertions off
+SIM4 ?= poppy sim
+SIM4_RANDOM_START ?= --two-state=random:$(BENCH_SEED) --two-state-scope
+SIM4_NO_ASSERT ?= --no-assert
