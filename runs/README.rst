@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Times are setup and hold worst slack at the slow and fast corner in ``func``, in ns. Overflow counts global-route edges, DRC counts router markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - lane
+     - placement
+     - +0.479
+     - 0
+     - -0.259 (before tree)
+     - 
+     - 
+     - 13,751
+     - 466,821 (synthesis, SRAMs included)
+   * - 001
+     - top
+     - placement
+     - +0.295
+     - 0
+     - -0.372 (before tree)
+     - 
+     - 
+     - 14,482
+     - 
