@@ -15,6 +15,7 @@ designs:
 # tools, flow, model and bench fragments
 -include tools/tools.mk
 -include flow/flow.mk
+-include tools/equiv.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -49,7 +50,7 @@ ci-early: ci-flow top-synth
 	$(SIGNOFF) run signoff/tbims_lane.toml --early build/tbims_lane/tbims_lane_placed.def --out $(CI_OUT)/tbims_lane.early
 	$(SIGNOFF) run signoff/tbims.toml --early build/tbims/synth/tbims.v --out $(CI_OUT)/tbims.early
 
-ci: model-check ci-function ci-flow equiv-lane ci-early
+ci: model-check ci-function ci-flow equiv-lane equiv-lane-bad ci-early
 
 clean:
 	rm -rf build/*
