@@ -27,3 +27,9 @@ endef
 SIM4 ?= poppy sim
 SIM4_RANDOM_START ?= --two-state=random:$(BENCH_SEED) --two-state-scope
 SIM4_NO_ASSERT ?= --no-assert
+
+# gate-level runs of the same simulator: the kit's cell models without their timing, pinned threads
+SIM4_GATE_LEVEL ?= -nospecify --threads $(THREADS)
+
+# four-state simulation of a netlist with the SDF of each named file
+sim4_timed = --threads $(THREADS) $(addprefix -sdf max:,$(1))
