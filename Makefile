@@ -15,6 +15,7 @@ designs:
 # tools, flow, model and bench fragments
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/scan.mk
 -include tools/equiv.mk
 -include model/model.mk
 -include tb/bench.mk

@@ -1,0 +1,242 @@
+Test modes
+==========
+
+Thunderbird-IMS is tested through 16 scan chains and through MBIST. Every register of the top and of the
+four lanes is a scan flop, except the TAP's, which hold the test controls. Each chain starts at a
+``scan_in`` pin on the west edge, passes through a share of the top's registers and one segment of one
+lane, and returns to its ``scan_out`` pin on the west edge. MBIST runs March C- on all 12 SRAMs in
+functional mode and is started and read through the TAP.
+
+Modes
+-----
+
+Two pins select the mode. The tester holds every pin in the table for the whole mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``, ``reg_rst_n``
+     - ``trst_n``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - as in use
+     - as in use
+     - ``clk`` 115 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz, asynchronous
+   * - Scan shift
+     - 1
+     - 1
+     - 1
+     - 0
+     - ``clk`` and ``reg_clk`` from one tester clock of 40 ns (25 MHz), ``tck`` low
+   * - Scan capture
+     - 1
+     - 0
+     - 1
+     - 0
+     - as in shift
+   * - MBIST
+     - 0
+     - 0
+     - 1
+     - as the TAP sequence needs
+     - as in functional mode
+
+``scan_en`` selects the scan input of every scan flop and opens every clock gate through its test input.
+``trst_n`` stays low in both scan modes, so the TAP, which is not scanned, stays in Test-Logic-Reset and
+its MBIST request stays low. The other inputs do not affect shifting.
+
+Scan chains
+-----------
+
+Chain 4i + j runs from ``scan_in[4i+j]`` through its share of the top's registers, through segment j of
+lane i (``u_lane0`` to ``u_lane3``, west to east) and through a flop beside its ``scan_out`` pin. The
+top holds 2,518 scan flops, cut into 16 shares of 157 or 158. The shares are cut from the flops taken
+clock branch by clock branch and from west to east within a branch, and handed to the chains from west
+to east by their mean place, so each chain's share lies near the way to its lane. Within a share the
+flops are ordered by branch, largest first, and within a branch each flop is followed by the nearest
+flop not yet taken, starting from the ``scan_in`` pin. The lane, hardened once, holds 1,274 scan flops
+in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
+by ``flow/scan_stitch.tcl`` after global placement at each level.
+
+The chains after the clock tree of both levels:
+
+=====  ====  =======  =========  ==========  ======  ==============
+Chain  Lane  Segment  Top flops  Lane flops  Length  Lockup latches
+=====  ====  =======  =========  ==========  ======  ==============
+0      0     0        159        319         478     2
+1      0     1        159        319         478     2
+2      0     2        159        318         477     3
+3      0     3        158        318         476     4
+4      1     0        159        319         478     2
+5      1     1        159        319         478     2
+6      1     2        159        318         477     3
+7      1     3        158        318         476     2
+8      2     0        158        319         477     3
+9      2     1        158        319         477     4
+10     2     2        158        318         476     3
+11     2     3        158        318         476     5
+12     3     0        158        319         477     2
+13     3     1        158        319         477     3
+14     3     2        158        318         476     3
+15     3     3        158        318         476     2
+=====  ====  =======  =========  ==========  ======  ==============
+
+The top flops include the flop at the ``scan_out`` pin. The lengths lie between 476 and 478 flops, 0.4%
+apart, against the 3% allowed. The scan chain definition lists every chain in full and is the reference
+for the current layout.
+
+Lockup latches and port flops
+-----------------------------
+
+A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low, ``RESET_B`` tied high) stands
+wherever a chain passes from one clock or clock branch to another. The branches are ``clk``, ``reg_clk``,
+each clock gate's output and each lane's own tree. The latch is clocked by the branch that launches into
+it, so the next flop sees the old value until the launching clock falls, however late its own clock
+arrives. The top has 25 latches: one before each lane's ``scan_in`` pin and nine at branch changes within
+the shares. Each lane has five: one closing each segment on the lane clock at the ``scan_out`` pin, and
+one where a segment passes from the corrector's gated branch to the free-running one.
+
+A lane's closing latch opens on the falling edge, which leaves too little of the period for the wire
+back across the block within the 20 ns budget of ``scan_out``. Each chain therefore ends in a flop on
+``clk`` (``scan_out_flop_N``, ``sg13g2_dfrbpq_1``, reset tied high) beside its pin, which adds one flop to
+every chain. No chain passes a synchronizer's first stage into a lockup latch or ends on one.
+
+Resets in test mode
+-------------------
+
+With ``test_mode`` high every asynchronous reset is taken from its pin directly, around its synchronizer.
+Asserting ``rst_n`` clears at once every register of the ``clk`` domain, in the top and in the lanes,
+``reg_rst_n`` clears the register-port front end, and ``trst_n`` the TAP. The lockup latches and the port
+flops are not reset. SRAM contents are not changed. A reset pulse before the first load gives a known
+state. ``rst_n`` and ``reg_rst_n`` must stay high while a pattern is shifted and captured, or the chains
+lose their contents.
+
+Shift and capture timing
+------------------------
+
+The shift clock is 25 MHz. ``clk`` and ``reg_clk`` take the same waveform, high for the first half of
+each 40 ns cycle. Times in the table count from the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Timing
+   * - ``scan_in``
+     - Driven no later than 20 ns after the rising edge and held to the next one
+   * - ``scan_out``
+     - Valid no later than 20 ns after the rising edge and held to the next one; strobed between 20 ns
+       and the next rising edge
+   * - ``scan_en``
+     - Changed only with the clocks stopped, at least one period before the next edge, because it is
+       held by case analysis in both scan modes and its own spread is not timed
+
+Loading a chain takes as many rising edges as it has flops. After the last load edge the chain's last
+flop drives ``scan_out``, so the first bit of the unload is strobed before the first shift edge. Bit 1 is
+the flop next to ``scan_in``, and the first value shifted in ends in the last bit. Lockup latches add no
+cycle. At 478 flops a load, overlapped with the unload of the previous pattern, takes 19.1 us.
+
+A capture is one pulse of ``clk`` and ``reg_clk`` with ``scan_en`` low. Both scan modes are timed at the
+slow and fast corners with their own constraints.
+
+MBIST through the TAP
+---------------------
+
+MBIST runs in functional mode, with ``test_mode`` and ``scan_en`` low, ``rst_n`` released and ``clk`` at
+115 MHz. The tester resets the TAP, loads ``MBIST_START`` and shifts in a 1, and then polls
+``MBIST_STATUS`` until DONE is set. A run takes about 10,400 ``clk`` cycles (90 us). The instruction codes,
+the status bits and the fail bit of each macro are given in the Test access port section of the
+interface. After MBIST the lanes clear both banks again, and acquisition restarts only on a register
+write.
+
+Scan chain definition
+---------------------
+
+``make scan-def`` writes the definition to ``build/handoff/tbims.scandef``. It is traced from the latest
+database of each level (placed, after the clock tree, routed or final), so it describes exactly the
+connections in the layout, and it names the databases it was traced from. It is plain text, one
+statement a line, and lines that begin with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``design tbims``
+     - The level
+   * - ``chains 16``
+     - Number of chains
+   * - ``shift_clocks clk reg_clk``
+     - Pins that take the shift clock
+   * - ``shift_period_ns 40``
+     - Shift clock period
+   * - ``hold MODE PIN=VALUE ...``
+     - Pins held through the mode (``shift``, ``capture``)
+   * - ``chain N in PIN out PIN flops L latches K inverted 0``
+     - Start of chain N: its pins, its length in flops, its lockup latches, and whether it inverts
+   * - ``BIT KIND INSTANCE CELL BRANCH``
+     - One element, in order from ``scan_in``: the bit number of a flop (``-`` for a latch), ``flop`` or
+       ``latch``, the instance with the lane's instance before a ``/``, the cell, and the clock branch
+       (its root pin, then ``>`` and the clock gate)
+   * - ``end N``
+     - End of chain N
+
+The lane's own definition, ``build/scan/tbims_lane.scandef``, has the same form with four chains.
+
+Checks
+------
+
+``make scan-check`` holds both definitions to the chain rules: 16 chains at the top whose lengths lie
+within 3% of each other, four lane segments that differ by one flop at most, each chain from its own
+``scan_in`` to its own ``scan_out`` through segment j of lane i, a lockup latch at every change of clock
+or branch, clocked by the launching branch, each segment closed by a latch on the lane clock, no
+synchronizer's first stage in front of a latch, and no TAP register. It must also reject
+``tests/cases/scan_unbalanced.scandef``, in which one chain is two flops longer (22%) through a lane
+segment two flops longer than the others.
+
+``make scan-sim`` shifts 256 random bits beyond the chain length through every chain and compares each
+``scan_out`` with its ``scan_in`` delayed by the chain's length from the definition
+(``tests/scan/scan_shift_check.sv``). It runs on the final netlists once they exist, else on netlists
+written from the same databases as the definition. ``LANE_NETLIST`` and ``TOP_NETLIST`` name others.
+The timed runs annotate both levels with the shift mode's delays at each corner. A copy of the top's
+netlist with one scan input of chain 5 tied low must fail.
+
+.. list-table:: Shift simulation after the clock tree of both levels
+   :header-rows: 1
+
+   * - Run
+     - Netlists
+     - Delays
+     - Result
+   * - ``lane``
+     - Lane
+     - None
+     - 4 chains pass, 1,026 bits compared
+   * - ``top``
+     - Top with four lanes
+     - None
+     - 16 chains pass, 4,114 bits compared
+   * - ``top_slow``
+     - Top with four lanes
+     - Slow corner, placement estimates
+     - 16 chains pass
+   * - ``top_fast``
+     - Top with four lanes
+     - Fast corner, placement estimates
+     - 16 chains pass
+   * - ``broken``
+     - Top, chain 5 bit 80 tied low
+     - None
+     - Fails on chain 5 only, as required
+
+The timed runs start only once both levels have their clock trees, since the clock nets of a placed
+netlist are not buffered yet. They also report timing-check violations outside the chains: hold at the
+SRAM inputs, most of them at the fast corner, and setup at a few of the lanes' input registers, whose
+functional data from the top arrives just ahead of the lanes' clock. Neither touches a scan path, and the
+paths into, between and out of the lockup latches meet setup and hold at both corners. The routed
+netlists have not been simulated yet, and the top's delays rest on the placed views of the lane.
