@@ -268,3 +268,6 @@ if {[llength $lanes] == 0} {
   }
 }
 puts "scan stitch: [llength $flops] flops, $::latch_count lockup latches"
+
+# the new latches, flops and ties join the supply nets
+global_connect
