@@ -14,6 +14,8 @@ At time 0 every top run computes the three frames of ``tests/cases/frame_*`` wit
 
 The lane bench plays the top's part: it drives the sequence broadcast three cycles behind its own chip schedule, with a bank and a use bit for every chip, and classifies every event as the specification states (previous, current or next chip, else late). It keeps the counts of both banks, saturating at 2^32 - 1, and predicts every ``ro_data`` and ``ro_sat`` of a readout, the order of the bins and their spacing for ``tbims_pkg::CORR_MULTS``, and the number of ``stat_late`` and ``stat_sat`` pulses.
 
+A pin that a bench task drives just after a rising edge of ``clk`` is taken by the design at that edge in Verilator and at the next edge in the four-state simulator. The lane bench's cycle-exact checks (the length of a clear, the commands held across a reset) therefore drive and sample the pins on the falling edge.
+
 Test plan
 ---------
 
@@ -76,17 +78,17 @@ Test plan
      - Chip length 8, ``TIME_FINE`` 2, time wrapping. Events at the first and last TDC unit of chips, in the previous and next chip, late before and after the window, in chips with use = 0, with the broadcast invalid and with the lane disabled. Events for a bank that is being read out are late.
      - DR2
    * - ``saturation``
-     - Counts set to 2^32 - 1 by BIST writes, one read as 2^32 - 2 through a read fault. Saturating increments at every distance and their ``stat_sat`` pulses. Readouts with n out of range, y at or above 2^40, n at the limit and n = 2^31 - 1.
-     - Count saturation, ``ro_sat``
+     - Counts set to 2^32 - 1 by BIST writes, one read as 2^32 - 2 through a read fault. Saturating increments at every distance and their ``stat_sat`` pulses. Readouts with n out of range, y at or above 2^40, n at the limit and n = 2^31 - 1. Twelve readouts of one large count (2^32 - 1 - 2^31 in bank 0, 2^32 - 1 - 2^30 in bank 1) with ``K_SHIFT`` 16 and a ``K_MANT`` that steps its index up the table while y stays below 2^40.
+     - Count saturation, ``ro_sat``, upper bits of the second multiply
    * - ``corrector``
-     - Counts of 0 to 64 read with K across and beyond the table, then bin j with j counts so that every table entry is used and the index rounds up at n + 0.5. Order of bins and spacing for ``CORR_MULTS``.
-     - Corrector, ``CORR_MULTS``
+     - Counts of 0 to 64 read with K across and beyond the table, then bin j with j counts so that every table entry is used and the index rounds up at n + 0.5. The same counts read a third time with ``K_MANT`` 0x3579 and ``K_SHIFT`` 0, so that n K meets every fraction of a rounding step. Order of bins and spacing for ``CORR_MULTS``.
+     - Corrector, ``CORR_MULTS``, low bits of the first multiply
    * - ``clear``
-     - From a random start: ``lane_ready`` low for at least 512 cycles after reset, events from the first cycle after reset ignored, ``clear_start`` clears both banks, a reset during a readout.
+     - From a random start: ``lane_ready`` low for at least 512 cycles after reset, events from the first cycle after reset ignored, ``clear_start`` clears both banks, a reset during a readout. After ``clear_start``, ``lane_ready`` falls once the pulse has passed the input register and is low for exactly 513 cycles (512 words, one a cycle, and the output register).
      - DR8, DR3 at the lane
    * - ``bist``
-     - March elements through port A and port B, a stuck-at-0 in bank 1 and a stuck-at-1 in bank 0, sticky fail bits and ``bist_clear``, then normal counting.
-     - BIST collar
+     - March elements through port A and port B, a stuck-at-0 in bank 1 and a stuck-at-1 in bank 0, sticky fail bits and ``bist_clear``. A reset during a checked read element, with the command held on the pins until the synchronizer releases the lane, sets no fail bit. ``clear_start`` in the cycle in which ``bist_en`` falls: the clear writes word 0 in the cycle after the BIST enables fall, when the banks take no functional write, so bin 0 of both banks reads 2^32 - 1 and every other bin 0. Then normal counting.
+     - BIST collar, enable rule around BIST at the lane
 
 DR9 to DR12 concern the layout, scan, clock gates and the transform's SRAM split. They are covered by the flow and by the design's own assertions, not by these benches.
 
@@ -139,7 +141,7 @@ Results
      - 6.6 s
      - under 40 s
    * - Lane runs, total time
-     - 1.0 s
+     - 1.6 s
      - under 40 s
 
 .. list-table:: Verdicts on the RTL of this revision
@@ -151,26 +153,64 @@ Results
    * - Lane, all seven
      - pass
      - pass
-   * - Top, the ten runs with a zero start
+   * - Top, all twelve
      - pass
      - pass
-   * - Top ``frames`` and ``resets`` (random start)
-     - stop on a design assertion at the first clock edge
-     - the bench passes, the run fails on design assertions
    * - ``xcheck``
      - 
      - all resets pass; without ``rst_n`` it fails (``gate_out`` unknown at 370 ns)
 
-The design assertions that fail are not qualified by reset, so they fire on the first clock edge from a random start, before the reset has acted: ``rtl/lane/tbims_lane.sv`` line 346 in Verilator, and the immediate assertions of the summer, the framer, the working-set arbiter and the working-set collar in the four-state simulator. With a zero start, ``frames`` takes 0.4 s and ``resets`` 0.8 s, and both pass.
+The sign-off tool's mutant check, run on this revision, catches 29 of 30 mutants of the lane (19 of 20 in control logic) and 27 of 30 of the top (19 of 20 in control logic). One mutant drawn at the top was proved equivalent and replaced. The lane runs reach 100% of the lane's lines and branches, and the top runs 99.6% of the top's lines and 96.0% of its branches.
 
-The sign-off tool's mutant check, run on this revision, catches 26 of 30 mutants of the lane (17 of 20 in control logic) and 26 of 30 of the top (19 of 20 in control logic). The lane runs reach 100% of the lane's lines and branches; the top's coverage waits for the random-start runs to pass.
+The mutants that survived the first check are answered below. Apart from lane mutant 9, a mutant that stays changes nothing at the pins in any run: with each of the four top mutants, every output pin of all twelve top runs changes at the same times and to the same values as with the design, and the same holds for the lane's outputs in all seven lane runs with mutant 100.
+
+.. list-table:: Surviving mutants and their answers
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - Lane 6
+     - Bit 5 of the partial product n · K_MANT[11:6] in the first multiply held at 0
+     - Killed by ``corrector``: in the third readout (``K_SHIFT`` 0) some bins have n · K_MANT less than 2^11, an eighth of an index step, above a rounding point, where the lost 2^11 lowers the index.
+   * - Lane 25
+     - Bit 34 of the partial product n · R[17:12] in the second multiply held at 0
+     - Killed by ``saturation``: the bit needs n near 2^31 with y below 2^40, which the twelve large-count readouts give.
+   * - Lane 17
+     - The BIST command's check bit has no reset
+     - Killed by ``bist``: the check bit taken during the reset makes the first cycles after it compare port A's last read data (ones) with zero.
+   * - Lane 92
+     - ``clear_start`` sets the zeroing flag of the readout sequencer
+     - Killed by ``clear`` and ``bist``: ``lane_ready`` stays low for 514 cycles.
+   * - Lane 105
+     - Functional writes no longer held around a BIST enable change
+     - Killed by ``bist``: the clear that starts as ``bist_en`` falls also clears bin 0.
+   * - Lane 100
+     - Bank 1 port A reads in every cycle that BIST does not hold
+     - Stays. The added reads fall in cycles after which nothing takes the read data: the event increment and the corrector take it exactly two cycles after a read they issued, the BIST compare only while functional reads are held, and a read never changes the array. It shows only for an event whose read is dropped by the BIST hold while its write is not, which writes stale data in either design.
+   * - Lane 9
+     - The corrector's clock gate takes the inverted clock
+     - Stays. The corrector then runs on the falling edge and every bin leaves one cycle earlier (``correct_cycles`` 522). The specification sets no latency from ``ro_start`` to the first bin, so the bench does not check it.
+   * - Top 2
+     - ``priming`` held at 0 in ``frame_end``
+     - Stays, equivalent. ``end_at_boundary`` is set only at chip 509 and only while ``priming`` is low, and a start, a stop and every period end clear it, so ``priming`` is never high together with it.
+   * - Top 10
+     - The corrector's ``taken`` flag of lane 1 has no reset
+     - Stays. A reset drops the sequencer's read at once, and ``taken`` high keeps the corrector's clock gate open, so ``taken`` is cleared at the first ``clk`` edge of the reset, whose 29 cycles hold every output.
+   * - Top 16
+     - Read data register of working-set SRAM 2 clocked in every cycle
+     - Stays, power only. The macro's output changes only on a read, so the register takes again the value that it holds.
+   * - Top 97
+     - Transform read address, pair and swap registers loaded in every cycle
+     - Stays. Values loaded while the transform does not issue reach the SRAM pins only with ``read_valid`` and the butterfly only with its delayed valid, and both come from issuing cycles, which load the same values in both designs. Only the address pins of idle SRAMs change.
 
 Misses and weaknesses
 ---------------------
 
 - Count saturation and ``SAT_COUNT`` need 2^32 events in a bin, so they are checked only in the lane bench, where counts are preset through the BIST port and a read fault. P at 65,535 and the wrap of the frame number are not reached.
 - The ``window`` run finds the design's own decision point by bisection. It checks that the outcome changes in one place, that every trial's data is exact and that a clear 3 cycles before the boundary extends the frame, but it cannot tell by itself whether that point lies at the start of chip 510 or some cycles off.
-- The enable rule around BIST enable changes (DR7) and the SRAM split of the transform (DR12) are not seen at the pins. They rest on the design's assertions.
+- The enable rule around BIST enable changes (DR7) is seen at the lane's pins only through a clear that starts as ``bist_en`` falls. The rest of it, and the SRAM split of the transform (DR12), are not seen at the pins and rest on the design's assertions.
+- The lane bench checks no latency from ``ro_start`` to the first corrected bin, so a corrector clocked on the falling edge, whose bins leave a cycle early (lane mutant 9), passes.
 - The fault injection names macro instances by the end of their path (``u_lane2.u_bank1.u_macro.read_word``, ``g_ws[2].u_sram.u_macro``); the two-port model tests the path inside its read function, hence the last name. In a netlist whose instance names differ, ``mbist_fault`` and the lane's ``saturation`` and ``bist`` runs inject nothing and fail.
 - The lane bench classifies an event against the broadcast of the same cycle, as input registers on both imply. Its events stay one cycle away from window edges except where an edge is the point of the test.
 - ``tdo`` is low outside the Shift states whether or not ``trst_n`` was applied, so the four-state check cannot show a missing TAP reset; it is shown failing only with ``rst_n`` left out.
@@ -178,3 +218,126 @@ Misses and weaknesses
 - ``TAU_RATIO`` writes and stops are kept away from frame ends, so the exact cycle rule for a write that meets a frame end is not tested. A ``LATE_COUNT`` clear among late events is checked within a range, not to the cycle.
 - The reset sweeps step in whole ``clk`` cycles at one phase; ``reg_clk`` and ``tck`` keep one phase to ``clk`` in every run.
 - An MBIST start while MBIST runs is shown to be ignored only by the run's length.
+
+Netlist checks
+--------------
+
+Three checks run on the gate-level netlists: the top ``tbims`` with its four lane instances linked to the lane's own netlist, since the top is laid out with the lane as a hardened block. ``tests/netlist/netlist.mk`` defines them. By default each takes a level's final netlist and SPEF (``build/LEVEL/final/``), or else the last results of the flow, and writes a netlist from the latest database of a level that has none. The checks never start the layout flow. Other files can be named with ``CHECK_TOP_NETLIST``, ``CHECK_LANE_NETLIST``, ``CHECK_TOP_SPEF`` and ``CHECK_LANE_SPEF``, and a corner can take its own SPEF (``CHECK_TOP_SPEF_slow``).
+
+.. code-block:: sh
+
+   make netlist-mbist netlist-xcheck flat-timing
+
+The simulations run in the four-state simulator from an unknown start, with the PDK's cell models without their timing and the SRAM models of ``tb/models``, which take the injected faults.
+
+``netlist-mbist`` runs ``tests/netlist/tbims_netlist_mbist_tb.sv``. After all three resets it reads the IDCODE, waits for ``STATUS.LANES_READY`` on the register port, starts MBIST through the TAP (``MBIST_START``) and reads ``MBIST_STATUS`` every 1,500 ``clk`` cycles until DONE. The fail bits must equal the run's expected value, and ``MBIST_RESULT`` must show DONE with the same bits. The last run gives a faulty macro the clean run's expectation and must fail.
+
+``netlist-xcheck`` runs the RTL's four-state bench ``tb/tbims_xcheck_tb.sv`` unchanged on the netlist. The case with all resets must pass, and each case with one reset left out must fail (``tests/cases/xcheck_no_*.hex``).
+
+``flat-timing`` runs ``tests/netlist/flat_timing.tcl`` in the layout program, one session for each mode and corner. The session reads both netlists and links the top with its hierarchy kept, reads the top's SPEF, and reads the lane's SPEF under each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``). It then reads the top's SDC of the mode with the clocks propagated, and reads the SPEFs again so that the SDC's loads are timed. The Liberty files are those of the cells and both SRAMs at the corner. Setup and hold WNS and TNS of every session go to ``build/flat/summary.txt``. The target fails on negative slack, on a driver without parasitics and on a missing SPEF.
+
+The top's SDC bounds the lanes' reset pins (``u_lane*/rst_n``) at two core periods. Those are hierarchical pins in the flat design, where no path ends, so the reset from ``u_core_reset`` to each lane's synchronizer is timed as a recovery check within one period. The lane's port budgets do not apply. Paths inside the lanes are clocked by the top's tree.
+
+Results on the routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks ran on the routed netlists and SPEFs of both levels as the flow of this revision writes them: the lane with 14,117 cells and 2 SRAMs, the top with 16,115 cells and 4 SRAMs, 72,583 cells and 12 SRAMs in all.
+
+.. list-table:: ``netlist-mbist`` (5 s for the four runs)
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - ``MBIST_STATUS`` fail bits
+     - ``MBIST_RESULT``
+     - Outcome
+   * - ``clean``
+     - none
+     - none
+     - 0x0001_0000
+     - pass
+   * - ``lane2_bank1``
+     - Lane 2, bank 1, word 0x0A5, bit 17 stuck at 0
+     - bit 5
+     - 0x0001_0020
+     - pass
+   * - ``workset2``
+     - Working-set SRAM 2, word 0x13C, bit 40 stuck at 1
+     - bit 10
+     - 0x0001_0400
+     - pass
+   * - ``lane2_bank1_as_clean``
+     - As ``lane2_bank1``, none expected
+     - bit 5
+     - 0x0001_0020
+     - fails, as it must
+
+DONE was read at the seventh poll, 11,672 cycles after the start, in every run.
+
+.. list-table:: ``netlist-xcheck`` (15 s)
+   :header-rows: 1
+
+   * - Case
+     - Resets applied
+     - Outcome
+   * - ``all_resets``
+     - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     - pass, the first frame seen, no ``scan_out`` bit unknown
+   * - ``no_core_reset``
+     - ``reg_rst_n``, ``trst_n``
+     - fails: ``out_valid`` unknown at 334.8 ns
+   * - ``no_register_reset``
+     - ``rst_n``, ``trst_n``
+     - fails: ``reg_ack`` unknown at 340.0 ns
+   * - ``no_tap_reset``
+     - ``rst_n``, ``reg_rst_n``
+     - fails: ``tdo`` unknown at 375.0 ns
+
+Unlike the RTL, the netlist shows a missing TAP reset, because its gates carry the unknown TAP state to ``tdo`` where the RTL's conditional statements resolve it to low.
+
+.. list-table:: ``flat-timing`` in ns (35 to 40 s for the eight sessions)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, mbist
+     - slow
+     - 0.974
+     - 0
+     - 0.108
+     - 0
+   * - func, mbist
+     - fast
+     - 3.407
+     - 0
+     - 0.047
+     - 0
+   * - shift, capture
+     - slow
+     - 3.667
+     - 0
+     - 0.108
+     - 0
+   * - shift, capture
+     - fast
+     - 4.309
+     - 0
+     - 0.047
+     - 0
+
+Every driver was annotated. The worst setup path at the slow corner lies inside lane 1, from ``u_config.k_mant[21]`` to ``u_corrector.two_multipliers.u_scale.tree[0].sum[151]``. Its 0.974 ns compares with 0.873 ns in the lane's own run against its port budgets and 1.012 ns in the top's own run against the lane's Liberty view. The worst hold paths end at the working-set SRAMs, with the same slack as in the top's own run. The test modes are limited by ``trst_n`` and ``tdo`` against their 20 ns budgets.
+
+The target was seen to fail three ways. Without a routed top it stops before any session (``flat timing: no SPEF at build/tbims/final/tbims.spef``). With the lane's SPEF at four times its capacitance, func at the slow corner gives a setup WNS of -6.827 ns and the target fails. With the top's SPEF read under a lane instance, the session stops on a net that leaves the instance.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The simulations have no delays, so they show function and reset behaviour, not timing. Timing rests on the flat run.
+- The SRAMs are the bench's models, not the PDK's, so a fault is injected into the model and each run holds one stuck-at bit. MBIST's coverage of other fault types is not measured.
+- Both corners read the flow's one SPEF of each level, which is extracted at nominal RC. Sign-off extracts each corner on its own, so its slow corner will be somewhat slower than the figures above.
+- The flow's final netlists leave out the antenna and edge diodes that the SPEFs name (about 1.1 fF each). Their pin loads are missing from the flat run, which warns about each.
+- The port budgets are counted from the mean clock arrival of all registers, the lanes' included, while the top's own run counts only its own.

@@ -1,0 +1,47 @@
+# setup and hold of the top with its four lanes flattened, one mode at one corner
+
+foreach lef $::env(LEFS) { read_lef $lef }
+foreach lib $::env(LIBS) { read_liberty $lib }
+
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier tbims
+
+# parasitics of each level; the lane's own SPEF is read once for every instance
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+foreach lane $lanes {
+  if {![string match tbims_lane* [get_property [get_cells $lane] ref_name]]} {
+    error "flat timing: $lane is no lane instance in $::env(TOP_NETLIST)"
+  }
+}
+proc read_parasitics {lanes} {
+  read_spef $::env(TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(LANE_SPEF)
+  }
+}
+read_parasitics $lanes
+
+# The port budgets need the propagated tree before the SDC is read, and the SDC's loads count only once
+# the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $lanes
+
+# every driver must carry parasitics from one of the two SPEFs
+with_output_to_variable annotation { report_parasitic_annotation }
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+set report $::env(REPORT)
+report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $report
+puts [string trim $annotation]
+
+puts "flat $::env(MODE) $::env(CORNER): setup wns [format %.3f [sta::worst_slack -max]]\
+ tns [format %.3f [sta::total_negative_slack -max]]\
+ hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]\
+ unannotated $unannotated partial $partial"
