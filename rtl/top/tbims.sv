@@ -79,6 +79,11 @@ module tbims (
   logic [3:0]       lane_ro_bank;
   logic [3:0]       lane_clear_start;
 
+  // configuration, one register stage for each lane
+  logic [3:0]       lane_cfg_enable;
+  logic [3:0][23:0] lane_k_mant;
+  logic [3:0][4:0]  lane_k_shift;
+
   // lane outputs and their top registers
   logic [3:0]       lane_ro_valid;
   logic [3:0][8:0]  lane_ro_bin;
@@ -273,6 +278,20 @@ module tbims (
     end
   end
 
+  // K reaches the far lanes over most of the strip, so each lane takes it
+  // from a register of its own beside its configuration pins
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_cfg_enable <= '1;
+      lane_k_mant <= '0;
+      lane_k_shift <= '0;
+    end else begin
+      lane_cfg_enable <= cfg_enable;
+      lane_k_mant <= {4{k_mant}};
+      lane_k_shift <= {4{k_shift}};
+    end
+  end
+
   // MBIST command, one register stage for each lane and for the datapath;
   // the working set takes part in the port A pass only
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -340,9 +359,9 @@ module tbims (
     .ro_data     (lane_ro_data[0]),
     .ro_sat      (lane_ro_sat[0]),
     .lane_ready  (lane_ready[0]),
-    .cfg_enable  (cfg_enable[0]),
-    .cfg_k_mant  (k_mant),
-    .cfg_k_shift (k_shift),
+    .cfg_enable  (lane_cfg_enable[0]),
+    .cfg_k_mant  (lane_k_mant[0]),
+    .cfg_k_shift (lane_k_shift[0]),
     .stat_late   (lane_stat_late[0]),
     .stat_sat    (lane_stat_sat[0]),
     .bist_en     (lane_bist_en[0]),
@@ -380,9 +399,9 @@ module tbims (
     .ro_data     (lane_ro_data[1]),
     .ro_sat      (lane_ro_sat[1]),
     .lane_ready  (lane_ready[1]),
-    .cfg_enable  (cfg_enable[1]),
-    .cfg_k_mant  (k_mant),
-    .cfg_k_shift (k_shift),
+    .cfg_enable  (lane_cfg_enable[1]),
+    .cfg_k_mant  (lane_k_mant[1]),
+    .cfg_k_shift (lane_k_shift[1]),
     .stat_late   (lane_stat_late[1]),
     .stat_sat    (lane_stat_sat[1]),
     .bist_en     (lane_bist_en[1]),
@@ -420,9 +439,9 @@ module tbims (
     .ro_data     (lane_ro_data[2]),
     .ro_sat      (lane_ro_sat[2]),
     .lane_ready  (lane_ready[2]),
-    .cfg_enable  (cfg_enable[2]),
-    .cfg_k_mant  (k_mant),
-    .cfg_k_shift (k_shift),
+    .cfg_enable  (lane_cfg_enable[2]),
+    .cfg_k_mant  (lane_k_mant[2]),
+    .cfg_k_shift (lane_k_shift[2]),
     .stat_late   (lane_stat_late[2]),
     .stat_sat    (lane_stat_sat[2]),
     .bist_en     (lane_bist_en[2]),
@@ -460,9 +479,9 @@ module tbims (
     .ro_data     (lane_ro_data[3]),
     .ro_sat      (lane_ro_sat[3]),
     .lane_ready  (lane_ready[3]),
-    .cfg_enable  (cfg_enable[3]),
-    .cfg_k_mant  (k_mant),
-    .cfg_k_shift (k_shift),
+    .cfg_enable  (lane_cfg_enable[3]),
+    .cfg_k_mant  (lane_k_mant[3]),
+    .cfg_k_shift (lane_k_shift[3]),
     .stat_late   (lane_stat_late[3]),
     .stat_sat    (lane_stat_sat[3]),
     .bist_en     (lane_bist_en[3]),
