@@ -92,7 +92,7 @@ top = {
     },
     "spec": "doc/specification.rst",
     "model": "model/tbims_model.py",
-    "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+    "macros": ["tbims_lane", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
     "platform": "ihp-sg13g2",
     "flow": {"config": "flow/tbims/config.mk", "sdc": ["constraints/tbims/func.sdc"]},
     "goal": {"figure": "bench_deconv_cycles", "claimed": None},

@@ -98,6 +98,7 @@
   "spec": "doc/specification.rst",
   "model": "model/tbims_model.py",
   "macros": [
+    "tbims_lane",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],

@@ -46,7 +46,9 @@ Clocks and modes
 
 The lane has ``clk`` alone. In ``func`` and ``mbist`` the three clocks are asynchronous. In the test modes
 ``clk`` and ``reg_clk`` come from one tester edge and are timed against each other, and ``tck`` stays
-asynchronous to both. The BIST paths into every macro are timed at the core period in ``func`` and in
+asynchronous to both. The flow's own constraints take ``reg_clk`` as asynchronous, so the layout delays the
+root of its tree to the core clock's latency and repairs hold once more in capture mode (see the
+floorplan). The BIST paths into every macro are timed at the core period in ``func`` and in
 ``mbist`` alike, so the two modes differ only in name and report.
 
 Every clock has an uncertainty of 0.26 ns for setup and 0.05 ns for hold. Cells and nets are derated by
@@ -155,28 +157,25 @@ configuration reach the far lanes over up to 4 mm. At placement, buffered wire o
 0.6 ns per mm at the slow corner, so the longest of these, at 2.4 ns plus a register's 0.5 ns, fits the
 top's 5.22 ns with room for the clock skew between the levels.
 
-.. list-table:: Placed figures at the slow corner (func)
+``K`` and the lane enables pass a register of each lane placed over it, as the broadcast passes one under
+it, so every lane input comes from a register beside its pin and no lane interface depends on where the
+top places the unit that drives it. The routed top, timed with the routed lane's views, keeps most of the
+period on each of these paths.
+
+.. list-table:: Routed slack at the slow corner (func), against the lane's view
    :header-rows: 1
 
    * - Path
-     - Measured
-     - Budget
-   * - lane pin to register, setup included (lane model)
-     - 0.54 to 0.74 ns
-     - 3.21 ns
-   * - ``cfg_k_mant`` at the pin of lane 3, from the K divider
-     - 4.57 ns
-     - 5.22 ns
+     - Slack
+   * - ``cfg_k_mant`` at the pin of lane 3, from its register over the lane
+     - 6.85 ns
    * - ``cfg_k_mant`` at the pin of lane 0
-     - 3.57 ns
-     - 5.22 ns
-   * - ``seq_start``, ``bist_addr`` at lane 3 (registered beside it)
-     - 0.75 ns, 1.41 ns
-     - 5.22 ns
-   * - ``ro_data`` from lane 3, arrival at its top register
-     - 2.18 ns
-     - 7.87 ns (required)
-
-The ``cfg_k_mant`` bus leaves the K divider without a register beside the lanes and keeps only 0.65 ns of
-its budget at lane 3. It is the one lane interface whose margin depends on where the top places the
-divider.
+     - 6.75 ns
+   * - ``seq_start`` at lane 3, from its register under the lane
+     - 6.67 ns
+   * - ``bist_addr`` at lane 3
+     - 7.20 ns
+   * - ``ro_data`` from lane 3 to its top register
+     - 6.88 ns
+   * - ``ro_data`` from lane 0 to its top register
+     - 7.00 ns

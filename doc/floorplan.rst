@@ -8,7 +8,7 @@ lane's readout column faces the centre. ``flow/floorplan.py`` derives every size
 synthesized netlist of each level and writes the die, the macro placement and the pin placement; the Tcl
 that it writes finds macros and ports by name pattern when the flow runs it.
 
-.. image:: images/tbims_placed.png
+.. image:: images/tbims_routed.png
 
 Lane
 ----
@@ -16,11 +16,11 @@ Lane
 The core is sized for a starting utilization of 52%, cells and SRAMs over core. Its height is chosen so
 that the strip comes out at 5:1: with the lane core area A, the lane height H solves
 
-   80 + 40 + 2 x 30 + 2 x 60 + (2 x 784.48 + 280) + 4 A / H = 5 (H + 90 + 60)
+   80 + 40 + 2 x 30 + 2 x 60 + (2 x 784.48 + 280) + 4 A / H = 5 (H + 100 + 80)
 
 which holds the west and east columns, the channels between lanes 0 and 1 and between lanes 2 and 3, the
-channels beside the centre region, the centre region itself and the north and south channels. The width is then A / H, rounded up to whole sites, and the height to whole
-rows. A margin of 7.68 by 7.56 um lies between core and die.
+channels beside the centre region, the centre region itself and the north and south channels. The width
+is then A / H, rounded up to whole sites, and the height to whole rows. A margin of 7.68 by 7.56 um lies between core and die.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +32,15 @@ rows. A margin of 7.68 by 7.56 um lies between core and die.
    * - SRAM area (two ``RM_IHPSG13_2P_512x32_c2_bm_bist``)
      - 301,300 um2
    * - core
-     - 895.7 x 1001.7 um (897,200 um2)
+     - 913.0 x 982.8 um (897,300 um2)
    * - die
-     - 911.0 x 1016.8 um
+     - 928.3 x 997.9 um
    * - SRAM halo
      - 20 um
    * - logic column beside the banks
-     - 190 um wide, full height
+     - 207 um wide, full height
    * - band between the banks
-     - 685.5 x 522 um
+     - 685.5 x 503 um
 
 Both banks lie against the west side, the outer side of lane 0. The north bank is upright with its pins
 facing south, and the south bank is flipped (MX) with its pins facing north, so both pin edges face the
@@ -52,6 +52,10 @@ The grid is Metal1 rails under TopMetal1 straps (2.2 um every 75.6 um), and Meta
 12 um) across each bank's upright Metal4 supply pins. Metal5 runs the same way as the rails, so it
 carries straps only over the banks. Signals route on Metal2 to Metal5.
 
+The lane is placed at a target density of 0.60, with a site of padding either side of each cell. At 0.62
+without padding the corner where the band meets the logic column came one track over the global router's
+capacity.
+
 Top
 ---
 
@@ -61,11 +65,11 @@ Top
    * - Figure
      - Value
    * - die
-     - 5808.5 x 1183.1 um (4.91:1)
+     - 5877.6 x 1198.3 um (4.91:1)
    * - west column, east column
      - 80 um, 40 um
    * - south channel, north channel
-     - 60.5 um, 90.7 um
+     - 83.2 um, 102.1 um
    * - channels between lanes 0 and 1, and between lanes 2 and 3
      - 30 um
    * - channels between lanes 1 and 2 and the centre region
@@ -73,7 +77,8 @@ Top
    * - centre region
      - 1849 um: two columns of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with a 280 um gap
    * - SRAM halo, lane halo
-     - 40 um, 4 um
+     - 40 um on the pin edge, the ends and the far corners of an SRAM, 4 um elsewhere on its far edge and
+       around a lane
 
 The north row of the working set is upright with its pins facing south and the south row is flipped, so
 both face the logic band between the rows. Every wire between the north channel and that band passes
@@ -82,18 +87,105 @@ through the gap between the columns, which also holds the summer and the output 
 of the south edge, ``gate_out`` on the east edge, and the register port, TAP, scan and ``rst_n`` on the
 west edge.
 
-The south channel and the channels beside the centre region were first 45 um and 30 um. Every wire
-between the south channel and the centre band must turn north beside the centre region, because the
-south row of the working set blocks Metal2 to Metal4, and the lanes' views block every layer up to
-TopMetal1. At those widths the first global route of the top overflowed on 1,358 gcell edges (2,306 in
-all), most of it vertical, beside the columns of lanes 0 and 1. At 60 um it overflows on 1,136 edges
-(1,536 in all), still in the channels on either side of lane 1. The nets that crowd them are the register
-port buses between the front end in the west column and the register block, and the sequence broadcast
-to lanes 0 and 1.
+The lanes' views block every layer up to TopMetal1, and the south row of the working set blocks Metal2 to
+Metal4. A wire can therefore pass between the north and south channels only in the narrow channels
+between the lanes, beside the centre region or in the gap. The floorplan keeps the top's logic where its
+wires need no such crossing.
+
+Channels
+~~~~~~~~
+
+The channels are sized from the buses that run along them. Along each half of the strip the south
+channel carries the sequence broadcast (67 bits), the register-port crossing between the west column and
+the register block (72 bits) and the TAP's MBIST handshake and status (16 bits), beside the event pin
+registers of each lane. The north channel carries the readout and status of two lanes (about 100 bits),
+``K`` and the lane enables (31 bits), the MBIST command (18 bits) and, once the top is stitched, eight scan
+chains into the two lanes and back (16 wires). With the global router's layer adjustments a micron of
+channel height offers about 3.2 horizontal tracks, on Metal3 and Metal5 together, so the south channel
+needs about 80 um and the north channel about 100 um to keep their use between 50% and 60%. At 60 um the
+south channel overflowed under lanes 0 and 1, and at 90 um the north channel came a track over at the
+east end of lane 1 once the scan chains were stitched. The narrow channels carry only the few wires that
+cross the strip (clock, reset, scan enable), and placement blockages keep cells out of them and out of
+the channels beside the centre region.
+
+The map below shows, for each 7.2 um gcell of the top's global route, the share of the router's tracks,
+after its layer adjustments, that the route guides cross, from white through yellow to red at full use.
+It is drawn from the route guides by ``flow/congestion_map.py`` and is an estimate: the router itself
+reports no edge over its capacity. The channels under and over the lanes, the gap and the register block
+at its foot are the busiest places.
+
+.. image:: images/tbims_congestion.png
+
+The far edge of an SRAM, which has no pins, keeps only the common macro halo, so that the south channel
+under the working set can hold logic. Its two corners keep the full halo, because the wires that pass
+the row turn round them into the gap, and cells placed there overflowed the router by a track.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` writes placement guides into the macro placement script. Each guide is a region
+with a group of cells found by query: by name for the units, and by connection for the registers of each
+lane, which are those that drive only that lane's pins or take its outputs. Each unit's guide also takes
+in the logic that feeds nothing but the unit. The guides steer global placement alone and are released
+before repair (``flow/release_guides.tcl``), because the legalizer keeps every other cell out of a
+region, and port, repair and clock buffers join no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Cells
+     - Place
+   * - ``south_0`` to ``south_3``
+     - event pin registers, sequence broadcast, ``ro_start``, ``ro_bank`` and ``clear_start`` registers
+       of each lane
+     - south channel under the lane
+   * - ``north_0`` to ``north_3``
+     - readout, status, configuration (``K``, enable) and MBIST command registers of each lane
+     - north channel over the lane
+   * - ``west``
+     - register-port front end, TAP and their reset synchronizers
+     - west column
+   * - ``centre_south``
+     - sequence generator
+     - south channel under the centre region, and the gap up to the middle of the band
+   * - ``gap``
+     - register block
+     - the gap between the working-set columns, up to the middle of the band
+
+The sequence generator stands under the centre region, from where the broadcast runs along the south
+channel to every lane without turning into the narrow channels. The register block stands in the gap
+above it, and its crossing to the west column leaves down the gap and along the south channel. Its read
+multiplexer gathers some 450 bits: packed into the channel beside the generator it made a wall of
+horizontal overflow across the channel, and with frame control there as well the cluster came two tracks
+over at the mouth of the gap. Frame control and the datapath are placed freely in the centre band.
 
 TopMetal2 straps, 4 um wide every 48 um, run along the strip and land on the lanes' TopMetal1 pins. At
 4 um they stay under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. The six
 supply taps per rail are not placed yet.
+
+Clock trees
+~~~~~~~~~~~
+
+Each lane's tree is built and routed at lane level, and the lane's timing views, written from the routed
+lane one corner a session, carry its insertion delay. The top's tree starts at ``clk`` in the middle of
+the south edge and is balanced against that delay, so a lane's pin latency plus its own latency equals
+the latency of the top's registers. Only the trunk of the top's tree keeps the double-spaced rule of the
+tree builder, since the rule on the gated branches filled the corner where the readout buses turn into
+the gap. The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture
+``reg_clk`` comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain
+of buffers that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and
+hold is then repaired in capture mode at both corners.
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+The lane's views carry no antenna values, so a net that crosses the lane's edge can break the antenna
+rule in the merged layout while the checker at either level passes. Before global routing a diode
+(``sg13g2_antennanp``) is placed beside every input port of each level and beside every cell input that a
+lane drives, and a buffer is put on any port that still meets logic after scan stitching. After global
+routing, diodes are added wherever a net comes within a tenth of the antenna limit, since the router's
+check reads a little under the sign-off one.
 
 Scan
 ----
@@ -102,8 +194,8 @@ Every flip-flop but the TAP's becomes its scan twin after the floorplan (``flow/
 ``SCE`` on ``scan_en``. Until the chains are stitched, ``SCD`` takes the net of ``D``. In the lane,
 ``flow/scan_stitch.tcl`` then stitches the flops after global placement into four segments of equal
 length, branch by branch of the clock and in a serpentine by place within a branch. A lockup latch
-follows each change of branch and closes each segment at its ``scan_out`` pin. The top's chains are not
-stitched yet.
+follows each change of branch and closes each segment at its ``scan_out`` pin. At the top the same script
+runs after global placement and stitches sixteen chains through the top's flops and the lanes' segments.
 
 ``flow/check_floorplan.py`` holds each placed DEF to these figures: utilization, halos, macro
 orientation, pin edges and layers, supply pin layer, routing layers, scan flops and, in the lane, the

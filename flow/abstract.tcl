@@ -1,13 +1,26 @@
-# lane views for the top: LEF and one Liberty per corner, each corner in a session of its own
+# views of a level for the level above: LEF and one Liberty per corner, each corner in a session of its own
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
 
-# The views are written from the clock alone. The partition SDC's driving cell on clk would be counted
-# into every arc of the model, and its port budgets belong to the top's side.
-create_clock -name clk -period 8.695 [get_ports clk]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The views are written from the clocks alone. A driving cell on a clock port would be counted into every
+# arc of the model, and the port budgets belong to the level above.
+set clocks {clk 8.695 reg_clk 40.0 tck 50.0}
+foreach {name period} $clocks {
+  if {[llength [get_ports -quiet $name]]} { create_clock -name $name -period $period [get_ports $name] }
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# a routed level carries its clock tree's latency into the model, and is extracted
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNER)
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEWS)/$::env(DESIGN)_$corner.lib

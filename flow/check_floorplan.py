@@ -19,6 +19,7 @@ TARGETS = {
     "lane": {
         "utilization": (0.50, 0.70),
         "halo": 20.0,
+        "far_halo": 20.0,
         "supply_layer": "TopMetal1",
         "scan_excluded": (),
         "chains": 4,
@@ -30,8 +31,10 @@ TARGETS = {
     "top": {
         "utilization": (0.30, 0.85),
         "halo": 40.0,
+        "far_halo": 4.0,
         "supply_layer": "TopMetal2",
-        "scan_excluded": ("u_tap",),
+        # the TAP holds the test controls; the flop beside each scan_out pin closes its chain
+        "scan_excluded": ("u_tap", "scan_out_flop_"),
         "chains": 0,
         "edges": [
             ("south", r"^(clk|ev[0-3]_.*)$"),
@@ -177,7 +180,7 @@ def check(level, def_path, settings_path):
     sizes = lef_sizes([os.path.join(PLATFORM_DIR, "lef", "sg13g2_stdcell.lef"),
                        os.path.join(SRAM_DIR, "lef", LANE_SRAM + ".lef"),
                        os.path.join(SRAM_DIR, "lef", TOP_SRAM + ".lef"),
-                       "build/tbims_lane/abstract/tbims_lane.lef"])
+                       os.environ.get("LANE_LEF", "build/tbims_lane/views/tbims_lane.lef")])
     die, rows, components, pins, nets = read_def(def_path)
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + 3.78)
@@ -198,13 +201,16 @@ def check(level, def_path, settings_path):
     if not low <= utilization <= high:
         misses.append(f"utilization {utilization:.3f} outside {low} to {high}")
 
-    # halos: no cell within the halo of an SRAM
+    # halos: no cell within the halo of an SRAM, which is narrower on its far edge (north of an upright
+    # SRAM, south of a flipped one) away from its corners
     halo = targets["halo"]
+    far = targets["far_halo"]
     for macro in macros:
         if not macro[1].startswith("RM_IHPSG13_"):
             continue
         width, height = sizes[macro[1]]
-        box = (macro[2] - halo, macro[3] - halo, macro[2] + width + halo, macro[3] + height + halo)
+        south, north = (far, halo) if macro[4] in ("FS", "S") else (halo, far)
+        box = (macro[2] - halo, macro[3] - south, macro[2] + width + halo, macro[3] + height + north)
         inside = [c[0] for c in cells if box[0] < c[2] + 0.1 and c[2] + sizes[c[1]][0] - 0.1 > box[0]
                   and c[2] < box[2] - 0.1 and c[3] < box[3] - 0.1 and c[3] + 3.78 > box[1] + 0.1]
         if inside:

@@ -28,8 +28,8 @@ LANE_COLUMN_MIN = 150.0
 STRIP_ASPECT = 5.0
 WEST_COLUMN = 80.0
 EAST_COLUMN = 40.0
-NORTH_CHANNEL = 90.0
-SOUTH_CHANNEL = 60.0
+NORTH_CHANNEL = 100.0
+SOUTH_CHANNEL = 80.0
 LANE_CHANNEL = 30.0
 # beside the centre region every wire between the south channel and the centre band turns north, since
 # the south row of the working set blocks Metal2 to Metal4; at 30 um this channel overflowed
@@ -37,6 +37,11 @@ CENTRE_CHANNEL = 60.0
 CENTRE_GAP = 280.0
 TOP_SRAM_HALO = 40.0
 LANE_HALO = 4.0
+LANE_SOUTH_PINS = ["ev_*", "seq_*", "ro_start", "ro_bank", "clear_start"]
+LANE_NORTH_PINS = ["cfg_*", "bist_*", "ro_valid", "ro_bin*", "ro_data*", "ro_sat", "lane_ready", "stat_*"]
+WEST_UNITS = ["u_reg_front.*", "u_front_reset.*", "u_tap.*", "u_tap_reset.*"]
+CENTRE_SOUTH_UNITS = ["u_seqgen.*"]
+GAP_UNITS = ["u_regs.*"]
 TOP_MARGIN = (7.68, 7.56)
 
 
@@ -167,6 +172,94 @@ proc put {name x y orientation} {
 """
 
 
+REGION_PROCS = """\
+proc instances_named {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend found $inst; break }
+    }
+  }
+  return $found
+}
+
+proc is_register {inst} {
+  string match sg13g2_*df* [[$inst getMaster] getName]
+}
+
+# registers that drive only this lane's pins of the given names, and registers that take them
+proc lane_registers {lane patterns} {
+  set found {}
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} { set wanted 1; break }
+    }
+    set net [$iterm getNet]
+    if {!$wanted || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $lane || ![is_register $inst]} continue
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+        if {[lsort -unique $loads] eq [list $lane]} { lappend found $inst }
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        lappend found $inst
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# adds the logic that feeds nothing but the given cells, so that it is placed with them
+proc with_own_logic {members} {
+  set inside [dict create]
+  foreach inst $members { dict set inside [$inst getName] 1 }
+  set work $members
+  while {[llength $work]} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[dict exists $inside [$driver getName]] || [[$driver getMaster] isBlock] || [is_register $driver]} continue
+        set own 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} { set own 0 }
+          }
+        }
+        if {$own} {
+          dict set inside [$driver getName] 1
+          lappend members $driver
+          lappend work $driver
+        }
+      }
+    }
+  }
+  return $members
+}
+
+# the placer keeps the members inside the boxes; other cells may use them too
+proc guide {name boxes members} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts "guide $name: [llength $members] cells"
+}
+
+"""
+
+
 def write(out, name, text):
     with open(os.path.join(out, name), "w") as handle:
         handle.write(text)
@@ -270,7 +363,46 @@ def top_floorplan(args, sizes):
         f"put [lindex $banks 3] {right_column:.3f} {band_high - sram[1]:.3f} R0",
         "",
     ]
-    macros_tcl = MACRO_PROCS + "\n".join(lines)
+    # Each lane's own registers stand in the channel beside its pins: the event pin registers and the
+    # sequence broadcast under it, and the readout, status, configuration and MBIST registers over it.
+    # The register port front end and the TAP stay in the west column with their pins.
+    lane_top = band_low + lane[1]
+    lines += [
+        "# registers beside their lanes and pins",
+        "set lanes [lmap name [macros_of tbims_lane] { $::block findInst $name }]",
+    ]
+    for index, lane_x in enumerate(lanes):
+        low, high = lane_x, lane_x + lane[0]
+        lines.append(f"guide south_{index} {{{{{low:.3f} {core[1]:.3f} {high:.3f} {band_low - LANE_HALO:.3f}}}}} "
+                     f"[with_own_logic [lane_registers [lindex $lanes {index}] {{{' '.join(LANE_SOUTH_PINS)}}}]]")
+        lines.append(f"guide north_{index} {{{{{low:.3f} {lane_top + LANE_HALO:.3f} {high:.3f} {core[3]:.3f}}}}} "
+                     f"[with_own_logic [lane_registers [lindex $lanes {index}] {{{' '.join(LANE_NORTH_PINS)}}}]]")
+    # The narrow channels between the lanes, and beside the centre region, hold no cells: their tracks
+    # are left to the few wires that must cross the strip, and repair buffers go to the long channels.
+    lines.append("")
+    lines.append("# no cells between the lanes")
+    edges = [(lane_x, lane_x + lane[0]) for lane_x in lanes] + [(centre_low, centre_high)]
+    edges.sort()
+    for (_, west_edge), (east_edge, _) in zip(edges, edges[1:]):
+        lines.append(f"odb::dbBlockage_create $::block {{*}}[lmap value {{{west_edge:.3f} {band_low:.3f} "
+                     f"{east_edge:.3f} {lane_top:.3f}}} {{ ord::microns_to_dbu $value }}]")
+    # The sequence generator stands in the south channel under the centre region, from where the broadcast
+    # runs along the channel to every lane without turning into the narrow channels beside the lanes. The
+    # register block stands in the gap between the working-set columns above it, since its read
+    # multiplexer gathers some 450 bits and, packed into the channel, made a wall of overflow across it.
+    gap = (centre_low + sram[0] + TOP_SRAM_HALO, centre_high - sram[0] - TOP_SRAM_HALO)
+    gap_box = f"{{{gap[0]:.3f} {core[1]:.3f} {gap[1]:.3f} {(band_low + band_high) / 2:.3f}}}"
+    lines.append(f"guide centre_south {{{{{centre_low:.3f} {core[1]:.3f} {centre_high:.3f} {band_low - LANE_HALO:.3f}}} "
+                 f"{gap_box}}} [with_own_logic [instances_named {{{' '.join(CENTRE_SOUTH_UNITS)}}}]]")
+    lines.append(f"guide gap {{{gap_box}}} [with_own_logic [instances_named {{{' '.join(GAP_UNITS)}}}]]")
+    lines.append("")
+    lines.append("# units of the centre and of the west column")
+    lines += [
+        f"guide west {{{{{core[0]:.3f} {core[1]:.3f} {lanes[0] - LANE_HALO:.3f} {core[3]:.3f}}}}} "
+        f"[with_own_logic [instances_named {{{' '.join(WEST_UNITS)}}}]]",
+        "",
+    ]
+    macros_tcl = MACRO_PROCS + REGION_PROCS + "\n".join(lines)
 
     # the column of each lane: east of its banks for lanes 0 and 1, west of them for the mirrored pair
     lane_column = lane[0] - (sizes[LANE_SRAM][0] + LANE_MARGIN[0] + LANE_SRAM_HALO)
@@ -305,6 +437,11 @@ def top_floorplan(args, sizes):
         "lane_y": band_low,
         "centre": [centre_low, centre_high],
         "sram_halo_um": TOP_SRAM_HALO,
+        "blocks": {
+            "lanes": [[lane_x, band_low, round(lane_x + lane[0], 3), round(lane_top, 3)] for lane_x in lanes],
+            "srams": [[x, y, round(x + sram[0], 3), round(y + sram[1], 3)]
+                      for x in (centre_low, right_column) for y in (band_low, round(band_high - sram[1], 3))],
+        },
         "aspect": round((die[2] - die[0]) / (die[3] - die[1]), 2),
     }
     return die, core, macros_tcl, pins, figures, (LANE_HALO, TOP_SRAM_HALO)

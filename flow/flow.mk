@@ -1,17 +1,24 @@
-# layout of the lane partition and the top; each stage keeps its database under build/
+# layout of the lane partition and the top; each stage keeps its database under $(BUILD)/LEVEL/results
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 4
 PYTHON ?= python3
+BUILD ?= build
 export PDK_ROOT ?= /opt/pdk
 
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Long steps may be held to a set of cores, for example PIN='taskset -c 8-11'.
+PIN ?=
+
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-	WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(THREADS) DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2" \
-	$(FLOW_TOOL_VARS)
-results = build/$(1)/results/ihp-sg13g2/$(1)/base
+orfs = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)/$(1)) LAYOUT_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+layout_run = $(PIN) $(LAYOUT_RUN)
 
 # Liberty of one corner: cells, then the named macros
 CELL_CORNER_slow = slow_1p08V_125C
@@ -22,29 +29,89 @@ SRAM_CORNER_typ = typ_1p20V_25C
 SRAM_CORNER_fast = fast_1p32V_m55C
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
 	$(foreach macro,$(2),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
+CORNERS_ALL = slow typ fast
+MODES = func mbist shift capture
 
 LANE_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef
+
+LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/rows.tcl flow/tracks.tcl \
+	flow/fastroute.tcl flow/release_guides.tcl
+
+# The register-port clock's tree is delayed to this much under the core clock's latency, since the two are
+# timed against each other in the test modes. Hold in capture mode is repaired with placement estimates,
+# which read a few tens of ps over the routed fast corner on the crossings, hence the wider margin.
+TEST_CLOCK_LEAD = 0.2
+TEST_HOLD_MARGIN = 0.15
+
+# stage_rules: level, results folder, SRAM name, views of a hardened block inside
+# Each stage starts from the database of the one before, so a change reruns only the stages after it.
+define stage_rules
+$(2)/4_cts.odb: $(2)/3_place.odb flow/post_cts.tcl flow/test_clocks.tcl
+	$$(call orfs,$(1)) do-cts
+	DATABASE=$$@ SDC=constraints/$(1)/capture.sdc PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SLACK_MARGIN=$(TEST_HOLD_MARGIN) \
+	  TEST_CLOCK_LEAD=$(TEST_CLOCK_LEAD) \
+	  LIBS_SLOW="$$(call corner_libs,slow,$(3)) $$(if $(4),$(4)_slow.lib)" \
+	  LIBS_FAST="$$(call corner_libs,fast,$(3)) $$(if $(4),$(4)_fast.lib)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" $$(layout_run) flow/test_clocks.tcl > $(2)/4_2_test_clocks.log 2>&1
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flow/edge_diodes.tcl \
+	  flow/antennas.tcl
+	rm -f $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/congestion*.rpt
+	$$(call orfs,$(1)) do-5_1_grt
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(2)/6_final.odb: $(2)/5_route.odb
+	$$(call orfs,$(1)) do-finish
+
+$(2)/6_final.gds: $(2)/6_final.odb
+	$$(call orfs,$(1)) do-gds
+endef
+
+# final files of a level, under the names that sign-off and the hand-off read
+define final_rules
+$(BUILD)/$(1)/final/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/final/$(1).def: $(2)/6_final.odb
+	mkdir -p $$(@D)
+	cp $(2)/6_final.def $$@
+	cp $(2)/6_final.v $$(@D)/$(1).v
+	cp $(2)/6_final.spef $$(@D)/$(1).spef
+	cp $(2)/6_final.sdc $$(@D)/$(1)_flow.sdc
+endef
 
 # lane partition
 LANE_FILES ?= $(call design_files,tbims_lane)
 LANE_RESULTS = $(call results,tbims_lane)
 LANE_CONSTRAINTS = $(wildcard constraints/tbims_lane/*)
-LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/rows.tcl flow/tracks.tcl \
-	flow/fastroute.tcl
 LANE_FLOW_SCRIPTS = flow/tbims_lane/config.mk flow/pdn_lane.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+LANE_FINAL = $(BUILD)/tbims_lane/final
+LANE_ROUTED_VIEWS = $(BUILD)/tbims_lane/views
+# the top is synthesized and timed against these; the placed views of lane-abstract serve for a quick run
+LANE_VIEWS ?= $(LANE_ROUTED_VIEWS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract
-lane-synth: build/tbims_lane/synth/tbims_lane.v
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-cts lane-groute lane-route lane-final lane-views
+lane-synth: $(BUILD)/tbims_lane/synth/tbims_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
-lane-place: $(LANE_RESULTS)/3_place.odb build/tbims_lane/tbims_lane_placed.def doc/images/tbims_lane_placed.png
-lane-abstract: build/tbims_lane/abstract/tbims_lane.lef
+lane-place: $(LANE_RESULTS)/3_place.odb $(BUILD)/tbims_lane/tbims_lane_placed.def doc/images/tbims_lane_placed.png
+lane-abstract: $(BUILD)/tbims_lane/abstract/tbims_lane.lef
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-groute: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.def $(LANE_FINAL)/timing.txt
+lane-views: $(LANE_ROUTED_VIEWS)/tbims_lane.lef
 
-build/tbims_lane/synth/tbims_lane.v: $(LANE_FILES) tools/synth.tcl $(LANE_CONSTRAINTS)
-	$(call run_synthesis,tbims_lane,$(LANE_FILES),constraints/tbims_lane/flow.sdc,build/tbims_lane/synth,$(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,$(SRAM_DIR)/lef/$(LANE_SRAM).lef,)
+$(BUILD)/tbims_lane/synth/tbims_lane.v: $(LANE_FILES) tools/synth.tcl $(LANE_CONSTRAINTS)
+	$(call run_synthesis,tbims_lane,$(LANE_FILES),constraints/tbims_lane/flow.sdc,$(BUILD)/tbims_lane/synth,$(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,$(SRAM_DIR)/lef/$(LANE_SRAM).lef,)
 
-$(LANE_RESULTS)/2_floorplan.odb: build/tbims_lane/synth/tbims_lane.v $(LANE_FLOW_SCRIPTS)
-	$(PYTHON) flow/floorplan.py lane --netlist $< --out build/tbims_lane/floorplan
+$(LANE_RESULTS)/2_floorplan.odb: $(BUILD)/tbims_lane/synth/tbims_lane.v $(LANE_FLOW_SCRIPTS)
+	$(PYTHON) flow/floorplan.py lane --netlist $< --out $(BUILD)/tbims_lane/floorplan
 	mkdir -p $(LANE_RESULTS)
 	cp $< $(LANE_RESULTS)/1_2_yosys.v
 	cp constraints/tbims_lane/flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
@@ -53,39 +120,50 @@ $(LANE_RESULTS)/2_floorplan.odb: build/tbims_lane/synth/tbims_lane.v $(LANE_FLOW
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
 	$(call orfs,tbims_lane) do-place
 
-build/tbims_lane/tbims_lane_placed.def: $(LANE_RESULTS)/3_place.odb
-	DATABASE=$< DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl
+$(eval $(call stage_rules,tbims_lane,$(LANE_RESULTS),$(LANE_SRAM)))
+$(eval $(call final_rules,tbims_lane,$(LANE_RESULTS)))
 
-build/tbims_lane/abstract/tbims_lane.lef: $(LANE_RESULTS)/3_place.odb flow/abstract.tcl
+$(BUILD)/tbims_lane/tbims_lane_placed.def: $(LANE_RESULTS)/3_place.odb
+	DATABASE=$< DEF=$@ $(layout_run) flow/write_def.tcl
+
+# placed views, for a first run of the top before the lane is routed
+$(BUILD)/tbims_lane/abstract/tbims_lane.lef: $(LANE_RESULTS)/3_place.odb flow/abstract.tcl
 	mkdir -p $(dir $@)
-	$(foreach corner,slow typ fast,DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims_lane \
+	$(foreach corner,$(CORNERS_ALL),DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims_lane \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(LANE_SRAM))" \
-	  $(LAYOUT_RUN) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
+	  $(layout_run) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
 
-# clock tree and global route, for the congestion map
-.PHONY: lane-groute
-lane-groute: $(LANE_RESULTS)/5_1_grt.odb
-
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/3_place.odb flow/post_cts.tcl flow/global_route.tcl
-	$(call orfs,tbims_lane) do-cts do-5_1_grt
+# views of the routed lane, one corner a session, so each Liberty file has its own corner's clock latency
+# and clock-to-output times
+$(LANE_ROUTED_VIEWS)/tbims_lane.lef: $(LANE_RESULTS)/6_final.odb flow/abstract.tcl
+	mkdir -p $(dir $@)
+	$(foreach corner,$(CORNERS_ALL),DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims_lane ROUTED=1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(LANE_SRAM))" \
+	  $(layout_run) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
 
 # top level, with the four lanes as one hardened block
 TOP_FILES ?= $(call design_files,tbims)
 TOP_RESULTS = $(call results,tbims)
 TOP_CONSTRAINTS = $(wildcard constraints/tbims/*)
-TOP_FLOW_SCRIPTS = flow/tbims/config.mk flow/pdn_top.tcl $(LAYOUT_SCRIPTS)
-LANE_VIEWS = build/tbims_lane/abstract
+TOP_FLOW_SCRIPTS = flow/tbims/config.mk flow/pdn_top.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+TOP_FINAL = $(BUILD)/tbims/final
+TOP_VIEWS = $(BUILD)/tbims/views
 
-.PHONY: top-synth top-floorplan top-place
-top-synth: build/tbims/synth/tbims.v
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-views
+top-synth: $(BUILD)/tbims/synth/tbims.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_RESULTS)/3_place.odb build/tbims/tbims_placed.def doc/images/tbims_placed.png
+top-place: $(TOP_RESULTS)/3_place.odb $(BUILD)/tbims/tbims_placed.def doc/images/tbims_placed.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-groute: $(TOP_RESULTS)/5_1_grt.odb $(BUILD)/tbims/congestion.rpt
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.def $(TOP_FINAL)/timing.txt
+top-views: $(TOP_VIEWS)/tbims.lef
 
-build/tbims/synth/tbims.v: $(TOP_FILES) tools/synth.tcl $(TOP_CONSTRAINTS) $(LANE_VIEWS)/tbims_lane.lef
-	$(call run_synthesis,tbims,$(TOP_FILES),constraints/tbims/flow.sdc,build/tbims/synth,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/tbims_lane_slow.lib,$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_VIEWS)/tbims_lane.lef,tbims_lane)
+$(BUILD)/tbims/synth/tbims.v: $(TOP_FILES) tools/synth.tcl $(TOP_CONSTRAINTS) $(LANE_VIEWS)/tbims_lane.lef
+	$(call run_synthesis,tbims,$(TOP_FILES),constraints/tbims/flow.sdc,$(BUILD)/tbims/synth,$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/tbims_lane_slow.lib,$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_VIEWS)/tbims_lane.lef,tbims_lane)
 
-$(TOP_RESULTS)/2_floorplan.odb: build/tbims/synth/tbims.v $(TOP_FLOW_SCRIPTS)
-	$(PYTHON) flow/floorplan.py top --netlist $< --out build/tbims/floorplan --lane-lef $(LANE_VIEWS)/tbims_lane.lef
+$(TOP_RESULTS)/2_floorplan.odb: $(BUILD)/tbims/synth/tbims.v $(TOP_FLOW_SCRIPTS)
+	$(PYTHON) flow/floorplan.py top --netlist $< --out $(BUILD)/tbims/floorplan --lane-lef $(LANE_VIEWS)/tbims_lane.lef
 	mkdir -p $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/tbims/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -94,48 +172,107 @@ $(TOP_RESULTS)/2_floorplan.odb: build/tbims/synth/tbims.v $(TOP_FLOW_SCRIPTS)
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(call orfs,tbims) do-place
 
-.PHONY: top-groute
-top-groute: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb flow/post_cts.tcl flow/global_route.tcl
-	$(call orfs,tbims) do-cts do-5_1_grt
+$(eval $(call stage_rules,tbims,$(TOP_RESULTS),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
+$(eval $(call final_rules,tbims,$(TOP_RESULTS)))
 
-build/tbims/tbims_placed.def: $(TOP_RESULTS)/3_place.odb
-	DATABASE=$< DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl
+# the top's layout takes in the routed lane's
+$(TOP_RESULTS)/6_final.gds: $(LANE_FINAL)/tbims_lane.gds
 
-# pictures of the placed levels
-doc/images/tbims_lane_placed.png: build/tbims_lane/tbims_lane_placed.def flow/save_image.tcl
-doc/images/tbims_placed.png: build/tbims/tbims_placed.def flow/save_image.tcl
-doc/images/tbims_lane_placed.png doc/images/tbims_placed.png:
+$(BUILD)/tbims/tbims_placed.def: $(TOP_RESULTS)/3_place.odb
+	DATABASE=$< DEF=$@ $(layout_run) flow/write_def.tcl
+
+# the congestion map of the top's first global route, as a report and a picture; the router writes no
+# report when nothing is over
+$(BUILD)/tbims/congestion.rpt: $(TOP_RESULTS)/5_1_grt.odb
+	cat $(BUILD)/tbims/reports/ihp-sg13g2/tbims/base/congestion.rpt > $@ 2>/dev/null || : > $@
+
+$(TOP_VIEWS)/tbims.lef: $(TOP_RESULTS)/6_final.odb flow/abstract.tcl
+	mkdir -p $(dir $@)
+	$(foreach corner,$(CORNERS_ALL),DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims ROUTED=1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_$(corner).lib" \
+	  $(layout_run) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
+
+# pictures of the placed and routed levels
+doc/images/tbims_lane_placed.png: $(BUILD)/tbims_lane/tbims_lane_placed.def flow/save_image.tcl
+doc/images/tbims_placed.png: $(BUILD)/tbims/tbims_placed.def flow/save_image.tcl
+doc/images/tbims_lane_routed.png: $(LANE_FINAL)/tbims_lane.def flow/save_image.tcl
+doc/images/tbims_routed.png: $(TOP_FINAL)/tbims.def flow/save_image.tcl
+doc/images/tbims_lane_placed.png doc/images/tbims_placed.png doc/images/tbims_lane_routed.png doc/images/tbims_routed.png:
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen DEF=$(firstword $^) IMAGE=$@ \
-	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(wildcard $(LANE_VIEWS)/tbims_lane.lef)" \
-	  $(VIEWER_PROGRAM) -exit -no_splash flow/save_image.tcl
+	  LEFS="$(LAYOUT_LEFS) $(wildcard $(LANE_VIEWS)/tbims_lane.lef)" \
+	  $(PIN) $(VIEWER_PROGRAM) -exit -no_splash flow/save_image.tcl
 
-# placed timing in every sign-off mode at both corners, with placement parasitics
-MODES = func mbist shift capture
+doc/images/tbims_congestion.png: $(BUILD)/tbims/congestion.rpt flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(TOP_RESULTS)/route.guide $(BUILD)/tbims/congestion.rpt \
+	  $(BUILD)/tbims/floorplan/floorplan.json flow/global_route.tcl $@
+
+.PHONY: pictures
+pictures: doc/images/tbims_lane_routed.png doc/images/tbims_routed.png doc/images/tbims_congestion.png
+
+# timing of a level in every sign-off mode at both corners: placed with estimated wires, final extracted
 .PHONY: lane-timing top-timing
-lane-timing: build/tbims_lane/timing/summary.txt
-top-timing: build/tbims/timing/summary.txt
+lane-timing: $(BUILD)/tbims_lane/timing/summary.txt
+top-timing: $(BUILD)/tbims/timing/summary.txt
 
-build/tbims_lane/timing/summary.txt: $(LANE_RESULTS)/3_place.odb $(LANE_CONSTRAINTS) flow/report_timing.tcl
-	mkdir -p $(dir $@)
-	$(foreach mode,$(MODES),$(foreach corner,slow fast,DATABASE=$< SDC=constraints/tbims_lane/$(mode).sdc \
-	  MODE=$(mode) CORNER=$(corner) PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(LANE_SRAM))" \
-	  REPORT=$(dir $@)placed_$(mode)_$(corner).rpt $(LAYOUT_RUN) flow/report_timing.tcl > $(dir $@)$(mode)_$(corner).log 2>&1 &&)) \
-	  grep -h '^timing' $(dir $@)*.log > $@
+# timing_rules: level, database, report folder, macro names, hardened block views, set when routed
+define timing_rules
+$(3)/summary.txt: $(2) $(wildcard constraints/$(1)/*) flow/report_timing.tcl
+	mkdir -p $$(@D)
+	$$(foreach mode,$$(MODES),$$(foreach corner,slow fast,DATABASE=$(2) SDC=constraints/$(1)/$$(mode).sdc \
+	  MODE=$$(mode) CORNER=$$(corner) PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(6) CLOCK_TREE_BUILT=$(6) \
+	  LIBS="$$(call corner_libs,$$(corner),$(4)) $$(if $(5),$(5)_$$(corner).lib)" \
+	  REPORT=$$(@D)/$$(mode)_$$(corner).rpt $$(layout_run) flow/report_timing.tcl > $$(@D)/$$(mode)_$$(corner).log 2>&1 &&)) \
+	  grep -h '^timing' $$(@D)/*.log > $$@
+endef
 
-build/tbims/timing/summary.txt: $(TOP_RESULTS)/3_place.odb $(TOP_CONSTRAINTS) flow/report_timing.tcl
-	mkdir -p $(dir $@)
-	$(foreach mode,$(MODES),$(foreach corner,slow fast,DATABASE=$< SDC=constraints/tbims/$(mode).sdc \
-	  MODE=$(mode) CORNER=$(corner) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIBS="$(call corner_libs,$(corner),$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_$(corner).lib" \
-	  REPORT=$(dir $@)placed_$(mode)_$(corner).rpt $(LAYOUT_RUN) flow/report_timing.tcl > $(dir $@)$(mode)_$(corner).log 2>&1 &&)) \
-	  grep -h '^timing' $(dir $@)*.log > $@
+$(eval $(call timing_rules,tbims_lane,$(LANE_RESULTS)/3_place.odb,$(BUILD)/tbims_lane/timing,$(LANE_SRAM),,))
+$(eval $(call timing_rules,tbims,$(TOP_RESULTS)/3_place.odb,$(BUILD)/tbims/timing,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane,))
+$(eval $(call timing_rules,tbims_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/timing,$(LANE_SRAM),,1))
+$(eval $(call timing_rules,tbims,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/timing,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane,1))
+
+$(LANE_FINAL)/timing.txt: $(LANE_FINAL)/timing/summary.txt
+	cp $< $@
+$(TOP_FINAL)/timing.txt: $(TOP_FINAL)/timing/summary.txt
+	cp $< $@
+
+# hand-off: layout, abstract, timing views, netlists, parasitics and constraints of both levels
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: lane-final lane-views top-final top-views
+	mkdir -p $(HANDOFF)/sdc
+	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims.spef $(TOP_FINAL)/tbims.def $(HANDOFF)/
+	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_FINAL)/tbims_lane.spef $(HANDOFF)/
+	cp $(TOP_VIEWS)/tbims.lef $(TOP_VIEWS)/tbims_*.lib $(LANE_VIEWS)/tbims_lane.lef $(LANE_VIEWS)/tbims_lane_*.lib $(HANDOFF)/
+	$(foreach mode,$(MODES),DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/tbims/$(mode).sdc \
+	  LIBS="$(call corner_libs,slow,$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_slow.lib" OUT=$(HANDOFF)/sdc/tbims_$(mode).sdc \
+	  $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/tbims_$(mode).log 2>&1 && \
+	  DATABASE=$(LANE_RESULTS)/6_final.odb SDC=constraints/tbims_lane/$(mode).sdc \
+	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" OUT=$(HANDOFF)/sdc/tbims_lane_$(mode).sdc \
+	  $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/tbims_lane_$(mode).log 2>&1 &&) true
+	rm -f $(HANDOFF)/sdc/*.log
+	cd $(HANDOFF) && sha256sum *.gds *.v *.spef *.def *.lef *.lib sdc/*.sdc > SHA256SUMS
+
+# sign-off of both levels, the lane first, since the top reads its result; each run takes many minutes
+# and writes its own log, so the target suits a run in the background
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
+.PHONY: signoff signoff-lane signoff-top
+signoff: lane-final lane-views top-final top-views
+	lane=0; top=0; \
+	$(call signoff_run,tbims_lane) || lane=$$?; tail -3 $(BUILD)/signoff-tbims_lane.log; \
+	$(call signoff_run,tbims) || top=$$?; tail -3 $(BUILD)/signoff-tbims.log; \
+	[ $$lane = 0 ] && [ $$top = 0 ]
+signoff-lane: lane-final lane-views
+	$(call signoff_run,tbims_lane) || (tail -40 $(BUILD)/signoff-tbims_lane.log; false)
+signoff-top: top-final
+	$(call signoff_run,tbims) || (tail -40 $(BUILD)/signoff-tbims.log; false)
 
 # floorplan and scan targets held against the placed layouts
 # The bad case must fail: it has a bank turned the wrong way and a readout pin on the south edge.
 .PHONY: check-floorplan
-check-floorplan: build/tbims_lane/tbims_lane_placed.def
-	$(PYTHON) flow/check_floorplan.py lane build/tbims_lane/tbims_lane_placed.def
-	if [ -f build/tbims/tbims_placed.def ]; then $(PYTHON) flow/check_floorplan.py top build/tbims/tbims_placed.def; fi
+check-floorplan: export LANE_LEF = $(firstword $(wildcard $(LANE_VIEWS)/tbims_lane.lef $(BUILD)/tbims_lane/abstract/tbims_lane.lef))
+check-floorplan: $(BUILD)/tbims_lane/tbims_lane_placed.def
+	$(PYTHON) flow/check_floorplan.py lane $(BUILD)/tbims_lane/tbims_lane_placed.def
+	if [ -f $(BUILD)/tbims/tbims_placed.def ]; then $(PYTHON) flow/check_floorplan.py top $(BUILD)/tbims/tbims_placed.def; fi
 	! $(PYTHON) flow/check_floorplan.py lane tests/cases/floorplan_bad_lane.def

@@ -1,15 +1,22 @@
-# setup and hold of a placed database in one mode at one corner, with placement parasitics
+# setup and hold of a database in one mode at one corner, with placement estimates or, once routed,
+# extracted parasitics
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
 
 # after the clock tree, port budgets count from the mean clock arrival and clocks are propagated
-set built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+set built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"}]
 if {$built} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
 if {$built} { set_propagated_clock [all_clocks] }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \

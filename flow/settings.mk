@@ -2,6 +2,7 @@
 
 export PLATFORM = ihp-sg13g2
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_BUILD ?= $(FLOW_ROOT)/build
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # corners; the SRAM views go into both repair corners
@@ -10,7 +11,7 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
 # synthesis is done before the flow starts, which only reads the netlist
-export SYNTH_NETLIST_FILES = $(FLOW_ROOT)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(FLOW_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
 export REMOVE_ABC_BUFFERS = 1
@@ -19,7 +20,7 @@ export REMOVE_ABC_BUFFERS = 1
 # command line instead, without sg13g2_slgcp_1, the clock gate of the RTL wrapper.
 
 # floorplan; die, core, macro and pin scripts come from flow/floorplan.py
-FLOORPLAN_DIR = $(FLOW_ROOT)/build/$(DESIGN_NAME)/floorplan
+FLOORPLAN_DIR = $(LAYOUT_BUILD)/$(DESIGN_NAME)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
@@ -33,6 +34,7 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/release_guides.tcl
 
 # clock tree; the port budgets follow the tree, so the constraints are read again after it
 export CTS_CLUSTER_SIZE = 8
@@ -43,5 +45,6 @@ export TBIMS_SDC = $(SDC_FILE)
 
 # routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antennas.tcl
 # fill cells alone: the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

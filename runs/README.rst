@@ -36,3 +36,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 
      - 14,482
      - 
+   * - 002
+     - lane
+     - routed, GDS, views
+     - +0.861
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 14,214
+     - 201,534 cells, 926,389 die
+   * - 002
+     - top
+     - routed, GDS, views
+     - +1.111
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 16,796
+     - 303,959 cells, 7,042,893 die

@@ -1,10 +1,22 @@
 include = "signoff/tbims.limits.toml"
 design = "designs/tbims.json"
 
+# the layout flow's build folder; -D build=FOLDER reads another run
+[vars]
+build = "build"
+
 [files]
-synth = "build/tbims/synth/tbims.v"
-def = "build/tbims/final/tbims.def"
-gds = "build/tbims/final/tbims.gds"
+synth = "$build/tbims/synth/tbims.v"
+def = "$build/tbims/final/tbims.def"
+gds = "$build/tbims/final/tbims.gds"
+
+# the lane partition, hardened once and placed four times; its own sign-off run comes first
+[[macro]]
+name = "tbims_lane"
+lef = "$build/tbims_lane/views/tbims_lane.lef"
+gds = "$build/tbims_lane/final/tbims_lane.gds"
+lib = { slow = "$build/tbims_lane/views/tbims_lane_slow.lib", typical = "$build/tbims_lane/views/tbims_lane_typ.lib", fast = "$build/tbims_lane/views/tbims_lane_fast.lib" }
+report = "$build/signoff/tbims_lane/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -13,6 +25,18 @@ model = ["tb/models/tbims_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/tbims_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+# The scan ports are idle outside the test modes, and the constraints give them 0.4 of the core period
+# there, so that the stitched chains are timed in every mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.478]
 
 [[mode]]
 name = "func"
@@ -49,3 +73,44 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# crossings between the three clocks; each is a two-flop synchronizer on a
+# request, an acknowledge or a slow status bit, with the data held meanwhile
+[[crossing]]
+scheme = "synchroniser"
+from = ["dp_bist_fail_q", "lane_bist_fail_q", "u_mbist.busy", "u_mbist.done", "u_mbist.start_ack", "u_reg_front.request", "u_regs.ack", "u_tap.mbist_request"]
+reason = "MBIST status bits, sticky and stable long before DONE, into tck; the register request and acknowledge and the MBIST start request and acknowledge of the four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.address", "u_reg_front.wdata", "u_reg_front.write"]
+reason = "held by the register front end from before its request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata"]
+to = ["u_reg_front.reg_rdata"]
+reason = "held by the register block while its acknowledge is high, taken once the synchronized acknowledge has risen"
+
+# resets: asserted asynchronously, released through a synchronizer of their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "trst_n", "u_core_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "each reset port releases through its own two-stage synchronizer; the synchronized core reset also clears the core-ready flag of the register front end"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives the reset pins and the synchronizers are bypassed"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at changes of clock or clock-tree branch in the scan chains, added by the scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "addresses are decoded on bits 15:2 and no writable register field is wider than 24 bits"

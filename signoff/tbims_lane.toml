@@ -1,10 +1,14 @@
 include = "signoff/tbims_lane.limits.toml"
 design = "designs/tbims_lane.json"
 
+# the layout flow's build folder; -D build=FOLDER reads another run
+[vars]
+build = "build"
+
 [files]
-synth = "build/tbims_lane/synth/tbims_lane.v"
-def = "build/tbims_lane/final/tbims_lane.def"
-gds = "build/tbims_lane/final/tbims_lane.gds"
+synth = "$build/tbims_lane/synth/tbims_lane.v"
+def = "$build/tbims_lane/final/tbims_lane.def"
+gds = "$build/tbims_lane/final/tbims_lane.gds"
 
 # the collision-corrupting model stands in for the kit's behavioural one
 [[macro]]
@@ -48,3 +52,21 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the core reset is asserted asynchronously and released by the lane's own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous core reset, released through the lane's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives the reset pin and the synchronizer is bypassed"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that close each scan segment and cross the gated branch, added by the scan stitching"

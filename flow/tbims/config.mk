@@ -4,9 +4,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
 
 # working set and the lane partition, whose views come from the lane's own run
 TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
-LANE_VIEWS = $(FLOW_ROOT)/build/tbims_lane/abstract
+LANE_VIEWS = $(LAYOUT_BUILD)/tbims_lane/views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_VIEWS)/tbims_lane.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LAYOUT_BUILD)/tbims_lane/final/tbims_lane.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/tbims_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/tbims_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LANE_VIEWS)/tbims_lane_typ.lib
@@ -14,5 +14,13 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LAN
 # floorplan
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn_top.tcl
 
-# the TAP holds the test controls, so its registers stay out of the chains
+# clock tree; only the trunk keeps the double-spaced rule, since the gated branches' rule filled the
+# corner where the readout buses turn into the gap between the working-set columns
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
+
+# sixteen scan chains through the top's flops and four segments of each lane, stitched by
+# place once the cells have one; the TAP holds the test controls, so its registers stay out of the chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export SCAN_SEGMENTS = 4
 export SCAN_EXCLUDE = u_tap*

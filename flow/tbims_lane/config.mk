@@ -13,6 +13,12 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 # floorplan
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn_lane.tcl
 
-# placement: four scan segments, stitched by place once the cells have one
+# placement; the corner where the band meets the logic column came a track over the global router's
+# capacity at 0.62 without padding, so the lane is placed a little looser and with a site either side
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# four scan segments, stitched by place once the cells have one
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_SEGMENTS = 4
