@@ -43,14 +43,18 @@ ci-function:
 	$(SIGNOFF) run signoff/tbims_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims_lane -j $(THREADS)
 	$(SIGNOFF) run signoff/tbims.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims -j $(THREADS)
 
-ci-flow: lane-place
+ci-flow: lane-place lane-abstract
 	DATABASE=$(LANE_RESULTS)/3_place.odb $(LAYOUT_RUN) flow/check_placed.tcl
 	$(PYTHON) flow/check_floorplan.py lane build/tbims_lane/tbims_lane_placed.def
 	! $(PYTHON) flow/check_floorplan.py lane tests/cases/floorplan_bad_lane.def
 
-ci-early: ci-flow top-synth
+# the top is synthesized against the placed lane's abstract views, so CI routes no lane
+CI_LANE_VIEWS = build/tbims_lane/abstract
+
+ci-early: ci-flow
+	$(MAKE) top-synth LANE_VIEWS=$(CI_LANE_VIEWS)
 	$(SIGNOFF) run signoff/tbims_lane.toml --early build/tbims_lane/tbims_lane_placed.def --out $(CI_OUT)/tbims_lane.early
-	$(SIGNOFF) run signoff/tbims.toml --early build/tbims/synth/tbims.v --out $(CI_OUT)/tbims.early
+	$(SIGNOFF) run signoff/tbims.toml --early build/tbims/synth/tbims.v -D lane_views=$(CI_LANE_VIEWS) --out $(CI_OUT)/tbims.early
 
 ci: model-check ci-function ci-flow equiv-lane equiv-lane-bad ci-early
 

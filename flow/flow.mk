@@ -256,17 +256,17 @@ handoff: lane-final lane-views top-final top-views
 # sign-off of both levels, the lane first, since the top reads its result; each run takes many minutes
 # and writes its own log, so the target suits a run in the background
 SIGNOFF_OUT = $(BUILD)/signoff
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top
 signoff: lane-final lane-views top-final top-views
 	lane=0; top=0; \
 	$(call signoff_run,tbims_lane) || lane=$$?; tail -3 $(BUILD)/signoff-tbims_lane.log; \
-	$(call signoff_run,tbims) || top=$$?; tail -3 $(BUILD)/signoff-tbims.log; \
+	$(call signoff_run,tbims,-D lane_views=$(LANE_VIEWS)) || top=$$?; tail -3 $(BUILD)/signoff-tbims.log; \
 	[ $$lane = 0 ] && [ $$top = 0 ]
 signoff-lane: lane-final lane-views
 	$(call signoff_run,tbims_lane) || (tail -40 $(BUILD)/signoff-tbims_lane.log; false)
 signoff-top: top-final
-	$(call signoff_run,tbims) || (tail -40 $(BUILD)/signoff-tbims.log; false)
+	$(call signoff_run,tbims,-D lane_views=$(LANE_VIEWS)) || (tail -40 $(BUILD)/signoff-tbims.log; false)
 
 # floorplan and scan targets held against the placed layouts
 # The bad case must fail: it has a bank turned the wrong way and a readout pin on the south edge.

@@ -4,6 +4,8 @@ design = "designs/tbims.json"
 # the layout flow's build folder; -D build=FOLDER reads another run
 [vars]
 build = "build"
+# the lane's timing views; CI gives the placed lane's abstract views here
+lane_views = "build/tbims_lane/views"
 
 [files]
 synth = "$build/tbims/synth/tbims.v"
@@ -13,9 +15,9 @@ gds = "$build/tbims/final/tbims.gds"
 # the lane partition, hardened once and placed four times; its own sign-off run comes first
 [[macro]]
 name = "tbims_lane"
-lef = "$build/tbims_lane/views/tbims_lane.lef"
+lef = "$lane_views/tbims_lane.lef"
 gds = "$build/tbims_lane/final/tbims_lane.gds"
-lib = { slow = "$build/tbims_lane/views/tbims_lane_slow.lib", typical = "$build/tbims_lane/views/tbims_lane_typ.lib", fast = "$build/tbims_lane/views/tbims_lane_fast.lib" }
+lib = { slow = "$lane_views/tbims_lane_slow.lib", typical = "$lane_views/tbims_lane_typ.lib", fast = "$lane_views/tbims_lane_fast.lib" }
 report = "$build/signoff/tbims_lane/report.json"
 
 [[macro]]
