@@ -106,7 +106,7 @@ Results
 -------
 
 Both levels were built in a fresh build folder, placed, routed and streamed to GDS, and the sign-off command
-was run on them with ``--only timing,layout`` (and ``decks`` on the lane). Slack is sign-off's, setup and
+was run on them with ``--only timing,layout,decks``. Slack is sign-off's, setup and
 hold in ns, worst over the modes; ``func`` and ``mbist`` bind setup, and every mode has the same hold.
 
 .. list-table::
@@ -157,16 +157,16 @@ hold in ns, worst over the modes; ``func`` and ``mbist`` bind setup, and every m
      - 928.3 x 997.9
      - 5808.5 x 1183.1
      - 5877.6 x 1198.3
-   * - sign-off groups run
+   * - sign-off checks run
      -
      - 17 of 17 pass (DRC and LVS included)
      -
-     - 15 of 15 pass
+     - 17 of 17 pass (DRC and LVS with the lane as a checked block)
 
 The lane's clock tree has 1.49 ns of latency and 76 ps of skew at the slow corner, the top's 3.40 ns and
 0.59 ns (its own registers, the delayed ``reg_clk`` tree included). Static IR drop with ideal supplies on
 the pins is 0.061% in either level.
 
-Not checked: DRC and LVS of the top, the kit's stricter antenna deck on the merged GDS, scan stitching's
-own checks on this build, flat timing across the levels, and the six supply taps per rail, which are not
-placed yet, so the drop above rests on ideal supplies at the pins.
+Not checked: the kit's stricter antenna deck on the merged GDS, metal density (no fill was added), scan
+stitching's own checks on this build, flat timing across the levels, and the six supply taps per rail,
+which are not placed yet, so the drop above rests on ideal supplies at the pins.
