@@ -131,6 +131,8 @@ Exceptions
 
 There are no clock groups and no false paths but these.
 
+The hold check removed at the lanes' ``rst_n`` pins lies inside ``clk``, because the pins are driven by the top's synchronized core reset. It is false for this reason. The pin drives only the asynchronous clear of the lane's own two-stage reset synchronizer, whose first stage takes the release as an asynchronous event, so a release that misses the removal window is resolved by the second stage and delays the lane's release by at most one cycle. Nothing in the lanes depends on the cycle in which they leave reset: each lane clears its banks and raises ``lane_ready``, the top starts acquisition only when all four are ready, and every later command reaches the lanes through the broadcast registers. The top's assertion that all four lanes deliver the same bin in the same cycle checks the outcome in every bench run, including the reset runs from a random start state.
+
 Flow constraints
 ----------------
 
