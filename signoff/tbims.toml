@@ -57,10 +57,10 @@ name = "mbist"
 sdc = ["constraints/tbims/mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the lanes' scan inputs, tied low in the RTL, are joined to the top's chains then"
 
 # test modes: the functional ports keep their functional budgets, well inside the tester's period
 [[timing.port]]

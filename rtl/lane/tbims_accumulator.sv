@@ -3,6 +3,7 @@ module tbims_accumulator
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             check_rst_n,
 
   input  logic                             event_valid,
   input  logic [BIN_BITS-1:0]              event_bin,
@@ -122,34 +123,34 @@ module tbims_accumulator
 
     // a read that meets a write of the same word returns random data, so
     // it must be an event read whose value is forwarded from that write
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!check_rst_n)
       !(read_enable[bank] && write_enable[bank] && read_address[bank] == write_address[bank])
       || (event_reads[bank] && event_writes[bank] && !sequencer_reads[bank] && !sequencer_write[bank]));
 
     // readout and clear never meet an event on a port
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!check_rst_n)
       !(sequencer_reads[bank] && event_reads[bank]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!check_rst_n)
       !(sequencer_write[bank] && event_writes[bank]));
   end
 
   // each count is the previous count of its word plus one
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !(write_valid && $past(write_valid) && $past({fetched_bank, fetched_bin}) == {fetched_bank, fetched_bin})
     || next_count == saturating_increment($past(next_count)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !(write_valid && $past(write_valid, 2) && $past({fetched_bank, fetched_bin}, 2) == {fetched_bank, fetched_bin}
       && !($past(write_valid) && $past({fetched_bank, fetched_bin}) == {fetched_bank, fetched_bin}))
     || next_count == saturating_increment($past(next_count, 2)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !(write_valid && $past(write_valid, 3) && $past({fetched_bank, fetched_bin}, 3) == {fetched_bank, fetched_bin}
       && !($past(write_valid, 2) && $past({fetched_bank, fetched_bin}, 2) == {fetched_bank, fetched_bin})
       && !($past(write_valid) && $past({fetched_bank, fetched_bin}) == {fetched_bank, fetched_bin}))
     || next_count == saturating_increment($past(next_count, 3)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !(write_valid && $past(write_valid, 4) && $past({fetched_bank, fetched_bin}, 4) == {fetched_bank, fetched_bin}
       && !($past(write_valid, 3) && $past({fetched_bank, fetched_bin}, 3) == {fetched_bank, fetched_bin})
       && !($past(write_valid, 2) && $past({fetched_bank, fetched_bin}, 2) == {fetched_bank, fetched_bin})

@@ -3,6 +3,7 @@ module tbims_bist_collar
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       check_rst_n,
 
   input  logic                       bist_en,
   input  logic                       bist_men,
@@ -138,9 +139,9 @@ module tbims_bist_collar
   end
 
   // command protocol of the controller
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !command_check || (command_en && command_men && command_ren && !command_wen));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!check_rst_n)
     !(pin_en != command_en || pin_en != pin_en_last) || !(pin_a_men || pin_b_men));
 
 endmodule

@@ -3,6 +3,7 @@ module tbims_corrector
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
 
   input  logic                          read_enable,
   input  logic                          read_bank,
@@ -152,7 +153,7 @@ module tbims_corrector
     assign scale_product = product;
     assign correct_product = product;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(count_valid && recip_valid));
+    assert property (@(posedge clk) disable iff (!check_rst_n) !(count_valid && recip_valid));
   end
 
   // y = (n * R[i]) >> 15, saturating at 2^40 - 1

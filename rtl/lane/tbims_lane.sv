@@ -105,6 +105,13 @@ module tbims_lane
   logic [COUNT_BITS-1:0]         bist_pin_data;
 
   // reset
+  // The assertions are off while either reset is low. From a random start
+  // the synchronizer can read released at the first clock edge although the
+  // pin is low, because the simulator clears it only on an edge of the pin.
+  logic check_rst_n;
+
+  assign check_rst_n = rst_n & lane_rst_n;
+
   tbims_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -174,6 +181,7 @@ module tbims_lane
   tbims_accumulator u_accumulator (
     .clk                     (clk),
     .rst_n                   (lane_rst_n),
+    .check_rst_n             (check_rst_n),
     .event_valid             (count_valid),
     .event_bin               (count_bin),
     .event_bank              (count_bank),
@@ -227,6 +235,7 @@ module tbims_lane
   tbims_corrector u_corrector (
     .clk              (corrector_clk),
     .rst_n            (lane_rst_n),
+    .check_rst_n      (check_rst_n),
     .read_enable      (sequencer_read),
     .read_bank        (readout_bank),
     .read_data        (read_data),
@@ -243,6 +252,7 @@ module tbims_lane
   tbims_bist_collar u_bist_collar (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .check_rst_n     (check_rst_n),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
     .bist_wen        (bist_wen),
@@ -343,6 +353,6 @@ module tbims_lane
   assign scan_out = '0;
 
   // the top starts a readout only while the lane is ready
-  assert property (@(posedge clk) disable iff (!lane_rst_n) !ro_start_q || idle);
+  assert property (@(posedge clk) disable iff (!check_rst_n) !ro_start_q || idle);
 
 endmodule
