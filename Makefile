@@ -40,8 +40,8 @@ mutants:
 CI_OUT = build/ci
 
 ci-function:
-	$(SIGNOFF) run signoff/tbims_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims_lane -j $(THREADS)
-	$(SIGNOFF) run signoff/tbims.toml --only lock,design,bench,mutants --out $(CI_OUT)/tbims -j $(THREADS)
+	$(SIGNOFF) run signoff/tbims_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tbims_lane -j $(THREADS)
+	$(SIGNOFF) run signoff/tbims.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tbims -j $(THREADS)
 
 ci-flow: lane-place lane-abstract
 	DATABASE=$(LANE_RESULTS)/3_place.odb $(LAYOUT_RUN) flow/check_placed.tcl

@@ -246,3 +246,8 @@ Clocks and modes
      - ``test_mode`` = 0, ``scan_en`` = 0
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``tbims_clock_gate``, with ``scan_en`` on the gate's test input. SRAMs, clock gates and synchronizers are instantiated only through their wrappers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ae7f15, on which the lane's whole sign-off run passed and the top's was run. Coverage joins CI from that commit on. A later change to the RTL needs a reason from a report, a review finding or a failing test, and its commit and run record name it.
