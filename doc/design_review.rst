@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With the broadcast D cycles late, an event in the first cycles of chip k was binned k - 1, and at a frame boundary went to the bank being read out. ``ro_start`` one chip after the swap met late event writes.
      - serious
      - Same D to every lane, previous, current and next chip each with its own bank, ``ro_start`` one chip plus 16 cycles after the frame's last chip, minimum chip length 8.
-     - Top bench run ``boundaries``, lane bench run ``binning``
+     - Top bench runs ``boundaries`` and ``window``, lane bench run ``binning``
    * - DR3
      - Index 0 of the 512-point transform was never written, so every output word was offset by old data, and a 512th output word was undefined.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A registered ``out_ready`` cannot follow a valid/ready transfer at full rate.
      - serious
      - ``out_ready`` drives the output register's load enable directly, with a four-entry buffer behind it, which covers the five cycles from a framer read to a freed slot, so words leave at full rate.
-     - Top bench run ``stalls``, port timing at both corners
+     - Top bench run ``stalls``, port timing at both corners in the sign-off runs of run 003
    * - DR5
      - A frame that ended during the previous transform started a readout, and the summer overwrote the transform's working set.
      - serious
@@ -56,17 +56,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 101 um gap between the centre SRAM columns could not carry the readout buses and output stream.
      - serious
      - Centre region about 1.85 mm with a 280 um gap, 40 um halos.
-     - Global route of the top with no overflow
+     - Global route of the top with no overflow (run 002), congestion map in the floorplan page
    * - DR10
      - Lockup latches were planned only at clock changes and top-to-lane steps, not between clock-tree branches.
      - minor
      - Shares ordered by branch, then by placement, with a latch at every clock or branch change.
-     - Scan shift simulation of every chain on the final netlist
+     - Scan shift simulation of every chain on the routed netlists (run 003), lockup latches listed in the chain definition
    * - DR11
      - ``sg13g2_slgcp_1`` is on the platform's don't-use list, so the resizer cannot size it.
      - minor
      - The design's configuration takes it off the list.
-     - Clock-gate count in the synthesis and placement reports
+     - Clock gates kept through synthesis and sized in the flow (tools page, synthesis settings)
    * - DR12
      - Taking the bank of an index as its low bit puts both operands of 2,048 butterflies in one single-port SRAM.
      - minor
@@ -91,4 +91,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A swap decided at the boundary came too late for the next-chip bank in the broadcast, so early events of chip 0 went to the finished frame.
      - serious
      - The swap is decided at the start of chip 510 of each period that could end the frame and held for the boundary.
-     - Top bench run ``boundaries``
+     - Top bench runs ``boundaries`` and ``window``
