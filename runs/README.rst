@@ -56,3 +56,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 16,796
      - 303,959 cells, 7,042,893 die
+   * - 003
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +0.952
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 14,362
+     - 201,534 cells, 926,390 die
+   * - 003
+     - top
+     - sign-off, every check to LVS passed
+     - +0.909
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 17,167
+     - 303,959 cells, 7,043,000 die
