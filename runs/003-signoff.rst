@@ -33,7 +33,14 @@ The first whole run of the top failed two checks, both on the scan insertion rat
      - ``16 of 1728 macro inputs differ from the RTL: u_lane3/scan_in[0] ...``
      - The lanes' scan inputs are tied low in the RTL and joined to the top's chains by the stitching. They are now held at 0 under ``[[inserted]]``, as the scan ports are. Both checks then passed, and the 13 undecided registers behind the lockup latches were decided.
 
-The second whole run, with both fixes and the lane's passing run on the same RTL, passed every check up to LVS (lock, design, size, structure, crossings, equiv, rtl, bench, coverage, gatesim, mutants, placement, macros, grid, routing, antenna, power, ir, parasitics, corners, slack, clocks, electrical, constrained, exceptions, sdc, lvs). An earlier decks-only run on the same layout passed DRC in 1,507 s and LVS in 607 s.
+The second whole run, with both fixes and the lane's passing run on the same RTL, gave ``SIGNOFF PASS tbims: 30 passed``::
+
+   PASS  slack        96 of 96 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: power_mw=72.357 setup_slack_ns=0.90865 hold_slack_ns=0.060556 cell_area_um2=3.0396e+05
+
+Its figures are recorded in runs/signoff.csv.
 
 Own checks on the final netlists
 --------------------------------

@@ -68,7 +68,7 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 201,534 cells, 926,390 die
    * - 003
      - top
-     - sign-off, every check to LVS passed
+     - sign-off, SIGNOFF PASS
      - +0.909
      - 0
      - +0.061
