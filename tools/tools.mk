@@ -33,3 +33,7 @@ SIM4_GATE_LEVEL ?= -nospecify --threads $(THREADS)
 
 # four-state simulation of a netlist with the SDF of each named file
 sim4_timed = --threads $(THREADS) $(addprefix -sdf max:,$(1))
+
+# the timing-check summary of a timed run, and that summary when nothing was violated
+SIM4_CHECK_COUNT = [0-9]* violation(s) on [0-9]* instance(s)
+SIM4_CHECK_CLEAN = : 0 violation(s) on 0 instance(s)
