@@ -203,10 +203,13 @@ segment two flops longer than the others.
 ``scan_out`` with its ``scan_in`` delayed by the chain's length from the definition
 (``tests/scan/scan_shift_check.sv``). It runs on the final netlists once they exist, else on netlists
 written from the same databases as the definition. ``LANE_NETLIST`` and ``TOP_NETLIST`` name others.
-The timed runs annotate both levels with the shift mode's delays at each corner. A copy of the top's
-netlist with one scan input of chain 5 tied low must fail.
+The timed runs annotate both levels with the shift mode's delays at each corner and pass only when the
+simulator reports no timing-check violation. Every SRAM is checked against its own setup and hold at the
+corner, which the SDF must carry, because the SRAM models hold every input to a built-in 1 ns without
+them. A copy of the top's netlist with one scan input of chain 5 tied low must fail, and so must a fast
+run in which the logic in front of one data input of ``u_datapath.g_ws[0]``'s SRAM has no delay.
 
-.. list-table:: Shift simulation after the clock tree of both levels
+.. list-table:: Shift simulation of the routed databases of both levels
    :header-rows: 1
 
    * - Run
@@ -220,23 +223,25 @@ netlist with one scan input of chain 5 tied low must fail.
    * - ``top``
      - Top with four lanes
      - None
-     - 16 chains pass, 4,114 bits compared
+     - 16 chains pass, 4,106 bits compared
    * - ``top_slow``
      - Top with four lanes
-     - Slow corner, placement estimates
-     - 16 chains pass
+     - Slow corner, extracted
+     - 16 chains pass, no timing-check violation
    * - ``top_fast``
      - Top with four lanes
-     - Fast corner, placement estimates
-     - 16 chains pass
+     - Fast corner, extracted
+     - 16 chains pass, no timing-check violation
+   * - ``short``
+     - Top with four lanes
+     - Fast corner, no delay in front of ``A_DIN[13]`` of ``u_datapath.g_ws[0]``
+     - 16 chains pass, fails on 40 hold violations at that SRAM, as required
    * - ``broken``
      - Top, chain 5 bit 80 tied low
      - None
      - Fails on chain 5 only, as required
 
 The timed runs start only once both levels have their clock trees, since the clock nets of a placed
-netlist are not buffered yet. They also report timing-check violations outside the chains: hold at the
-SRAM inputs, most of them at the fast corner, and setup at a few of the lanes' input registers, whose
-functional data from the top arrives just ahead of the lanes' clock. Neither touches a scan path, and the
-paths into, between and out of the lockup latches meet setup and hold at both corners. The routed
-netlists have not been simulated yet, and the top's delays rest on the placed views of the lane.
+netlist are not buffered yet. The closest SRAM input in simulation meets hold by 0.21 ns at the fast
+corner (``A_DIN[42]`` of ``u_datapath.g_ws[0]``) and by 0.41 ns at the slow corner. Timing analysis,
+with its uncertainty and early delays, gives the SRAM inputs at least 0.06 ns and 0.12 ns of hold slack.

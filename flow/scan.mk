@@ -62,28 +62,35 @@ SCAN_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilo
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v)
-scan_delays = tbims_scan_tb.dut=$(SCAN)/tbims.$(1).sdf \
+scan_delays = tbims_scan_tb.dut=$(or $(2),$(SCAN)/tbims.$(1).sdf) \
 	$(foreach lane,0 1 2 3,tbims_scan_tb.dut.u_lane$(lane)=$(SCAN)/tbims_lane.$(1).sdf)
 
 # scan_shift: bench, netlists, lengths, run name, delays as SCOPE=FILE (none: untimed); passes when the
-# bench does
+# bench does and, in a timed run, when no timing check is violated
 scan_shift = printf '%s\n' $(SCAN_MODELS) $(2) tests/scan/scan_shift_check.sv tests/scan/$(1).sv > $(SCAN)/$(4).f; \
 	$(SIM4) -f $(SCAN)/$(4).f --top $(1) --timescale 1ns/1ps $(if $(5),$(call sim4_timed,$(5)),$(SIM4_GATE_LEVEL)) \
 	  +lengths=$(3) > $(SCAN)/$(4).log 2>&1; status=$$?; \
 	printf '%-8s %s %s\n' $(4) "$$(grep -h 'SCAN \(PASS\|FAIL\)' $(SCAN)/$(4).log || tail -1 $(SCAN)/$(4).log)" \
-	  "$$(grep -ho '[0-9]* violation(s) on [0-9]* instance(s)' $(SCAN)/$(4).log)"; \
-	[ $$status = 0 ] && grep -q 'SCAN PASS' $(SCAN)/$(4).log
+	  "$$(grep -ho '$(SIM4_CHECK_COUNT)' $(SCAN)/$(4).log)"; \
+	[ $$status = 0 ] && grep -q 'SCAN PASS' $(SCAN)/$(4).log $(if $(5),&& grep -q '$(SIM4_CHECK_CLEAN)' $(SCAN)/$(4).log)
 
 # Delays are taken only once both levels have their clock trees: before that the clock nets are unbuffered.
 SCAN_TIMED = $(if $(value sim4_timed),$(if $(filter 0,$(call scan_built,$(LANE_SCAN_DATABASE)) \
 	$(call scan_built,$(TOP_SCAN_DATABASE))),,slow fast))
 
-# The broken run ties one scan input of chain 5 low and must fail.
+# The broken run ties one scan input of chain 5 low and must fail. The short run takes the fast delays
+# with the logic in front of one SRAM data input at zero delay, and must fail on that SRAM's hold check
+# while every chain still shifts.
+SHORT_PIN = u_datapath.g_ws[0].u_sram.u_macro.A_DIN[13]
 scan-sim: scan-def $(LANE_NETLIST) $(TOP_NETLIST) $(foreach corner,$(SCAN_TIMED),$(SCAN)/tbims.$(corner).sdf $(SCAN)/tbims_lane.$(corner).sdf)
 	$(call scan_shift,tbims_lane_scan_tb,$(LANE_NETLIST),$(SCAN)/tbims_lane.lengths,lane)
 	$(call scan_shift,tbims_scan_tb,$(LANE_NETLIST) $(TOP_NETLIST),$(SCAN)/tbims.lengths,top)
 	$(if $(SCAN_TIMED),,@echo "timed runs left out: they need the clock tree at both levels and sim4_timed")
 	$(foreach corner,$(SCAN_TIMED),( $(call scan_shift,tbims_scan_tb,$(SCAN)/tbims_lane.v $(SCAN)/tbims.v,$(SCAN)/tbims.lengths,top_$(corner),$(call scan_delays,$(corner))) ) &&) true
+	$(if $(filter fast,$(SCAN_TIMED)),$(PYTHON) tests/scan/shorten_path.py $(SCAN)/tbims.fast.sdf \
+	  $(SCAN)/short/tbims.fast.sdf --pin '$(SHORT_PIN)')
+	$(if $(filter fast,$(SCAN_TIMED)),! ( $(call scan_shift,tbims_scan_tb,$(SCAN)/tbims_lane.v $(SCAN)/tbims.v,$(SCAN)/tbims.lengths,short,$(call scan_delays,fast,$(SCAN)/short/tbims.fast.sdf)) ))
+	$(if $(filter fast,$(SCAN_TIMED)),grep -q 'SCAN PASS' $(SCAN)/short.log)
 	$(PYTHON) tests/scan/break_chain.py $(TOP_NETLIST) $(SCAN)/broken/tbims.v --definition $(HANDOFF)/tbims.scandef \
 	  --chain 5 --bit 80
 	! ( $(call scan_shift,tbims_scan_tb,$(LANE_NETLIST) $(SCAN)/broken/tbims.v,$(SCAN)/tbims.lengths,broken) )

@@ -17,10 +17,14 @@ write_sdf -divider . $::env(SDF)
 
 # Hardened blocks are annotated from their own files, and the checks of their abstract views would stand
 # on top of their cells' own, so those checks are taken out. The rest stays, or the wires into the
-# blocks lose their delays.
+# blocks lose their delays. The SRAMs are blocks as well but keep their checks, because their models
+# otherwise hold every input to a built-in 1 ns.
 set blocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set blocks [[$inst getMaster] getName] 1 }
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![get_property [get_lib_cells */[$master getName]] is_memory]} {
+    dict set blocks [$master getName] 1
+  }
 }
 set file [open $::env(SDF)]
 set lines [split [read $file] \n]
