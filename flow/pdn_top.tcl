@@ -17,8 +17,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # core grid: Metal1 rails, TopMetal1 straps across the strip and TopMetal2 straps along it
-# TopMetal2 lines stay 4 um wide, under the 5 um above which parallel lines must keep 5 um apart.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+# TopMetal2 lines stay 4 um wide, under the 5 um above which parallel lines must keep 5 um apart. The
+# supply pins are the taps that flow/supply_taps.tcl places on the straps.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 48.0 -offset 12.0

@@ -116,3 +116,9 @@ reason = "lockup latches at changes of clock or clock-tree branch in the scan ch
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "addresses are decoded on bits 15:2 and no writable register field is wider than 24 bits"
+
+# the six supply taps of each rail, where flow/supply_taps.tcl puts them: the middle of each sixth of the
+# strip, on the rail's TopMetal2 strap nearest its middle
+[power]
+sources.VDD = [["TopMetal2", 489.8, 619.56], ["TopMetal2", 1469.4, 619.56], ["TopMetal2", 2449.0, 619.56], ["TopMetal2", 3428.6, 619.56], ["TopMetal2", 4408.2, 619.56], ["TopMetal2", 5387.8, 619.56]]
+sources.VSS = [["TopMetal2", 489.8, 595.56], ["TopMetal2", 1469.4, 595.56], ["TopMetal2", 2449.0, 595.56], ["TopMetal2", 3428.6, 595.56], ["TopMetal2", 4408.2, 595.56], ["TopMetal2", 5387.8, 595.56]]
