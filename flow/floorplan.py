@@ -42,6 +42,7 @@ LANE_NORTH_PINS = ["cfg_*", "bist_*", "ro_valid", "ro_bin*", "ro_data*", "ro_sat
 WEST_UNITS = ["u_reg_front.*", "u_front_reset.*", "u_tap.*", "u_tap_reset.*"]
 CENTRE_SOUTH_UNITS = ["u_seqgen.*"]
 GAP_UNITS = ["u_regs.*"]
+EAST_REGISTERS = ["u_seqgen.gate_out*"]
 TOP_MARGIN = (7.68, 7.56)
 
 
@@ -253,6 +254,7 @@ proc guide {name boxes members} {
     odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
   }
   set group [odb::dbGroup_create $region $name]
+  set members [lmap inst $members { expr {[$inst getGroup] eq "NULL" ? $inst : [continue]} }]
   foreach inst $members { $group addInst $inst }
   puts "guide $name: [llength $members] cells"
 }
@@ -390,6 +392,10 @@ def top_floorplan(args, sizes):
     # runs along the channel to every lane without turning into the narrow channels beside the lanes. The
     # register block stands in the gap between the working-set columns above it, since its read
     # multiplexer gathers some 450 bits and, packed into the channel, made a wall of overflow across it.
+    # The gate pulse register stands in the east column by its pin, so that the pulse leaves the block a
+    # clock-to-output after the edge; the wire from the sequence generator is on its input side.
+    lines.append(f"guide east {{{{{lanes[3] + lane[0] + LANE_HALO:.3f} {band_low:.3f} {core[2]:.3f} {band_high:.3f}}}}} "
+                 f"[instances_named {{{' '.join(EAST_REGISTERS)}}}]")
     gap = (centre_low + sram[0] + TOP_SRAM_HALO, centre_high - sram[0] - TOP_SRAM_HALO)
     gap_box = f"{{{gap[0]:.3f} {core[1]:.3f} {gap[1]:.3f} {(band_low + band_high) / 2:.3f}}}"
     lines.append(f"guide centre_south {{{{{centre_low:.3f} {core[1]:.3f} {centre_high:.3f} {band_low - LANE_HALO:.3f}}} "
