@@ -46,6 +46,11 @@ LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/rows
 TEST_CLOCK_LEAD = 0.2
 TEST_HOLD_MARGIN = 0.15
 
+# Hold is repaired once more on the routed database, one mode at one corner a session, wherever extraction
+# puts it under this margin.
+ECO_HOLD_MARGIN = 0.05
+ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/settings.mk)
+
 # stage_rules: level, results folder, SRAM name, views of a hardened block inside
 # Each stage starts from the database of the one before, so a change reruns only the stages after it.
 define stage_rules
@@ -62,8 +67,14 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 	rm -f $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/congestion*.rpt
 	$$(call orfs,$(1)) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl
+	$$(call orfs,$(1)) do-5_2_route
+	$$(foreach corner,fast slow,$$(foreach mode,flow capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
+	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTING_LAYERS) \
+	  $$(layout_run) flow/eco_hold.tcl > $(2)/5_2_eco_$$(mode)_$$(corner).log 2>&1 &&)) true
+	grep -h '^eco hold' $(2)/5_2_eco_*.log
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)/6_final.odb: $(2)/5_route.odb
 	$$(call orfs,$(1)) do-finish
@@ -145,7 +156,7 @@ $(LANE_ROUTED_VIEWS)/tbims_lane.lef: $(LANE_RESULTS)/6_final.odb flow/abstract.t
 TOP_FILES ?= $(call design_files,tbims)
 TOP_RESULTS = $(call results,tbims)
 TOP_CONSTRAINTS = $(wildcard constraints/tbims/*)
-TOP_FLOW_SCRIPTS = flow/tbims/config.mk flow/pdn_top.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+TOP_FLOW_SCRIPTS = flow/tbims/config.mk flow/pdn_top.tcl flow/supply_taps.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
 TOP_FINAL = $(BUILD)/tbims/final
 TOP_VIEWS = $(BUILD)/tbims/views
 
@@ -253,16 +264,31 @@ handoff: lane-final lane-views top-final top-views
 	rm -f $(HANDOFF)/sdc/*.log
 	cd $(HANDOFF) && sha256sum *.gds *.v *.spef *.def *.lef *.lib sdc/*.sdc > SHA256SUMS
 
-# sign-off of both levels, the lane first, since the top reads its result; each run takes many minutes
-# and writes its own log, so the target suits a run in the background
+# sign-off of both levels, the lane first, since the top reads its result, and then the project's own
+# checks; each run takes many minutes and writes its own log, so the target suits a run in the background
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top own-checks
 signoff: lane-final lane-views top-final top-views
-	lane=0; top=0; \
+	lane=0; top=0; own=0; \
 	$(call signoff_run,tbims_lane) || lane=$$?; tail -3 $(BUILD)/signoff-tbims_lane.log; \
 	$(call signoff_run,tbims,-D lane_views=$(LANE_VIEWS)) || top=$$?; tail -3 $(BUILD)/signoff-tbims.log; \
-	[ $$lane = 0 ] && [ $$top = 0 ]
+	$(MAKE) --no-print-directory own-checks || own=$$?; \
+	[ $$lane = 0 ] && [ $$top = 0 ] && [ $$own = 0 ]
+
+# Every own check runs, each with its log, and the target fails if one did. The supply check reads the
+# drop tables of both sign-off runs.
+OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck flat-timing clock-balance check-topmetal2 \
+	check-supply check-regions check-floorplan-final check-antenna-strict
+OWN_CHECKS_OUT = $(BUILD)/checks
+own-checks:
+	mkdir -p $(OWN_CHECKS_OUT)
+	failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_OUT)/$$check.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict $$check"; \
+	done | tee $(OWN_CHECKS_OUT)/summary.txt; \
+	! grep -q '^FAIL' $(OWN_CHECKS_OUT)/summary.txt
 signoff-lane: lane-final lane-views
 	$(call signoff_run,tbims_lane) || (tail -40 $(BUILD)/signoff-tbims_lane.log; false)
 signoff-top: top-final
@@ -276,3 +302,76 @@ check-floorplan: $(BUILD)/tbims_lane/tbims_lane_placed.def
 	$(PYTHON) flow/check_floorplan.py lane $(BUILD)/tbims_lane/tbims_lane_placed.def
 	if [ -f $(BUILD)/tbims/tbims_placed.def ]; then $(PYTHON) flow/check_floorplan.py top $(BUILD)/tbims/tbims_placed.def; fi
 	! $(PYTHON) flow/check_floorplan.py lane tests/cases/floorplan_bad_lane.def
+
+# own checks of the final layouts
+
+# TopMetal2 lines over 5 um wide keep 5 um apart where they run side by side for over 50 um, checked on the
+# top's layout with the lanes in it. The cases must each give their listed outcome.
+TOPMETAL2_CASES = $(BUILD)/topmetal2/cases.gds
+.PHONY: check-topmetal2 check-topmetal2-bad check-supply check-regions check-floorplan-final clock-balance
+check-topmetal2: check-topmetal2-bad
+	$(PYTHON) flow/check_topmetal2.py $(TOP_FINAL)/tbims.gds tbims
+
+$(TOPMETAL2_CASES): tests/cases/make_topmetal2_cases.py flow/check_topmetal2.py
+	$(PYTHON) tests/cases/make_topmetal2_cases.py $@
+
+# a case that must fail has to fail on a reported violation, not on an error
+check-topmetal2-bad: $(TOPMETAL2_CASES)
+	while read cell outcome; do \
+	  report=$$($(PYTHON) flow/check_topmetal2.py $< $$cell); status=$$?; echo "$$cell ($$outcome): $$report"; \
+	  case $$outcome in \
+	    pass) test $$status -eq 0 ;; \
+	    fail) test $$status -eq 1 && echo "$$report" | grep -Eq '^topmetal2: [0-9]+ wide shapes, [1-9][0-9]* violations$$' ;; \
+	    error) test $$status -eq 1 && echo "$$report" | grep -q '^topmetal2: check failed' ;; \
+	  esac || { echo "$$cell: not the expected $$outcome"; exit 1; }; \
+	done < $(TOPMETAL2_CASES:.gds=.expected)
+
+# supply taps of the top and the drop of the top and a lane added up, on both sign-off runs' tables; the
+# bad case has a lane pin 1.7% down
+check-supply:
+	$(PYTHON) flow/check_supply.py --config signoff/tbims.toml --def $(TOP_FINAL)/tbims.def \
+	  --top-ir $(SIGNOFF_OUT)/tbims/ir --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
+	! $(PYTHON) flow/check_supply.py --config signoff/tbims.toml --def $(TOP_FINAL)/tbims.def \
+	  --top-ir tests/cases/supply_drop --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
+
+# utilization of the lane and of the top's regions, and the channel widths; the bad case is a lane placed
+# 60 um from its neighbour
+check-regions:
+	$(PYTHON) flow/check_regions.py lane $(LANE_FINAL)/tbims_lane.def --plan $(BUILD)/tbims_lane/floorplan/floorplan.json \
+	  --lane-lef $(LANE_VIEWS)/tbims_lane.lef
+	$(PYTHON) flow/check_regions.py top $(TOP_FINAL)/tbims.def --lane-lef $(LANE_VIEWS)/tbims_lane.lef
+	! $(PYTHON) flow/check_regions.py top tests/cases/regions_bad_top.def --lane-lef $(LANE_VIEWS)/tbims_lane.lef
+
+# floorplan and scan targets on the final layouts
+check-floorplan-final:
+	LANE_LEF=$(LANE_VIEWS)/tbims_lane.lef $(PYTHON) flow/check_floorplan.py lane $(LANE_FINAL)/tbims_lane.def
+	LANE_LEF=$(LANE_VIEWS)/tbims_lane.lef $(PYTHON) flow/check_floorplan.py top $(TOP_FINAL)/tbims.def
+
+# the trees' insertion delay and skew across the hierarchy, from the flat timing runs; the bad case has
+# lane 2 clocked 0.28 ns after the top's registers
+clock-balance:
+	$(PYTHON) tests/netlist/check_clocks.py $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).rpt.clocks))
+	! $(PYTHON) tests/netlist/check_clocks.py tests/cases/clocks_late_lane.tsv
+
+# The kit's antenna deck counts a diode that only a higher metal joins, so it passes the nets that cross the
+# lanes' edge, which the router sees without antenna values. A stricter copy of the deck, made at run time,
+# is run on the top's layout (about 10 minutes and 2 GB). The cases must each give their listed outcome.
+ANTENNA_CASES = $(BUILD)/antenna/cases.gds
+.PHONY: check-antenna-strict check-antenna-strict-bad
+check-antenna-strict: check-antenna-strict-bad
+	$(PYTHON) flow/antenna_strict.py $(TOP_FINAL)/tbims.gds tbims --work $(BUILD)/antenna/tbims --threads 4
+
+$(ANTENNA_CASES): tests/cases/make_antenna_case.py
+	$(PYTHON) tests/cases/make_antenna_case.py $@
+
+# a case that must fail has to fail on a reported violation, not on an error
+check-antenna-strict-bad: $(ANTENNA_CASES) flow/antenna_strict.py
+	while read cell outcome; do \
+	  report=$$($(PYTHON) flow/antenna_strict.py $< $$cell --work $(BUILD)/antenna/cases --threads 4); status=$$?; \
+	  echo "$$cell ($$outcome): $$report"; \
+	  case $$outcome in \
+	    pass) test $$status -eq 0 ;; \
+	    fail) test $$status -eq 1 && echo "$$report" | grep -Eq '^antenna strict: [1-9][0-9]* violations in [1-9][0-9]* categories$$' ;; \
+	    error) test $$status -eq 1 && echo "$$report" | grep -q '^antenna strict: check failed' ;; \
+	  esac || { echo "$$cell: not the expected $$outcome"; exit 1; }; \
+	done < $(ANTENNA_CASES:.gds=.expected)

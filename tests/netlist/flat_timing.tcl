@@ -34,6 +34,33 @@ with_output_to_variable annotation { report_parasitic_annotation }
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 
+# clock arrival at every register and macro clock pin, for the balance of the trees across the hierarchy
+# A register on the falling edge takes its clock half a period later, which is taken off. Its clock pin
+# sees that edge as a fall, or as a rise behind an inverter, whichever comes later.
+set clocks_out [open $::env(REPORT).clocks w]
+puts $clocks_out "clock\tgroup\tpin\tlatency_max\tlatency_min\tslew_max"
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    set offset [expr {$edge eq "fall" ? [get_property $clock period] / 2.0 : 0.0}]
+    foreach pin [get_pins -of_objects [all_registers -${edge}_clock $clock] -filter "is_clock==1"] {
+      set name [get_full_name $pin]
+      set group top
+      regexp {^(u_lane[0-3])/} $name -> group
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} { set group ${group}_sram }
+      if {$edge eq "rise"} {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+      } else {
+        set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $offset}]
+        set early [expr {max([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $offset}]
+      }
+      puts $clocks_out [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f" [get_name $clock] $group $name $late $early \
+        [get_property $pin slew_max]]
+    }
+  }
+}
+close $clocks_out
+
 set report $::env(REPORT)
 report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew of the clock trees across the hierarchy, from the flat timing runs."""
+
+import argparse
+import csv
+import os
+import statistics
+import sys
+
+# A lane's registers must see the core clock within this of the top's registers, on average.
+BALANCE_NS = 0.15
+
+
+def read(path):
+    groups = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            key = (row["clock"], row["group"])
+            groups.setdefault(key, []).append(float(row["latency_max"]))
+    return groups
+
+
+def judge(name, groups):
+    misses = []
+    for (clock, group), values in sorted(groups.items()):
+        print(f"{name:16s} {clock:8s} {group:12s} {len(values):5d} pins  insertion "
+              f"{min(values):6.3f} {statistics.mean(values):6.3f} {max(values):6.3f}  "
+              f"skew {max(values) - min(values):.3f}")
+
+    core = {group: values for (clock, group), values in groups.items() if clock == "clk"}
+    top = core.get("top")
+    lanes = [group for group in core if group.startswith("u_lane") and not group.endswith("_sram")]
+    if not top:
+        misses.append(f"{name}: no register of the top on clk")
+        return misses
+    if len(lanes) != 4:
+        misses.append(f"{name}: {len(lanes)} lanes with registers on clk, not 4")
+    flops = [value for group, values in core.items() if not group.endswith("_sram") for value in values]
+    print(f"{name:16s} clk      all flops    {len(flops):5d} pins  skew {max(flops) - min(flops):.3f}")
+    for lane in sorted(lanes):
+        offset = statistics.mean(core[lane]) - statistics.mean(top)
+        verdict = "ok" if abs(offset) <= BALANCE_NS else "over"
+        print(f"{name:16s} clk      {lane:12s} mean {offset:+.3f} ns from the top's registers, {verdict}")
+        if abs(offset) > BALANCE_NS:
+            misses.append(f"{name}: {lane} is {offset:+.3f} ns from the top's registers, over {BALANCE_NS}")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="clock arrival tables written by the flat timing runs")
+    args = parser.parse_args()
+    misses = []
+    for path in args.reports:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            misses.append(f"{path}: missing or empty")
+            continue
+        name = os.path.basename(path).split(".")[0]
+        misses.extend(judge(name, read(path)))
+    for miss in misses:
+        print(f"  miss: {miss}")
+    print(f"clock balance: {'FAIL' if misses else 'PASS'}")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
