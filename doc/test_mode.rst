@@ -207,7 +207,7 @@ The timed runs annotate both levels with the shift mode's delays at each corner 
 simulator reports no timing-check violation. Every SRAM is checked against its own setup and hold at the
 corner, which the SDF must carry, because the SRAM models hold every input to a built-in 1 ns without
 them. A copy of the top's netlist with one scan input of chain 5 tied low must fail, and so must a fast
-run in which the logic in front of one data input of ``u_datapath.g_ws[0]``'s SRAM has no delay.
+run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
 
 .. list-table:: Shift simulation of the routed databases of both levels
    :header-rows: 1
@@ -232,10 +232,10 @@ run in which the logic in front of one data input of ``u_datapath.g_ws[0]``'s SR
      - Top with four lanes
      - Fast corner, extracted
      - 16 chains pass, no timing-check violation
-   * - ``short``
+   * - ``late``
      - Top with four lanes
-     - Fast corner, no delay in front of ``A_DIN[13]`` of ``u_datapath.g_ws[0]``
-     - 16 chains pass, fails on 40 hold violations at that SRAM, as required
+     - Fast corner, the clock of ``u_datapath.g_ws[0]``'s SRAM 1 ns later
+     - 16 chains pass, fails on 1,894 hold violations at that SRAM, as required
    * - ``broken``
      - Top, chain 5 bit 80 tied low
      - None

@@ -120,7 +120,7 @@ def trace_chains(components, nets, count):
             if ("PIN", f"scan_out[{index}]") in nets[net]:
                 chains.append((index, flops, ends_in_latch))
                 break
-            # the next scan input, through any buffers that repair put on the way
+            # the next scan input, through any buffers or inverter pairs that repair put on the way
             found, pending, visited = [], [net], set()
             while pending:
                 current = pending.pop()
@@ -131,8 +131,8 @@ def trace_chains(components, nets, count):
                         found.append((inst, True))
                     elif pin == "D" and master.startswith("sg13g2_dllrq"):
                         found.append((inst, False))
-                    elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
-                        following = net_of.get((inst, "X"))
+                    elif pin == "A" and re.match(r"sg13g2_(buf|dlygate|inv)", master):
+                        following = net_of.get((inst, "Y" if master.startswith("sg13g2_inv") else "X"))
                         if following and following not in visited:
                             pending.append(following)
             step = None

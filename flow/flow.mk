@@ -46,8 +46,9 @@ LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/rows
 TEST_CLOCK_LEAD = 0.2
 TEST_HOLD_MARGIN = 0.15
 
-# Hold is repaired once more on the routed database, one mode at one corner a session, wherever extraction
-# puts it under this margin.
+# Hold is repaired once more on the routed database, one mode at one corner a session (the flow's
+# constraints, which leave scan_en free, and the two test modes), wherever extraction puts it under this
+# margin.
 ECO_HOLD_MARGIN = 0.05
 ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/settings.mk)
 
@@ -69,7 +70,7 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 
 $(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl
 	$$(call orfs,$(1)) do-5_2_route
-	$$(foreach corner,fast slow,$$(foreach mode,flow capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
+	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
 	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTING_LAYERS) \
 	  $$(layout_run) flow/eco_hold.tcl > $(2)/5_2_eco_$$(mode)_$$(corner).log 2>&1 &&)) true

@@ -78,19 +78,19 @@ scan_shift = printf '%s\n' $(SCAN_MODELS) $(2) tests/scan/scan_shift_check.sv te
 SCAN_TIMED = $(if $(value sim4_timed),$(if $(filter 0,$(call scan_built,$(LANE_SCAN_DATABASE)) \
 	$(call scan_built,$(TOP_SCAN_DATABASE))),,slow fast))
 
-# The broken run ties one scan input of chain 5 low and must fail. The short run takes the fast delays
-# with the logic in front of one SRAM data input at zero delay, and must fail on that SRAM's hold check
-# while every chain still shifts.
-SHORT_PIN = u_datapath.g_ws[0].u_sram.u_macro.A_DIN[13]
+# The broken run ties one scan input of chain 5 low and must fail. The late run takes the fast delays with
+# the clock of one working-set SRAM 1 ns later, and must fail on that SRAM's hold checks while every chain
+# still shifts.
+LATE_SRAM = u_datapath.g_ws[0].u_sram.u_macro
 scan-sim: scan-def $(LANE_NETLIST) $(TOP_NETLIST) $(foreach corner,$(SCAN_TIMED),$(SCAN)/tbims.$(corner).sdf $(SCAN)/tbims_lane.$(corner).sdf)
 	$(call scan_shift,tbims_lane_scan_tb,$(LANE_NETLIST),$(SCAN)/tbims_lane.lengths,lane)
 	$(call scan_shift,tbims_scan_tb,$(LANE_NETLIST) $(TOP_NETLIST),$(SCAN)/tbims.lengths,top)
 	$(if $(SCAN_TIMED),,@echo "timed runs left out: they need the clock tree at both levels and sim4_timed")
 	$(foreach corner,$(SCAN_TIMED),( $(call scan_shift,tbims_scan_tb,$(SCAN)/tbims_lane.v $(SCAN)/tbims.v,$(SCAN)/tbims.lengths,top_$(corner),$(call scan_delays,$(corner))) ) &&) true
-	$(if $(filter fast,$(SCAN_TIMED)),$(PYTHON) tests/scan/shorten_path.py $(SCAN)/tbims.fast.sdf \
-	  $(SCAN)/short/tbims.fast.sdf --pin '$(SHORT_PIN)')
-	$(if $(filter fast,$(SCAN_TIMED)),! ( $(call scan_shift,tbims_scan_tb,$(SCAN)/tbims_lane.v $(SCAN)/tbims.v,$(SCAN)/tbims.lengths,short,$(call scan_delays,fast,$(SCAN)/short/tbims.fast.sdf)) ))
-	$(if $(filter fast,$(SCAN_TIMED)),grep -q 'SCAN PASS' $(SCAN)/short.log)
+	$(if $(filter fast,$(SCAN_TIMED)),$(PYTHON) tests/scan/delay_clock.py $(SCAN)/tbims.fast.sdf \
+	  $(SCAN)/late/tbims.fast.sdf --pin '$(LATE_SRAM).A_CLK' --pin '$(LATE_SRAM).A_BIST_CLK' --delay 1.0)
+	$(if $(filter fast,$(SCAN_TIMED)),! ( $(call scan_shift,tbims_scan_tb,$(SCAN)/tbims_lane.v $(SCAN)/tbims.v,$(SCAN)/tbims.lengths,late,$(call scan_delays,fast,$(SCAN)/late/tbims.fast.sdf)) ))
+	$(if $(filter fast,$(SCAN_TIMED)),grep -q 'SCAN PASS' $(SCAN)/late.log)
 	$(PYTHON) tests/scan/break_chain.py $(TOP_NETLIST) $(SCAN)/broken/tbims.v --definition $(HANDOFF)/tbims.scandef \
 	  --chain 5 --bit 80
 	! ( $(call scan_shift,tbims_scan_tb,$(LANE_NETLIST) $(SCAN)/broken/tbims.v,$(SCAN)/tbims.lengths,broken) )
