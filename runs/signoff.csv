@@ -1,18 +1,18 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,303959
+tbims,cell_area_um2,305541
 tbims,core_area_um2,6.93585e+06
 tbims,die_area_um2,7.04289e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.060556
+tbims,hold_slack_ns,0.040236
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,72.3572
-tbims,setup_slack_ns,0.908646
+tbims,power_mw,71.8098
+tbims,setup_slack_ns,0.541086
 tbims,synth_cells,11548
 tbims,timed_endpoints,33780
-tbims,wire_length_um,2.32071e+06
+tbims,wire_length_um,2.32505e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,201534
