@@ -16,18 +16,21 @@ def read(path):
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             key = (row["clock"], row["group"])
-            groups.setdefault(key, []).append(float(row["latency_max"]))
+            groups.setdefault(key, []).append((float(row["latency_max"]), float(row["slew_max"])))
     return groups
 
 
 def judge(name, groups):
     misses = []
-    for (clock, group), values in sorted(groups.items()):
+    for (clock, group), pins in sorted(groups.items()):
+        values = [latency for latency, _ in pins]
         print(f"{name:16s} {clock:8s} {group:12s} {len(values):5d} pins  insertion "
               f"{min(values):6.3f} {statistics.mean(values):6.3f} {max(values):6.3f}  "
-              f"skew {max(values) - min(values):.3f}")
+              f"skew {max(values) - min(values):.3f}  slew {max(slew for _, slew in pins):.3f}")
 
-    core = {group: values for (clock, group), values in groups.items() if clock == "clk"}
+    # The constraints set no slew limit on clock paths, so the slew is reported and Liberty's limit, which
+    # the sign-off command judges, stands.
+    core = {group: [latency for latency, _ in pins] for (clock, group), pins in groups.items() if clock == "clk"}
     top = core.get("top")
     lanes = [group for group in core if group.startswith("u_lane") and not group.endswith("_sram")]
     if not top:
