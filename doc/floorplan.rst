@@ -149,6 +149,9 @@ region, and port, repair and clock buffers join no group.
    * - ``centre_south``
      - sequence generator
      - south channel under the centre region, and the gap up to the middle of the band
+   * - ``east``
+     - the ``gate_out`` register of the sequence generator
+     - east column, beside its pin
    * - ``gap``
      - register block
      - the gap between the working-set columns, up to the middle of the band
@@ -160,9 +163,49 @@ multiplexer gathers some 450 bits: packed into the channel beside the generator 
 horizontal overflow across the channel, and with frame control there as well the cluster came two tracks
 over at the mouth of the gap. Frame control and the datapath are placed freely in the centre band.
 
-TopMetal2 straps, 4 um wide every 48 um, run along the strip and land on the lanes' TopMetal1 pins. At
-4 um they stay under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. The six
-supply taps per rail are not placed yet.
+The ``gate_out`` register has a guide of its own in the east column, so that the pulse leaves the block
+a clock-to-output after the edge and the 2.8 mm from the sequence generator lie on its input side. A
+cell joins only the first guide that names it, and this one is written before the generator's.
+
+Supply
+~~~~~~
+
+TopMetal2 straps, 4 um wide every 48 um, run along the strip and land on the lanes' TopMetal1 pins and on
+the top's own TopMetal1 straps, which cross the strip every 75.6 um outside the lanes. At 4 um they stay
+under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. Supply enters at six taps
+per rail (``flow/supply_taps.tcl``): a 16 um pad on the rail's strap nearest the middle of the strip
+(VDD at y = 619.56 um, VSS at y = 595.56 um), in the middle of each sixth of the length (x = 489.8,
+1469.4, 2449.0, 3428.6, 4408.2 and 5387.8 um). The pads are the block's only supply pins, and the
+sign-off configuration feeds the drop analysis at the same points. A pad runs beside its neighbours for
+16 um only, so the spacing rule of wide lines does not bind it, and the pads of the two rails stand 8 um
+apart.
+
+The static drop limit of 1.6% at the workload's power is shared as 0.6% inside a lane and 1.0% in the
+top. The lane's own run feeds it at its TopMetal1 pins. The top's run draws each lane's power, from the
+lane's own run, at the lane's supply pins and feeds the top at the taps. ``flow/check_supply.py`` adds
+the top's drop at the lane pins to the lane's own drop.
+
+.. list-table:: Static drop at the workload's power (run 004)
+   :header-rows: 1
+
+   * - Rail
+     - Lane, own run
+     - Top, worst cell
+     - Top, at the lane pins
+     - Lane pins, top and lane added
+   * - VDD
+     - 0.050%
+     - 0.519%
+     - 0.275%
+     - 0.325%
+   * - VSS
+     - 0.061%
+     - 0.374%
+     - 0.254%
+     - 0.315%
+
+The worst cells of the top stand in the south channel between the taps, where the current of the
+channel's registers and clock buffers reaches the nearest tap through the TopMetal1 straps.
 
 Clock trees
 ~~~~~~~~~~~
@@ -176,6 +219,52 @@ the gap. The trees of ``reg_clk`` and ``tck`` serve only the west column. In sca
 ``reg_clk`` comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain
 of buffers that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and
 hold is then repaired in capture mode at both corners.
+
+.. list-table:: Insertion delay of ``clk`` across the hierarchy, flat timing of run 004 (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Slow, mean
+     - Slow, skew
+     - Fast, mean
+     - Fast, skew
+   * - Top (2,596 clock pins)
+     - 3.279
+     - 0.654
+     - 1.379
+     - 0.246
+   * - Each lane (1,279 clock pins)
+     - 3.319 to 3.350
+     - 0.095
+     - 1.421 to 1.436
+     - 0.035
+   * - Working-set SRAMs
+     - 2.686
+     - 0.236
+     - 1.125
+     - 0.085
+   * - Lane banks
+     - 2.795 to 2.825
+     - 0.141
+     - 1.192 to 1.207
+     - 0.055
+
+Each lane's registers see the clock 0.04 to 0.07 ns after the top's on average, in every mode and corner.
+The SRAMs are clocked 0.5 to 0.6 ns ahead of the registers at the slow corner, which the SRAMs' read
+paths take as useful skew. The clock pins' slew stays under 0.12 ns.
+
+Routed hold repair
+~~~~~~~~~~~~~~~~~~
+
+After detailed routing, ``flow/eco_hold.tcl`` times each level once more with extracted parasitics, one
+mode at one corner a session, in the flow's constraints (which leave ``scan_en`` free) and in the shift
+and capture modes, and repairs hold wherever it lies under 0.05 ns. Placement estimates read some long
+wires far slower than extraction does, and a session with both corners loaded takes the port budgets from
+another reference register than sign-off, which takes each corner on its own; both can leave hold that
+met before routing short after it. Every placed cell is locked, so that only the new buffers are placed,
+and only the nets whose pins changed are routed again. In run 004 the top's fast corner came out of
+routing at -0.039 ns on ``out_data`` and went to +0.097 ns with 373 nets routed again; the lane needed
+no repair.
 
 Partition edges
 ~~~~~~~~~~~~~~~

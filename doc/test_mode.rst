@@ -242,6 +242,7 @@ run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
      - Fails on chain 5 only, as required
 
 The timed runs start only once both levels have their clock trees, since the clock nets of a placed
-netlist are not buffered yet. The closest SRAM input in simulation meets hold by 0.21 ns at the fast
-corner (``A_DIN[42]`` of ``u_datapath.g_ws[0]``) and by 0.41 ns at the slow corner. Timing analysis,
-with its uncertainty and early delays, gives the SRAM inputs at least 0.06 ns and 0.12 ns of hold slack.
+netlist are not buffered yet. On the layout of run 003 the closest SRAM input in simulation met hold by
+0.21 ns at the fast corner (``A_DIN[42]`` of ``u_datapath.g_ws[0]``) and by 0.41 ns at the slow corner,
+where timing analysis, with its uncertainty and early delays, gave the SRAM inputs at least 0.06 ns and
+0.12 ns of hold slack. The table above is that of run 004.

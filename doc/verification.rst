@@ -236,12 +236,20 @@ The simulations run in the four-state simulator from an unknown start, with the 
 
 ``flat-timing`` runs ``tests/netlist/flat_timing.tcl`` in the layout program, one session for each mode and corner. The session reads both netlists and links the top with its hierarchy kept, reads the top's SPEF, and reads the lane's SPEF under each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``). It then reads the top's SDC of the mode with the clocks propagated, and reads the SPEFs again so that the SDC's loads are timed. The Liberty files are those of the cells and both SRAMs at the corner. Setup and hold WNS and TNS of every session go to ``build/flat/summary.txt``. The target fails on negative slack, on a driver without parasitics and on a missing SPEF.
 
+Each session also writes the clock arrival at every register and macro clock pin (``REPORT.clocks``).
+``clock-balance`` reads them with ``tests/netlist/check_clocks.py``, which gives the insertion delay, skew
+and clock-pin slew of each clock in the top, in each lane and at the SRAMs, and requires the mean
+insertion of each lane's registers to lie within 0.15 ns of the mean of the top's registers in every mode
+and corner. A falling-edge register is counted from the clock's falling edge. The constraints set no slew
+limit on clock paths, so the slew is reported and the Liberty limit, which the sign-off command judges,
+stands. ``tests/cases/clocks_late_lane.tsv``, with lane 2 clocked 0.28 ns late, must fail.
+
 The top's SDC bounds the lanes' reset pins (``u_lane*/rst_n``) at two core periods. Those are hierarchical pins in the flat design, where no path ends, so the reset from ``u_core_reset`` to each lane's synchronizer is timed as a recovery check within one period. The lane's port budgets do not apply. Paths inside the lanes are clocked by the top's tree.
 
 Results on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks ran on the routed netlists and SPEFs of both levels as the flow of this revision writes them: the lane with 14,117 cells and 2 SRAMs, the top with 16,115 cells and 4 SRAMs, 72,583 cells and 12 SRAMs in all.
+The checks ran within ``make signoff`` of run 004, on the routed netlists and SPEFs of both levels: the lane with 14,362 cells and 2 SRAMs, the top with 17,282 cells and 4 SRAMs, 74,730 cells and 12 SRAMs in all.
 
 .. list-table:: ``netlist-mbist`` (5 s for the four runs)
    :header-rows: 1
@@ -295,7 +303,7 @@ DONE was read at the seventh poll, 11,672 cycles after the start, in every run.
 
 Unlike the RTL, the netlist shows a missing TAP reset, because its gates carry the unknown TAP state to ``tdo`` where the RTL's conditional statements resolve it to low.
 
-.. list-table:: ``flat-timing`` in ns (35 to 40 s for the eight sessions)
+.. list-table:: ``flat-timing`` in ns (35 s for the eight sessions)
    :header-rows: 1
 
    * - Mode
@@ -306,30 +314,30 @@ Unlike the RTL, the netlist shows a missing TAP reset, because its gates carry t
      - Hold TNS
    * - func, mbist
      - slow
-     - 0.974
+     - 0.668
      - 0
-     - 0.108
+     - 0.253
      - 0
    * - func, mbist
      - fast
-     - 3.407
+     - 2.977
      - 0
-     - 0.047
+     - 0.096
      - 0
    * - shift, capture
      - slow
-     - 3.667
+     - 3.635
      - 0
-     - 0.108
+     - 0.253
      - 0
    * - shift, capture
      - fast
-     - 4.309
+     - 4.290
      - 0
-     - 0.047
+     - 0.096
      - 0
 
-Every driver was annotated. The worst setup path at the slow corner lies inside lane 1, from ``u_config.k_mant[21]`` to ``u_corrector.two_multipliers.u_scale.tree[0].sum[151]``. Its 0.974 ns compares with 0.873 ns in the lane's own run against its port budgets and 1.012 ns in the top's own run against the lane's Liberty view. The worst hold paths end at the working-set SRAMs, with the same slack as in the top's own run. The test modes are limited by ``trst_n`` and ``tdo`` against their 20 ns budgets.
+Every driver was annotated. The worst setup path at the slow corner runs from lane 0's ready register in the north channel to ``u_seqgen.chip_time[23]`` in the sequence generator, 0.668 ns, as in the top's own flow timing. The test modes are limited by ``trst_n`` and ``tdo`` against their 20 ns budgets. The flow's one nominal extraction is read at both corners here, while the sign-off command extracts each corner at its own RC, so its figures of the top are lower (setup +0.541 ns, hold +0.040 ns).
 
 The target was seen to fail three ways. Without a routed top it stops before any session (``flat timing: no SPEF at build/tbims/final/tbims.spef``). With the lane's SPEF at four times its capacitance, func at the slow corner gives a setup WNS of -6.827 ns and the target fails. With the top's SPEF read under a lane instance, the session stops on a net that leaves the instance.
 
@@ -341,3 +349,88 @@ Misses and weaknesses
 - Both corners read the flow's one SPEF of each level, which is extracted at nominal RC. Sign-off extracts each corner on its own, so its slow corner will be somewhat slower than the figures above.
 - The flow's final netlists leave out the antenna and edge diodes that the SPEFs name (about 1.1 fF each). Their pin loads are missing from the flat run, which warns about each.
 - The port budgets are counted from the mean clock arrival of all registers, the lanes' included, while the top's own run counts only its own.
+
+Layout checks
+-------------
+
+The sign-off command judges the layout of each level on its own. The checks below cover what it does not
+measure, and ``make signoff`` runs them, with the netlist checks, after both sign-off runs
+(``make own-checks`` runs them alone). Each writes its log to ``build/checks/`` and has a case that must
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it measures
+     - Case that must fail
+   * - ``check-supply``
+     - ``flow/check_supply.py``
+     - The top's supply pins are six TopMetal2 taps per rail, one in each sixth of the length, and equal
+       the sign-off configuration's sources. The drop of the top at the lane pins and the lane's own
+       drop, both from the sign-off runs' voltage tables, add up to at most 1.6%.
+     - ``tests/cases/supply_drop``, a lane pin 1.7% down
+   * - ``check-topmetal2``
+     - ``flow/check_topmetal2.py``
+     - In the top's GDS with the lanes in it, no part of a TopMetal2 line over 5 um wide lies less than
+       5 um from another TopMetal2 shape over a parallel run of more than 50 um. Wide parts are found by
+       sizing down and up by 2.5 um.
+     - Eight cells of ``tests/cases/make_topmetal2_cases.py``, each with its outcome: three must fail, four
+       must pass and an empty one must stop the check
+   * - ``check-antenna-strict``
+     - ``flow/antenna_strict.py``
+     - The kit's antenna deck, made stricter at run time so that a diode protects a net only from the
+       layer that joins it upward, on the top's GDS. Nets that cross the lanes' edge are seen there only.
+     - ``tests/cases/make_antenna_case.py``: a gate under a large Metal2 plate without a diode, and with a
+       diode joined only through Metal3, which the kit's own deck passes
+   * - ``check-regions``
+     - ``flow/check_regions.py``
+     - Utilization of the lane at synthesis (52%) and routed (at most 70%), of each region of the top (at
+       most 75%), and the channel widths (south at least 45 um, north at least 90 um, between lanes at
+       most 30 um)
+     - ``tests/cases/regions_bad_top.def``, lane 1 placed 60 um from lane 0
+   * - ``check-floorplan-final``
+     - ``flow/check_floorplan.py``
+     - The floorplan targets of the placed layouts (halos, orientation, pin edges and layers, scan flops
+       and the lane's four chains) held on the final DEFs
+     - ``tests/cases/floorplan_bad_lane.def`` in CI
+   * - ``clock-balance``
+     - ``tests/netlist/check_clocks.py``
+     - See flat timing above
+     - ``tests/cases/clocks_late_lane.tsv``
+
+Results of run 004
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-supply``
+     - VDD 0.275% at the lane pins and 0.050% in the lane, 0.325% added up; VSS 0.254% and 0.061%, 0.315%
+   * - ``check-topmetal2``
+     - 12 wide shapes (the tap pads), no violation; every case as listed
+   * - ``check-antenna-strict``
+     - no violation on the top's GDS (about 10 minutes); the plate and the Metal3 diode fail with a ratio
+       of 2,000
+   * - ``check-regions``
+     - lane 52.0% at synthesis, 56.0% routed; top: west column 18%, south channel 8%, north channel 10%,
+       centre region 40% (SRAMs included), east column 0.3%, channels 83.2, 102.1 and 30 um
+   * - ``check-floorplan-final``
+     - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops
+   * - ``clock-balance``
+     - each lane +0.040 to +0.071 ns from the top's registers on average, every mode and corner
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The drop of the top at a lane is the solver's voltage at the lane's supply terminal, and the lane's own
+  run feeds its grid at all of its TopMetal1 pins, where the top joins them only where its TopMetal2
+  straps cross them, every 48 um.
+- The stricter antenna deck reports only violations, so the worst ratio on the design is unknown. A ratio
+  over 200 fails the check.
+- The TopMetal2 check does not add up separate short shapes beside a wide line, and checks no edges that
+  meet at 90 degrees or more.
+- No metal fill is inserted, and the kit's density deck is not met (see the run record).

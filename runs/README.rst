@@ -76,3 +76,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 17,167
      - 303,959 cells, 7,043,000 die
+   * - 004
+     - lane
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +0.952
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 14,362
+     - 201,534 cells, 926,390 die
+   * - 004
+     - top
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +0.541
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 17,282
+     - 305,541 cells, 7,042,893 die
