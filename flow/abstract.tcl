@@ -12,11 +12,15 @@ foreach {name period} $clocks {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# a routed level carries its clock tree's latency into the model, and is extracted
+# a routed level carries its clock tree's latency into the model, and is extracted at the corner's RC
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source [file join [file dirname [info script]] corner_parasitics.tcl]
+  set spef $::env(VIEWS)/$::env(DESIGN)_$::env(CORNER).spef
+  write_corner_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -32,6 +32,16 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
 CORNERS_ALL = slow typ fast
 MODES = func mbist shift capture
 
+# Parasitic corners of sign-off, which reads one extraction at every corner with the capacitance unit of
+# the SPEF scaled: minimum RC at the fast corner, maximum at the slow one. The flow's routed timing, hold
+# repair and views read their extraction the same way, with the kit's via resistances of the technology LEF.
+CAP_SCALE_slow = 1.12
+CAP_SCALE_typ = 1
+CAP_SCALE_fast = 0.88
+CUT_RESISTANCE := $(shell awk '$$1 == "LAYER" { layer = $$2; cut = 0 } $$1 == "TYPE" && $$2 == "CUT" { cut = 1 } \
+	$$1 == "RESISTANCE" && cut { printf "%s %s ", layer, $$2; cut = 0 }' $(PLATFORM_DIR)/lef/sg13g2_tech.lef)
+corner_parasitics = CAP_SCALE=$(CAP_SCALE_$(1)) CUT_RESISTANCE="$(CUT_RESISTANCE)"
+
 LANE_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -68,11 +78,11 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 	rm -f $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/congestion*.rpt
 	$$(call orfs,$(1)) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl
+$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl
 	$$(call orfs,$(1)) do-5_2_route
 	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
 	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTING_LAYERS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTING_LAYERS) \
 	  $$(layout_run) flow/eco_hold.tcl > $(2)/5_2_eco_$$(mode)_$$(corner).log 2>&1 &&)) true
 	grep -h '^eco hold' $(2)/5_2_eco_*.log
 	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -147,10 +157,10 @@ $(BUILD)/tbims_lane/abstract/tbims_lane.lef: $(LANE_RESULTS)/3_place.odb flow/ab
 
 # views of the routed lane, one corner a session, so each Liberty file has its own corner's clock latency
 # and clock-to-output times
-$(LANE_ROUTED_VIEWS)/tbims_lane.lef: $(LANE_RESULTS)/6_final.odb flow/abstract.tcl
+$(LANE_ROUTED_VIEWS)/tbims_lane.lef: $(LANE_RESULTS)/6_final.odb flow/abstract.tcl flow/corner_parasitics.tcl
 	mkdir -p $(dir $@)
 	$(foreach corner,$(CORNERS_ALL),DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims_lane ROUTED=1 \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(LANE_SRAM))" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,$(corner)) LIBS="$(call corner_libs,$(corner),$(LANE_SRAM))" \
 	  $(layout_run) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
 
 # top level, with the four lanes as one hardened block
@@ -198,10 +208,11 @@ $(BUILD)/tbims/tbims_placed.def: $(TOP_RESULTS)/3_place.odb
 $(BUILD)/tbims/congestion.rpt: $(TOP_RESULTS)/5_1_grt.odb
 	cat $(BUILD)/tbims/reports/ihp-sg13g2/tbims/base/congestion.rpt > $@ 2>/dev/null || : > $@
 
-$(TOP_VIEWS)/tbims.lef: $(TOP_RESULTS)/6_final.odb flow/abstract.tcl
+$(TOP_VIEWS)/tbims.lef: $(TOP_RESULTS)/6_final.odb flow/abstract.tcl flow/corner_parasitics.tcl
 	mkdir -p $(dir $@)
 	$(foreach corner,$(CORNERS_ALL),DATABASE=$< CORNER=$(corner) VIEWS=$(dir $@) DESIGN=tbims ROUTED=1 \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call corner_libs,$(corner),$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_$(corner).lib" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,$(corner)) \
+	  LIBS="$(call corner_libs,$(corner),$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_$(corner).lib" \
 	  $(layout_run) flow/abstract.tcl > $(dir $@)$(corner).log 2>&1 &&) true
 
 # pictures of the placed and routed levels
@@ -232,7 +243,8 @@ define timing_rules
 $(3)/summary.txt: $(2) $(wildcard constraints/$(1)/*) flow/report_timing.tcl
 	mkdir -p $$(@D)
 	$$(foreach mode,$$(MODES),$$(foreach corner,slow fast,DATABASE=$(2) SDC=constraints/$(1)/$$(mode).sdc \
-	  MODE=$$(mode) CORNER=$$(corner) PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(6) CLOCK_TREE_BUILT=$(6) \
+	  MODE=$$(mode) CORNER=$$(corner) PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) \
+	  ROUTED=$(6) CLOCK_TREE_BUILT=$(6) \
 	  LIBS="$$(call corner_libs,$$(corner),$(4)) $$(if $(5),$(5)_$$(corner).lib)" \
 	  REPORT=$$(@D)/$$(mode)_$$(corner).rpt $$(layout_run) flow/report_timing.tcl > $$(@D)/$$(mode)_$$(corner).log 2>&1 &&)) \
 	  grep -h '^timing' $$(@D)/*.log > $$@

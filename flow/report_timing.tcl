@@ -1,8 +1,18 @@
 # setup and hold of a database in one mode at one corner, with placement estimates or, once routed,
-# extracted parasitics
+# parasitics extracted at the corner's RC
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
+
+# a routed level is read as sign-off reads it: the corner's parasitics before the constraints, so that the
+# port budgets see the same clock arrivals, and again after them for the SDC's loads
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+if {$routed} {
+  source [file join [file dirname [info script]] corner_parasitics.tcl]
+  set spef $::env(REPORT).spef
+  write_corner_spef $spef
+  read_spef $spef
+}
 
 # after the clock tree, port budgets count from the mean clock arrival and clocks are propagated
 set built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"}]
@@ -10,9 +20,9 @@ if {$built} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
 if {$built} { set_propagated_clock [all_clocks] }
 
-set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $spef
+  file delete $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
