@@ -20,6 +20,12 @@ export POST_PDN_TCL = $(FLOW_ROOT)/flow/supply_taps.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
 
+# timing repair after the tree and at global route
+# Setup repair keeps 0.8 ns in hand on every path, not only on failing ones. Without it the 1 mm readout
+# nets of lanes 0 and 3 were left unbuffered, and sign-off's slow extraction together with a new tree took
+# those paths down to +0.54 ns.
+export SETUP_SLACK_MARGIN = 0.8
+
 # sixteen scan chains through the top's flops and four segments of each lane, stitched by
 # place once the cells have one; the TAP holds the test controls, so its registers stay out of the chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
