@@ -14,31 +14,38 @@ SPACE = 5.0
 RUN = 50.0
 
 
+# drawn lines and the density fill, which are one mask
 def topmetal2_layer(path=LAYER_MAP):
+    layers = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 4 and fields[0] == "TopMetal2" and "NET" in fields[1].split(","):
-                return int(fields[2]), int(fields[3])
-    raise RuntimeError(f"no TopMetal2 drawing layer in {path}")
+            if len(fields) == 4 and fields[0] == "TopMetal2":
+                for purpose in ("NET", "FILL"):
+                    if purpose in fields[1].split(","):
+                        layers[purpose] = (int(fields[2]), int(fields[3]))
+    if len(layers) != 2:
+        raise RuntimeError(f"no TopMetal2 drawing and fill layers in {path}")
+    return [layers["NET"], layers["FILL"]]
 
 
-def load(gds, cell_name, layer):
+def load(gds, cell_name, layers):
     if not os.path.isfile(gds):
         raise RuntimeError(f"{gds} not found")
     options = db.LoadLayoutOptions()
     options.layer_map = db.LayerMap()
-    options.layer_map.map(db.LayerInfo(*layer), 0)
+    for layer in layers:
+        options.layer_map.map(db.LayerInfo(*layer), 0, db.LayerInfo(*layers[0]))
     options.create_other_layers = False
     layout = db.Layout()
     layout.read(gds, options)
     top = layout.cell(cell_name)
     if top is None:
         raise RuntimeError(f"no cell {cell_name} in {gds}")
-    index = layout.find_layer(db.LayerInfo(*layer))
+    index = layout.find_layer(db.LayerInfo(*layers[0]))
     shapes = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
     if shapes.is_empty():
-        raise RuntimeError(f"no TopMetal2 ({layer[0]}/{layer[1]}) shapes under {cell_name}")
+        raise RuntimeError(f"no TopMetal2 ({layers[0][0]}/{layers[0][1]}) shapes under {cell_name}")
     # the region reads through the layout, which must stay alive as long as it does
     return layout, shapes
 
@@ -87,8 +94,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        layer = topmetal2_layer()
-        layout, shapes = load(args.gds, args.cell, layer)
+        layers = topmetal2_layer()
+        layout, shapes = load(args.gds, args.cell, layers)
         dbu = layout.dbu
         wide_count, violations = check(dbu, shapes)
     except Exception as error:

@@ -78,7 +78,7 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 	rm -f $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/congestion*.rpt
 	$$(call orfs,$(1)) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl
+$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl flow/decap_fill.tcl
 	$$(call orfs,$(1)) do-5_2_route
 	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
 	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
@@ -94,11 +94,30 @@ $(2)/6_final.gds: $(2)/6_final.odb
 	$$(call orfs,$(1)) do-gds
 endef
 
+# Density fill is drawn in the GDS alone, in the level's top cell, once the GDS is streamed. Metal fill keeps
+# FILL_KEEP_OUT um from every wire of its layer, TopMetal fill the kit's 3 um. The lane leaves TopMetal2
+# free where the top's straps cross it, and the top fills neither the lanes nor the memories' obstructions.
+# Metal fill keeps FILL_CLOCK_KEEP_OUT from the clock nets' wires on their own layer and the layers beside
+# them: with 0.5 um the top's tree read 0.25 ns later with the fill grounded, and the port budgets follow it.
+FILL_KEEP_OUT = 0.5
+FILL_CLOCK_KEEP_OUT = 2.0
+setting = $(shell sed -n 's/^export $(1) = //p' flow/settings.mk)
+TM2_STRAPS = $(call setting,TM2_STRAP_SPACING),$(call setting,TM2_STRAP_PHASE),$(call setting,TM2_STRAP_WIDTH)
+FILL_ARGS_tbims_lane = --macro RM_IHPSG13 --reserve $(TM2_STRAPS)
+FILL_ARGS_tbims = --block tbims_lane --macro RM_IHPSG13
+
 # final files of a level, under the names that sign-off and the hand-off read
 define final_rules
-$(BUILD)/$(1)/final/$(1).gds: $(2)/6_final.gds
+$(BUILD)/$(1)/final/$(1).gds: $(2)/6_final.gds $(2)/6_final.odb flow/fill.py
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$(PIN) $(PYTHON) flow/fill.py $$< $(1) $$@ --keep-out $(FILL_KEEP_OUT) $$(FILL_ARGS_$(1)) --threads $(THREADS) \
+	  --clock-def $(2)/6_final.def --clock-keep-out $(FILL_CLOCK_KEEP_OUT) --report $$(@D)/fill.txt
+
+# parasitics at each corner, for flat timing and the hand-off
+$(BUILD)/$(1)/final/$(1)_%.spef: $(2)/6_final.odb flow/write_spef.tcl flow/corner_parasitics.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< SPEF=$$@ PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$*) \
+	  $$(layout_run) flow/write_spef.tcl > $$(@:.spef=_spef.log) 2>&1 || (tail -20 $$(@:.spef=_spef.log); false)
 
 $(BUILD)/$(1)/final/$(1).def: $(2)/6_final.odb
 	mkdir -p $$(@D)
@@ -126,7 +145,8 @@ lane-abstract: $(BUILD)/tbims_lane/abstract/tbims_lane.lef
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-groute: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
-lane-final: $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.def $(LANE_FINAL)/timing.txt
+lane-final: $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.def $(LANE_FINAL)/timing.txt \
+	$(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef)
 lane-views: $(LANE_ROUTED_VIEWS)/tbims_lane.lef
 
 $(BUILD)/tbims_lane/synth/tbims_lane.v: $(LANE_FILES) tools/synth.tcl $(LANE_CONSTRAINTS)
@@ -178,7 +198,8 @@ top-place: $(TOP_RESULTS)/3_place.odb $(BUILD)/tbims/tbims_placed.def doc/images
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-groute: $(TOP_RESULTS)/5_1_grt.odb $(BUILD)/tbims/congestion.rpt
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.def $(TOP_FINAL)/timing.txt
+top-final: $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.def $(TOP_FINAL)/timing.txt \
+	$(foreach corner,$(CORNERS_ALL),$(TOP_FINAL)/tbims_$(corner).spef)
 top-views: $(TOP_VIEWS)/tbims.lef
 
 $(BUILD)/tbims/synth/tbims.v: $(TOP_FILES) tools/synth.tcl $(TOP_CONSTRAINTS) $(LANE_VIEWS)/tbims_lane.lef
@@ -260,13 +281,70 @@ $(LANE_FINAL)/timing.txt: $(LANE_FINAL)/timing/summary.txt
 $(TOP_FINAL)/timing.txt: $(TOP_FINAL)/timing/summary.txt
 	cp $< $@
 
+# Sign-off extracts from the database, which holds no density fill. Each mode and corner is therefore
+# timed twice on the final database, as it is and with the metal fill of the final GDS added as one
+# grounded net. The inputs can be taken from another build.
+LANE_FINAL_DATABASE ?= $(LANE_RESULTS)/6_final.odb
+LANE_FILLED_GDS ?= $(LANE_FINAL)/tbims_lane.gds
+TOP_FINAL_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+TOP_FILLED_GDS ?= $(TOP_FINAL)/tbims.gds
+
+# fill_timing_rules: level, database, filled GDS, report folder, macro names, hardened block views
+define fill_timing_rules
+$(4)/summary.txt: $(2) $(3) $(if $(6),$(6).lef) $(wildcard constraints/$(1)/*) flow/fill_timing.tcl \
+	  flow/fill_timing.py flow/corner_parasitics.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(PIN) $(PYTHON) flow/fill_timing.py boxes $(3) $(1) $$(@D)/fill_boxes.txt
+	$$(foreach mode,$$(MODES),$$(foreach corner,slow fast,$$(foreach state,bare filled,DATABASE=$(2) \
+	  SDC=constraints/$(1)/$$(mode).sdc MODE=$$(mode) CORNER=$$(corner) FILL_STATE=$$(state) \
+	  FILL_BOXES=$$(@D)/fill_boxes.txt PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) \
+	  LIBS="$$(call corner_libs,$$(corner),$(5)) $$(if $(6),$(6)_$$(corner).lib)" REPORT=$$(@D)/$$(mode)_$$(corner)_$$(state) \
+	  $$(layout_run) flow/fill_timing.tcl > $$(@D)/$$(mode)_$$(corner)_$$(state).log 2>&1 \
+	  || { tail -5 $$(@D)/$$(mode)_$$(corner)_$$(state).log; false; } &&))) true
+	$(PYTHON) flow/fill_timing.py compare $$(@D) --level $(1) --modes "$(MODES)" --summary $$@.part \
+	  --endpoints $$(@D)/endpoints.txt
+	mv $$@.part $$@
+endef
+
+$(eval $(call fill_timing_rules,tbims_lane,$(LANE_FINAL_DATABASE),$(LANE_FILLED_GDS),$(LANE_FINAL)/fill_timing,$(LANE_SRAM),))
+$(eval $(call fill_timing_rules,tbims,$(TOP_FINAL_DATABASE),$(TOP_FILLED_GDS),$(TOP_FINAL)/fill_timing,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
+
+.PHONY: fill-timing fill-timing-bad check-fill-timing
+fill-timing: $(LANE_FINAL)/fill_timing/summary.txt $(TOP_FINAL)/fill_timing/summary.txt
+	cat $^
+
+# as an own check: every mode and corner of both levels keeps positive setup and hold with the fill
+check-fill-timing: fill-timing-bad fill-timing
+	for summary in $(LANE_FINAL)/fill_timing/summary.txt $(TOP_FINAL)/fill_timing/summary.txt; do \
+	  awk '$$2 == "slow" || $$2 == "fast" { rows++; if ($$4 < 0 || $$8 < 0) { print "fill timing: " $$0; bad = 1 } } \
+	    END { exit (bad || rows != 8) }' $$summary || exit 1; \
+	done
+
+# The bad cases must fail: the routed GDS before fill, and a fill list with a layer that the database lacks.
+FILL_TIMING_BAD = $(BUILD)/tbims_lane/fill_timing_bad
+fill-timing-bad: $(LANE_FINAL_DATABASE) $(LANE_FILLED_GDS)
+	rm -rf $(FILL_TIMING_BAD)
+	mkdir -p $(FILL_TIMING_BAD)
+	! $(PYTHON) flow/fill_timing.py boxes $(dir $(LANE_FINAL_DATABASE))6_final.gds tbims_lane \
+	  $(FILL_TIMING_BAD)/unfilled.txt > $(FILL_TIMING_BAD)/unfilled.log 2>&1
+	grep 'no fill on' $(FILL_TIMING_BAD)/unfilled.log
+	$(PYTHON) flow/fill_timing.py boxes $(LANE_FILLED_GDS) tbims_lane $(FILL_TIMING_BAD)/filled.txt
+	sed 's/^Metal3 /Metal9 /' $(FILL_TIMING_BAD)/filled.txt > $(FILL_TIMING_BAD)/unknown_layer.txt
+	! DATABASE=$(LANE_FINAL_DATABASE) SDC=constraints/tbims_lane/func.sdc MODE=func CORNER=slow FILL_STATE=filled \
+	  FILL_BOXES=$(FILL_TIMING_BAD)/unknown_layer.txt PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,slow) \
+	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" REPORT=$(FILL_TIMING_BAD)/unknown_layer \
+	  $(layout_run) flow/fill_timing.tcl > $(FILL_TIMING_BAD)/unknown_layer.log 2>&1
+	grep 'no routing layer Metal9' $(FILL_TIMING_BAD)/unknown_layer.log
+
+
 # hand-off: layout, abstract, timing views, netlists, parasitics and constraints of both levels
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 handoff: lane-final lane-views top-final top-views
 	mkdir -p $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims.spef $(TOP_FINAL)/tbims.def $(HANDOFF)/
-	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_FINAL)/tbims_lane.spef $(HANDOFF)/
+	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims_*.spef $(TOP_FINAL)/tbims.def $(HANDOFF)/
+	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_FINAL)/tbims_lane_*.spef $(HANDOFF)/
 	cp $(TOP_VIEWS)/tbims.lef $(TOP_VIEWS)/tbims_*.lib $(LANE_VIEWS)/tbims_lane.lef $(LANE_VIEWS)/tbims_lane_*.lib $(HANDOFF)/
 	$(foreach mode,$(MODES),DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/tbims/$(mode).sdc \
 	  LIBS="$(call corner_libs,slow,$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_slow.lib" OUT=$(HANDOFF)/sdc/tbims_$(mode).sdc \
@@ -292,7 +370,7 @@ signoff: lane-final lane-views top-final top-views
 # Every own check runs, each with its log, and the target fails if one did. The supply check reads the
 # drop tables of both sign-off runs.
 OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck flat-timing clock-balance check-topmetal2 \
-	check-supply check-regions check-floorplan-final check-antenna-strict
+	check-supply check-regions check-floorplan-final check-antenna-strict check-fill-timing
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT)

@@ -46,5 +46,14 @@ export TBIMS_SDC = $(SDC_FILE)
 # routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antennas.tcl
-# fill cells alone: the kit's decap cells break rule M1.b
+# Decap cells fill the rows' empty stretches first, for the kit's Activ density, with a site of plain fill
+# at each end: a decap beside a logic cell can break rule M1.b. Fill cells take what is left.
+export PRE_FILLCELL_TCL = $(FLOW_ROOT)/flow/decap_fill.tcl
+export DECAP_END_SITES = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The top's TopMetal2 straps cross the lanes, which leave their own TopMetal2 fill clear of them: a strap
+# every TM2_STRAP_SPACING um, centred TM2_STRAP_PHASE um above a lane's lower edge.
+export TM2_STRAP_WIDTH = 4.0
+export TM2_STRAP_SPACING = 24.0
+export TM2_STRAP_PHASE = 0.84

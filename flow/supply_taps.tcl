@@ -1,7 +1,6 @@
 # supply taps: six a rail, on the rail's TopMetal2 strap nearest the middle of the strip, one in the middle of
-# each sixth of its length; each is a 16 um pad on its strap, and the pads are the block's only supply pins
-# A pad runs beside its neighbours for 16 um only, so the 5 um spacing of wide TopMetal2 lines does not
-# apply to it; the pads of the two rails stand 8 um apart.
+# each sixth of its length; each is a 16 um length of its strap, and the taps are the block's only supply pins
+# A tap is no wider than its strap, since the lanes' TopMetal2 fill comes to 3 um from the straps.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set layer [$tech findLayer TopMetal2]
@@ -23,7 +22,6 @@ foreach net_name {VDD VSS} {
       if {$strap eq "" || abs($centre - $middle) < abs($strap_centre - $middle)} {
         set strap $box
         set strap_centre $centre
-        set strap_wire $wire
       }
     }
   }
@@ -48,10 +46,7 @@ foreach net_name {VDD VSS} {
     if {$x - $half < [$strap xMin] || $x + $half > [$strap xMax]} {
       error "supply taps: tap $tap of $net_name at x [expr {$x / double($units)}] lies off its strap"
     }
-    odb::dbSBox_create $strap_wire $layer [expr {$x - $half}] [expr {$strap_centre - $half}] \
-      [expr {$x + $half}] [expr {$strap_centre + $half}] STRIPE
-    odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$strap_centre - $half}] \
-      [expr {$x + $half}] [expr {$strap_centre + $half}]
+    odb::dbBox_create $pin $layer [expr {$x - $half}] [$strap yMin] [expr {$x + $half}] [$strap yMax]
     puts [format "supply tap %s %d: TopMetal2 %.2f %.2f" $net_name $tap [expr {$x / double($units)}] \
       [expr {$strap_centre / double($units)}]]
   }

@@ -12,6 +12,10 @@ synth = "$build/tbims/synth/tbims.v"
 def = "$build/tbims/final/tbims.def"
 gds = "$build/tbims/final/tbims.gds"
 
+# the GDS carries its density fill, drawn by flow/fill.py once the layout is streamed
+[decks]
+density = true
+
 # the lane partition, hardened once and placed four times; its own sign-off run comes first
 [[macro]]
 name = "tbims_lane"

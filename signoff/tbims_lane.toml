@@ -10,6 +10,10 @@ synth = "$build/tbims_lane/synth/tbims_lane.v"
 def = "$build/tbims_lane/final/tbims_lane.def"
 gds = "$build/tbims_lane/final/tbims_lane.gds"
 
+# the GDS carries its density fill, drawn by flow/fill.py once the layout is streamed
+[decks]
+density = true
+
 # the collision-corrupting model stands in for the kit's behavioural one
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

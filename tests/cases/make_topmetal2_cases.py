@@ -27,7 +27,7 @@ def main():
 
     layout = db.Layout()
     layout.dbu = 0.001
-    layer = layout.layer(*topmetal2_layer())
+    layer = layout.layer(*topmetal2_layer()[0])
 
     # the second line sits in a child cell, as the lanes do at the top
     for name, (first, second, gap, run, _) in CASES.items():

@@ -85,8 +85,11 @@ netlist-xcheck: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # flat timing: both levels' netlists linked, the lane's parasitics read under each of its instances and
 # the top's constraints of each mode, one session for every mode and corner
-# A corner may take its own SPEF of a level, for example CHECK_TOP_SPEF_slow.
+# Each corner reads the level's parasitics of that corner, as sign-off's; CHECK_TOP_SPEF_slow and the like
+# take others.
 FLAT_CORNERS = slow fast
+$(foreach corner,$(FLAT_CORNERS),$(eval CHECK_LANE_SPEF_$(corner) ?= $(BUILD)/tbims_lane/final/tbims_lane_$(corner).spef))
+$(foreach corner,$(FLAT_CORNERS),$(eval CHECK_TOP_SPEF_$(corner) ?= $(BUILD)/tbims/final/tbims_$(corner).spef))
 flat_spef = $(or $(CHECK_$(1)_SPEF_$(2)),$(CHECK_$(1)_SPEF))
 
 flat-timing: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
