@@ -58,8 +58,10 @@ lane i (``u_lane0`` to ``u_lane3``, west to east) and through a flop beside its 
 top holds 2,518 scan flops, cut into 16 shares of 157 or 158. The shares are cut from the flops taken
 clock branch by clock branch and from west to east within a branch, and handed to the chains from west
 to east by their mean place, so each chain's share lies near the way to its lane. Within a share the
-flops are ordered by branch, largest first, and within a branch each flop is followed by the nearest
-flop not yet taken, starting from the ``scan_in`` pin. The lane, hardened once, holds 1,274 scan flops
+flops are ordered by branch, the core clock's branches first and largest first, then the register
+port's, and within a branch each flop is followed by the nearest flop not yet taken, starting from the
+``scan_in`` pin. A chain therefore never begins on the register port's flops, whose input would be a
+crossing from the core clock in the functional modes. The lane, hardened once, holds 1,274 scan flops
 in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 

@@ -128,6 +128,19 @@ proc by_branch {flops} {
   return [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $groups]]
 }
 
+# A chain's share starts on the core clock's branches. Its input is timed against the core clock in the
+# functional modes, so a chain that began on the register port's flops began with a crossing, whose
+# budget counts from the core tree's latency.
+proc core_first {groups} {
+  set port_clock [[$::block findBTerm reg_clk] getNet]
+  set core {}
+  set other {}
+  foreach group $groups {
+    if {[net_of [lindex $group 0] CLK] eq $port_clock} { lappend other $group } else { lappend core $group }
+  }
+  return [concat $core $other]
+}
+
 # Every run of one branch ends in a lockup latch. A synchronizer's first stage must not feed it, since
 # the crossing check allows that stage no load but the next stage, so the run ends on another flop.
 proc settle_runs {flops} {
@@ -232,7 +245,7 @@ if {[llength $lanes] == 0} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [pin_place scan_in\[$chain\]] x y
     set share {}
-    foreach group [by_branch [lindex $shares $chain 1]] {
+    foreach group [core_first [by_branch [lindex $shares $chain 1]]] {
       lassign [by_place $group $x $y] group x y
       lappend share {*}$group
     }
