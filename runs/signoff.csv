@@ -5,14 +5,14 @@ tbims,core_area_um2,6.93585e+06
 tbims,die_area_um2,7.04289e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.072283
+tbims,hold_slack_ns,0.088116
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
 tbims,power_mw,71.8098
-tbims,setup_slack_ns,0.277368
+tbims,setup_slack_ns,0.733692
 tbims,synth_cells,11119
 tbims,timed_endpoints,33780
-tbims,wire_length_um,2.32505e+06
+tbims,wire_length_um,2.33036e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,201534
