@@ -103,6 +103,12 @@ Top budgets
 Every minimum delay is 0. In the test modes the resets are driven by the tester, with 20 ns on their own
 clock.
 
+Every chain begins on a branch of ``clk``, so ``scan_in`` meets no crossing in ``func`` and ``mbist``. In
+the first layout of run 005 chain 1 began on the register port's flops instead: its input was a crossing
+from ``clk`` into ``reg_clk`` under the one-period bound, whose budget of 3.48 ns counts from the mean
+arrival of ``clk`` at the top's registers, so its slack fell one for one with the top's tree (+0.277 ns
+at the slow corner, the top's worst setup). The stitching now takes the core clock's branches first.
+
 Exceptions
 ----------
 

@@ -172,20 +172,22 @@ Supply
 
 TopMetal2 straps, 4 um wide every 48 um, run along the strip and land on the lanes' TopMetal1 pins and on
 the top's own TopMetal1 straps, which cross the strip every 75.6 um outside the lanes. At 4 um they stay
-under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. Supply enters at six taps
-per rail (``flow/supply_taps.tcl``): a 16 um pad on the rail's strap nearest the middle of the strip
-(VDD at y = 619.56 um, VSS at y = 595.56 um), in the middle of each sixth of the length (x = 489.8,
-1469.4, 2449.0, 3428.6, 4408.2 and 5387.8 um). The pads are the block's only supply pins, and the
-sign-off configuration feeds the drop analysis at the same points. A pad runs beside its neighbours for
-16 um only, so the spacing rule of wide lines does not bind it, and the pads of the two rails stand 8 um
-apart.
+under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. The straps of the two
+rails alternate every 24 um, and their offset is taken from the lanes' position, so that they run in the
+bands that each lane leaves free of TopMetal2 fill (a strap centred 0.84 um above the lane's lower edge
+and every 24 um above it, ``TM2_STRAP_*`` in ``flow/settings.mk``). Supply enters at six taps per rail
+(``flow/supply_taps.tcl``): a 16 um length of the rail's strap nearest the middle of the strip (VDD at
+y = 619.56 um, VSS at y = 595.56 um), in the middle of each sixth of the length (x = 489.8, 1469.4,
+2449.0, 3428.6, 4408.2 and 5387.8 um). The taps are the block's only supply pins, and the sign-off
+configuration feeds the drop analysis at the same points. A tap is no wider than its strap, since the
+lanes' TopMetal2 fill comes to 3 um from the straps.
 
 The static drop limit of 1.6% at the workload's power is shared as 0.6% inside a lane and 1.0% in the
 top. The lane's own run feeds it at its TopMetal1 pins. The top's run draws each lane's power, from the
 lane's own run, at the lane's supply pins and feeds the top at the taps. ``flow/check_supply.py`` adds
 the top's drop at the lane pins to the lane's own drop.
 
-.. list-table:: Static drop at the workload's power (run 004)
+.. list-table:: Static drop at the workload's power (run 005)
    :header-rows: 1
 
    * - Rail
@@ -194,18 +196,96 @@ the top's drop at the lane pins to the lane's own drop.
      - Top, at the lane pins
      - Lane pins, top and lane added
    * - VDD
-     - 0.050%
-     - 0.519%
-     - 0.275%
-     - 0.325%
+     - 0.055%
+     - 0.480%
+     - 0.287%
+     - 0.342%
    * - VSS
-     - 0.061%
-     - 0.374%
-     - 0.254%
-     - 0.315%
+     - 0.060%
+     - 0.383%
+     - 0.263%
+     - 0.323%
 
 The worst cells of the top stand in the south channel between the taps, where the current of the
 channel's registers and clock buffers reaches the nearest tap through the TopMetal1 straps.
+
+Density fill
+~~~~~~~~~~~~
+
+The kit's density rules apply to each level's GDS on its own: Activ at least 35% of the die, Metal1 to
+Metal5 at least 35% and at most 60%, TopMetal1 and TopMetal2 at least 25%, and Activ and each metal
+between 25% and 65% or 75% in any window of 800 um. A routed level reaches none of the minimums, so fill
+is added in two steps.
+
+After the routed hold repair the empty stretches of the rows take decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) ahead of the filler cells (``flow/decap_fill.tcl``). A decap holds about a third more
+Activ than a filler cell of the same width, and rows cover most of each level, so this lifts Activ by
+some 3 points where the rows alone could not take fill. Each stretch keeps one site of plain fill at
+both ends, since a decap's Metal1 beside a logic cell can break rule M1.b. Placement blockages and guide
+regions end a stretch too.
+
+Once the GDS is streamed, ``flow/fill.py`` draws fill as plain boxes on the kit's filler datatype in the
+level's own top cell. The shapes and spacings are the kit's fill rules, read from the kit at run time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Keeps off
+   * - Activ
+     - 3.4 um squares, 1.6 um apart
+     - every cell by 1 um, Activ by 0.42 um, GatPoly and Cont by 1.1 um, NWell edges by 1 um
+   * - Metal1 to Metal5
+     - 5 x 2 um along the layer's direction, then 2 um squares, 1 x 3 um strips and 1 um squares,
+       0.6 um apart
+     - every shape of the layer by 0.5 um, the clock nets' wires on the layer and the layers beside it by
+       2 um; the SRAMs on Metal1 to Metal4, which they block
+   * - TopMetal1, TopMetal2
+     - 10 um squares, 3 um apart
+     - every shape of the layer by 3.05 um; in the lane, the bands of the top's TopMetal2 straps
+
+The metal fill keeps 0.5 um from every wire, against the kit's least 0.42 um, and 2 um from the clock
+trees' wires, above and below them too, so that the trees' latency, from which every port budget counts,
+moves little with the fill. Each pattern is also tried on grids shifted by fractions of its pitch, which
+packs the gaps between the wires of a routed layer. The top fills only its own area: nothing over the lanes, which carry their own fill, and no
+device layer over any cell. Both levels reach every density with margin (run 005):
+
+.. list-table:: Density with fill (run 005, the kit's density deck in the sign-off runs)
+   :header-rows: 1
+
+   * - Layer
+     - Lane
+     - Top
+   * - Activ
+     - 39.2%
+     - 38.9%
+   * - Metal1
+     - 40.0%
+     - 41.4%
+   * - Metal2
+     - 36.0%
+     - 43.0%
+   * - Metal3
+     - 38.5%
+     - 42.1%
+   * - Metal4
+     - 40.1%
+     - 43.5%
+   * - Metal5
+     - 51.5%
+     - 50.0%
+   * - TopMetal1
+     - 35.6%
+     - 35.1%
+   * - TopMetal2
+     - 31.0%
+     - 47.4%
+
+Sign-off extracts its parasitics from the database, which has no fill. ``flow/fill_timing.tcl`` therefore
+times each level once more with the metal fill of its GDS added as one grounded net, an upper bound on
+the floating fill, and the own check ``check-fill-timing`` fails unless every mode keeps positive setup
+and hold slack with it. The run record gives the figures.
 
 Clock trees
 ~~~~~~~~~~~
@@ -220,7 +300,7 @@ the gap. The trees of ``reg_clk`` and ``tck`` serve only the west column. In sca
 of buffers that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and
 hold is then repaired in capture mode at both corners.
 
-.. list-table:: Insertion delay of ``clk`` across the hierarchy, flat timing of run 004 (ns)
+.. list-table:: Insertion delay of ``clk`` across the hierarchy, flat timing of run 005, func (ns)
    :header-rows: 1
 
    * - Registers
@@ -229,29 +309,37 @@ hold is then repaired in capture mode at both corners.
      - Fast, mean
      - Fast, skew
    * - Top (2,596 clock pins)
-     - 3.279
-     - 0.654
-     - 1.379
-     - 0.246
+     - 4.227
+     - 0.772
+     - 1.756
+     - 0.329
    * - Each lane (1,279 clock pins)
-     - 3.319 to 3.350
-     - 0.095
-     - 1.421 to 1.436
-     - 0.035
+     - 4.265 to 4.348
+     - 0.116
+     - 1.776 to 1.820
+     - 0.048
    * - Working-set SRAMs
-     - 2.686
-     - 0.236
-     - 1.125
-     - 0.085
-   * - Lane banks
-     - 2.795 to 2.825
+     - 3.717
+     - 0.360
+     - 1.561
      - 0.141
-     - 1.192 to 1.207
-     - 0.055
+   * - Lane banks
+     - 3.718 to 3.801
+     - 0.139
+     - 1.539 to 1.583
+     - 0.053
 
-Each lane's registers see the clock 0.04 to 0.07 ns after the top's on average, in every mode and corner.
-The SRAMs are clocked 0.5 to 0.6 ns ahead of the registers at the slow corner, which the SRAMs' read
-paths take as useful skew. The clock pins' slew stays under 0.12 ns.
+Each lane's registers see the clock 0.020 to 0.120 ns after the top's on average, in every mode and
+corner, under the 0.15 ns that the clock-balance check allows. The SRAMs are clocked 0.5 ns ahead of the
+registers at the slow corner, which the SRAMs' read paths take as useful skew. The clock pins' slew stays
+under 0.13 ns.
+
+The top's tree is long, since the lanes' registers sit 1.4 to 1.5 ns behind the lanes' clock pins at the
+slow corner and the tree balances the top's registers against them, and its latency moves with the
+placement: layouts that differed only in placement gave means from 3.2 to 4.5 ns at the slow corner
+(4.23 ns in the final layout of run 005). The
+port budgets count from that mean, so a port path that crosses into another clock under a bound that
+ignores clock latency loses what the tree gains (see the constraints document on ``scan_in``).
 
 Routed hold repair
 ~~~~~~~~~~~~~~~~~~
@@ -262,9 +350,16 @@ and capture modes, and repairs hold wherever it lies under 0.05 ns. Placement es
 wires far slower than extraction does, and a session with both corners loaded takes the port budgets from
 another reference register than sign-off, which takes each corner on its own; both can leave hold that
 met before routing short after it. Every placed cell is locked, so that only the new buffers are placed,
-and only the nets whose pins changed are routed again. In run 004 the top's fast corner came out of
-routing at -0.039 ns on ``out_data`` and went to +0.097 ns with 373 nets routed again; the lane needed
-no repair.
+and only the nets whose pins changed are routed again.
+
+The repair reads the parasitics as sign-off does (``flow/corner_parasitics.tcl``): one extraction with
+the technology LEF's via resistances, whose SPEF header scales the capacitance to the corner (0.88 at
+the fast corner, 1.12 at the slow one), read before the constraints so that the port budgets count from
+the same mean clock arrival, and again after them. The database itself holds the platform's estimate
+values for the vias, a tenth of the LEF's, which extraction would otherwise take. The final timing
+summary and the routed views are written the same way. On run 004's top this moved the repair's view of
+hold in shift mode at the fast corner from +0.097 ns to +0.048 ns, against +0.040 ns at sign-off; the rest
+of the difference is the flow's extraction, which reads about 1% more capacitance than sign-off's.
 
 Partition edges
 ~~~~~~~~~~~~~~~

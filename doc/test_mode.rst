@@ -55,7 +55,7 @@ Scan chains
 
 Chain 4i + j runs from ``scan_in[4i+j]`` through its share of the top's registers, through segment j of
 lane i (``u_lane0`` to ``u_lane3``, west to east) and through a flop beside its ``scan_out`` pin. The
-top holds 2,518 scan flops, cut into 16 shares of 157 or 158. The shares are cut from the flops taken
+top holds 2,638 scan flops, cut into 16 shares of 164 or 165. The shares are cut from the flops taken
 clock branch by clock branch and from west to east within a branch, and handed to the chains from west
 to east by their mean place, so each chain's share lies near the way to its lane. Within a share the
 flops are ordered by branch, the core clock's branches first and largest first, then the register
@@ -65,30 +65,30 @@ crossing from the core clock in the functional modes. The lane, hardened once, h
 in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 
-The chains after the clock tree of both levels:
+The chains of the final layouts (run 005):
 
 =====  ====  =======  =========  ==========  ======  ==============
 Chain  Lane  Segment  Top flops  Lane flops  Length  Lockup latches
 =====  ====  =======  =========  ==========  ======  ==============
-0      0     0        159        319         478     2
-1      0     1        159        319         478     2
-2      0     2        159        318         477     3
-3      0     3        158        318         476     4
-4      1     0        159        319         478     2
-5      1     1        159        319         478     2
-6      1     2        159        318         477     3
-7      1     3        158        318         476     2
-8      2     0        158        319         477     3
-9      2     1        158        319         477     4
-10     2     2        158        318         476     3
-11     2     3        158        318         476     5
-12     3     0        158        319         477     2
-13     3     1        158        319         477     3
-14     3     2        158        318         476     3
-15     3     3        158        318         476     2
+0      0     0        166        319         485     2
+1      0     1        166        319         485     4
+2      0     2        166        318         484     3
+3      0     3        166        318         484     2
+4      1     0        166        319         485     3
+5      1     1        166        319         485     2
+6      1     2        166        318         484     3
+7      1     3        165        318         483     4
+8      2     0        166        319         485     2
+9      2     1        165        319         484     5
+10     2     2        166        318         484     3
+11     2     3        166        318         484     2
+12     3     0        166        319         485     2
+13     3     1        166        319         485     2
+14     3     2        166        318         484     4
+15     3     3        166        318         484     2
 =====  ====  =======  =========  ==========  ======  ==============
 
-The top flops include the flop at the ``scan_out`` pin. The lengths lie between 476 and 478 flops, 0.4%
+The top flops include the flop at the ``scan_out`` pin. The lengths lie between 483 and 485 flops, 0.4%
 apart, against the 3% allowed. The scan chain definition lists every chain in full and is the reference
 for the current layout.
 
@@ -237,7 +237,7 @@ run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
    * - ``late``
      - Top with four lanes
      - Fast corner, the clock of ``u_datapath.g_ws[0]``'s SRAM 1 ns later
-     - 16 chains pass, fails on 1,894 hold violations at that SRAM, as required
+     - 16 chains pass, fails on 2,090 hold violations at that SRAM, as required
    * - ``broken``
      - Top, chain 5 bit 80 tied low
      - None
@@ -247,4 +247,4 @@ The timed runs start only once both levels have their clock trees, since the clo
 netlist are not buffered yet. On the layout of run 003 the closest SRAM input in simulation met hold by
 0.21 ns at the fast corner (``A_DIN[42]`` of ``u_datapath.g_ws[0]``) and by 0.41 ns at the slow corner,
 where timing analysis, with its uncertainty and early delays, gave the SRAM inputs at least 0.06 ns and
-0.12 ns of hold slack. The table above is that of run 004.
+0.12 ns of hold slack. The table above is that of run 005.

@@ -249,7 +249,7 @@ The top's SDC bounds the lanes' reset pins (``u_lane*/rst_n``) at two core perio
 Results on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks ran within ``make signoff`` of run 004, on the routed netlists and SPEFs of both levels: the lane with 14,362 cells and 2 SRAMs, the top with 17,282 cells and 4 SRAMs, 74,730 cells and 12 SRAMs in all.
+The checks ran within ``make signoff`` of run 005, on the routed netlists and SPEFs of both levels: the lane with 14,362 cells and 2 SRAMs, the top with 17,590 cells and 4 SRAMs, 75,038 cells and 12 SRAMs in all.
 
 .. list-table:: ``netlist-mbist`` (5 s for the four runs)
    :header-rows: 1
@@ -303,7 +303,7 @@ DONE was read at the seventh poll, 11,672 cycles after the start, in every run.
 
 Unlike the RTL, the netlist shows a missing TAP reset, because its gates carry the unknown TAP state to ``tdo`` where the RTL's conditional statements resolve it to low.
 
-.. list-table:: ``flat-timing`` in ns (35 s for the eight sessions)
+.. list-table:: ``flat-timing`` in ns (run 005)
    :header-rows: 1
 
    * - Mode
@@ -314,39 +314,44 @@ Unlike the RTL, the netlist shows a missing TAP reset, because its gates carry t
      - Hold TNS
    * - func, mbist
      - slow
-     - 0.668
+     - 0.770
      - 0
-     - 0.253
+     - 0.208
      - 0
    * - func, mbist
      - fast
-     - 2.977
+     - 2.697
      - 0
-     - 0.096
+     - 0.041
      - 0
    * - shift, capture
      - slow
-     - 3.635
+     - 3.166
      - 0
-     - 0.253
+     - 0.208
      - 0
    * - shift, capture
      - fast
-     - 4.290
+     - 4.101
      - 0
-     - 0.096
+     - 0.041
      - 0
 
-Every driver was annotated. The worst setup path at the slow corner runs from lane 0's ready register in the north channel to ``u_seqgen.chip_time[23]`` in the sequence generator, 0.668 ns, as in the top's own flow timing. The test modes are limited by ``trst_n`` and ``tdo`` against their 20 ns budgets. The flow's one nominal extraction is read at both corners here, while the sign-off command extracts each corner at its own RC, so its figures of the top are lower (setup +0.541 ns, hold +0.040 ns).
+Every driver was annotated. The worst setup path at the slow corner runs from lane 3's closing scan latch
+to the flop beside ``scan_out[13]``, a half-period path across the block that is timed in ``func`` too
+(0.770 ns); the worst path of the function runs in the summer, about 0.9 ns. The test modes are limited by
+``trst_n`` and ``tdo`` against their 20 ns budgets. Each corner reads both levels' SPEFs of that corner,
+extracted as sign-off extracts them; the flat hold at the fast corner (+0.041 ns) is thinner than the top's
+own sign-off figure (+0.088 ns), since the lanes' paths are timed here with the top's tree around them.
 
-The target was seen to fail three ways. Without a routed top it stops before any session (``flat timing: no SPEF at build/tbims/final/tbims.spef``). With the lane's SPEF at four times its capacitance, func at the slow corner gives a setup WNS of -6.827 ns and the target fails. With the top's SPEF read under a lane instance, the session stops on a net that leaves the instance.
+The target was seen to fail three ways. Without a routed top it stops before any session (``flat timing: no SPEF at build/tbims_lane/final/tbims_lane_slow.spef``). With the lane's SPEF at four times its capacitance, func at the slow corner gives a setup WNS of -6.827 ns and the target fails. With the top's SPEF read under a lane instance, the session stops on a net that leaves the instance.
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The simulations have no delays, so they show function and reset behaviour, not timing. Timing rests on the flat run.
 - The SRAMs are the bench's models, not the PDK's, so a fault is injected into the model and each run holds one stuck-at bit. MBIST's coverage of other fault types is not measured.
-- Both corners read the flow's one SPEF of each level, which is extracted at nominal RC. Sign-off extracts each corner on its own, so its slow corner will be somewhat slower than the figures above.
+- The SPEFs leave out the density fill, as sign-off's do; ``check-fill-timing`` bounds its effect.
 - The flow's final netlists leave out the antenna and edge diodes that the SPEFs name (about 1.1 fF each). Their pin loads are missing from the flat run, which warns about each.
 - The port budgets are counted from the mean clock arrival of all registers, the lanes' included, while the top's own run counts only its own.
 
@@ -373,15 +378,16 @@ fail.
      - ``tests/cases/supply_drop``, a lane pin 1.7% down
    * - ``check-topmetal2``
      - ``flow/check_topmetal2.py``
-     - In the top's GDS with the lanes in it, no part of a TopMetal2 line over 5 um wide lies less than
-       5 um from another TopMetal2 shape over a parallel run of more than 50 um. Wide parts are found by
-       sizing down and up by 2.5 um.
+     - In the top's filled GDS with the lanes in it, no part of a TopMetal2 line or fill shape over 5 um
+       wide lies less than 5 um from another TopMetal2 shape over a parallel run of more than 50 um. Wide
+       parts are found by sizing down and up by 2.5 um.
      - Eight cells of ``tests/cases/make_topmetal2_cases.py``, each with its outcome: three must fail, four
        must pass and an empty one must stop the check
    * - ``check-antenna-strict``
      - ``flow/antenna_strict.py``
      - The kit's antenna deck, made stricter at run time so that a diode protects a net only from the
-       layer that joins it upward, on the top's GDS. Nets that cross the lanes' edge are seen there only.
+       layer that joins it upward, on the top's filled GDS. Nets that cross the lanes' edge are seen there
+       only.
      - ``tests/cases/make_antenna_case.py``: a gate under a large Metal2 plate without a diode, and with a
        diode joined only through Metal3, which the kit's own deck passes
    * - ``check-regions``
@@ -399,8 +405,14 @@ fail.
      - ``tests/netlist/check_clocks.py``
      - See flat timing above
      - ``tests/cases/clocks_late_lane.tsv``
+   * - ``check-fill-timing``
+     - ``flow/fill_timing.tcl``, ``flow/fill_timing.py``
+     - Each level timed in every mode, setup at the slow and hold at the fast corner, on the final
+       database as it is and with the metal fill of its GDS added as one grounded net, an upper bound on the
+       floating fill that sign-off's extraction leaves out; every slack with fill must stay positive
+     - the routed GDS before fill, and a fill list on a layer that the database lacks
 
-Results of run 004
+Results of run 005
 ~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -409,19 +421,22 @@ Results of run 004
    * - Check
      - Result
    * - ``check-supply``
-     - VDD 0.275% at the lane pins and 0.050% in the lane, 0.325% added up; VSS 0.254% and 0.061%, 0.315%
+     - VDD 0.287% at the lane pins and 0.055% in the lane, 0.342% added up; VSS 0.263% and 0.060%, 0.323%
    * - ``check-topmetal2``
-     - 12 wide shapes (the tap pads), no violation; every case as listed
+     - 21,992 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
+       as listed
    * - ``check-antenna-strict``
-     - no violation on the top's GDS (about 10 minutes); the plate and the Metal3 diode fail with a ratio
-       of 2,000
+     - no violation on the top's filled GDS; the plate and the Metal3 diode fail with a ratio of 2,000
    * - ``check-regions``
-     - lane 52.0% at synthesis, 56.0% routed; top: west column 18%, south channel 8%, north channel 10%,
-       centre region 40% (SRAMs included), east column 0.3%, channels 83.2, 102.1 and 30 um
+     - lane 52.0% at synthesis, 56.0% routed; top: west column 19%, south channel 8%, north channel 10%,
+       centre region 41% (SRAMs included), east column 0.4%, channels 83.2, 102.1 and 30 um
    * - ``check-floorplan-final``
-     - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops
+     - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops, the top 2,638 scan flops
    * - ``clock-balance``
-     - each lane +0.040 to +0.071 ns from the top's registers on average, every mode and corner
+     - each lane +0.020 to +0.120 ns from the top's registers on average, every mode and corner
+   * - ``check-fill-timing``
+     - with the fill grounded, worst setup at the slow corner from +0.765 to +0.611 ns at the top and from
+       +0.844 to +0.705 ns in the lane; worst hold rises in every mode; both bad cases fail
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,4 +448,7 @@ Misses and weaknesses
   over 200 fails the check.
 - The TopMetal2 check does not add up separate short shapes beside a wide line, and checks no edges that
   meet at 90 degrees or more.
-- No metal fill is inserted, and the kit's density deck is not met (see the run record).
+- The TopMetal2 check takes a row of fill squares beside a wide line as separate runs of 10 um each, not as
+  one run.
+- The fill's timing check grounds the fill, an upper bound on floating fill, and times the top against
+  lane views that leave out the lanes' fill; the top and the lanes are not timed flat with fill in both.

@@ -96,3 +96,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 17,282
      - 305,541 cells, 7,042,893 die
+   * - 005
+     - lane
+     - sign-off from a clean checkout with density fill, SIGNOFF PASS
+     - +0.952
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 14,362
+     - 201,534 cells, 926,389 die
+   * - 005
+     - top
+     - sign-off from a clean checkout with density fill, SIGNOFF PASS
+     - +0.734
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 17,590
+     - 309,220 cells, 7,042,893 die
