@@ -376,6 +376,14 @@ fail.
        the sign-off configuration's sources. The drop of the top at the lane pins and the lane's own
        drop, both from the sign-off runs' voltage tables, add up to at most 1.6%.
      - ``tests/cases/supply_drop``, a lane pin 1.7% down
+   * - ``check-grid-current``
+     - ``flow/grid_current.py``
+     - Every resistor of both levels' sign-off drop analysis at 1.25 times the workload's power, as the
+       current density of the widest shape of the DEF, a cell or a macro that it lies on, or as the current
+       per cut of its via array. The limits are the technology LEF's DC averages, and the process
+       specification's currents for narrow lines, times 0.50. The current out of the solver's source boxes
+       must equal the power over 1.2 V within 3%.
+     - the lane's tables with one Metal5 wire at 4 mA, moved 3 um off its strap, or cut short
    * - ``check-topmetal2``
      - ``flow/check_topmetal2.py``
      - In the top's filled GDS with the lanes in it, no part of a TopMetal2 line or fill shape over 5 um
@@ -422,6 +430,10 @@ Results of run 005
      - Result
    * - ``check-supply``
      - VDD 0.287% at the lane pins and 0.055% in the lane, 0.342% added up; VSS 0.263% and 0.060%, 0.323%
+   * - ``check-grid-current``
+     - taps 10.4 to 14.2 mA, 75.16 mA a rail against 75.28 mA from the power; worst ratio 0.41 at the top
+       (Metal1 in a decap's 0.26 um pin), then TopVia2 0.34 (3.37 mA in two cuts) and TopMetal2 0.25
+       (1.99 mA/um); at most 0.29 in the lane; each bad case fails on its own miss
    * - ``check-topmetal2``
      - 21,992 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
        as listed
@@ -444,6 +456,13 @@ Misses and weaknesses
 - The drop of the top at a lane is the solver's voltage at the lane's supply terminal, and the lane's own
   run feeds its grid at all of its TopMetal1 pins, where the top joins them only where its TopMetal2
   straps cross them, every 48 um.
+- The kit's current limits hold for 11 years at 105 C (SG13G2 Process Specification, section 2.15
+  Maximum Current Densities) and the kit gives no rule for the slow corner's 125 C. The grid check
+  derates them by Black's equation with a current exponent of 2 and an activation energy of 0.9 eV,
+  exp(0.9 eV / (2 k) x (1/398.15 K - 1/378.15 K)) = 0.50, which is the project's assumption.
+- The solver joins a via array to nodes up to 4.5 um from its cuts. The grid check takes each via
+  resistor for the nearest array within 5 um and adds up the resistors of an array. A slanted resistor
+  inside a cell's pin takes the narrower side of the pin's rectangle.
 - The stricter antenna deck reports only violations, so the worst ratio on the design is unknown. A ratio
   over 200 fails the check.
 - The TopMetal2 check does not add up separate short shapes beside a wide line, and checks no edges that

@@ -370,7 +370,7 @@ signoff: lane-final lane-views top-final top-views
 # Every own check runs, each with its log, and the target fails if one did. The supply check reads the
 # drop tables of both sign-off runs.
 OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck flat-timing clock-balance check-topmetal2 \
-	check-supply check-regions check-floorplan-final check-antenna-strict check-fill-timing
+	check-supply check-grid-current check-regions check-floorplan-final check-antenna-strict check-fill-timing
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT)
@@ -424,6 +424,38 @@ check-supply:
 	  --top-ir $(SIGNOFF_OUT)/tbims/ir --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
 	! $(PYTHON) flow/check_supply.py --config signoff/tbims.toml --def $(TOP_FINAL)/tbims.def \
 	  --top-ir tests/cases/supply_drop --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
+
+# Current density of the supply grid at both levels, from the current tables of both sign-off runs at 1.25
+# times the workload's power. Each bad case is the lane's tables with one line of VDD changed, the Metal5 wire
+# of the highest current: at 4 mA, moved 3 um off its strap, or cut short. Each must fail on its own miss.
+GRID_CURRENT = $(OWN_CHECKS_OUT)/grid_current
+GRID_CURRENT_RUN = $(PIN) $(PYTHON) flow/grid_current.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GRID_CURRENT_LANE = $(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef --def $(LANE_FINAL)/tbims_lane.def \
+	--signoff-report $(SIGNOFF_OUT)/tbims_lane/report.json
+GRID_CURRENT_CASES = over off_grid cut_short
+GRID_CURRENT_EDIT_over = $$7 = "4.000e-03"
+GRID_CURRENT_EDIT_off_grid = $$3 = sprintf("%.4f", $$3 + 3); $$6 = sprintf("%.4f", $$6 + 3)
+GRID_CURRENT_EDIT_cut_short = NF = 5
+GRID_CURRENT_MISS_over = Metal5 over its limit, 1 in all
+GRID_CURRENT_MISS_off_grid = resistors on no shape, 1 in all
+GRID_CURRENT_MISS_cut_short = lines not read, 1 in all
+.PHONY: check-grid-current
+check-grid-current:
+	rm -rf $(GRID_CURRENT)
+	mkdir -p $(GRID_CURRENT)
+	$(GRID_CURRENT_LANE) --ir $(SIGNOFF_OUT)/tbims_lane/ir --out $(GRID_CURRENT)/tbims_lane.txt
+	$(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef --lef $(LANE_VIEWS)/tbims_lane.lef \
+	  --def $(TOP_FINAL)/tbims.def --config signoff/tbims.toml --signoff-report $(SIGNOFF_OUT)/tbims/report.json \
+	  --ir $(SIGNOFF_OUT)/tbims/ir --out $(GRID_CURRENT)/tbims.txt
+	$(foreach case,$(GRID_CURRENT_CASES),mkdir -p $(GRID_CURRENT)/$(case) && \
+	  ln -s $(addprefix $(abspath $(SIGNOFF_OUT)/tbims_lane/ir)/,VDD.tcl VDD.log VSS.tcl VSS.log VSS.current.csv) \
+	    $(GRID_CURRENT)/$(case) && \
+	  awk -F, -v OFS=, 'NR == FNR { if ($$1 == "Metal5" && $$4 == "Metal5" && $$7 + 0 > top) { top = $$7 + 0; row = FNR }; \
+	    next } FNR == row { $(GRID_CURRENT_EDIT_$(case)) } 1' $(SIGNOFF_OUT)/tbims_lane/ir/VDD.current.csv \
+	    $(SIGNOFF_OUT)/tbims_lane/ir/VDD.current.csv > $(GRID_CURRENT)/$(case)/VDD.current.csv && \
+	  ! $(GRID_CURRENT_LANE) --ir $(GRID_CURRENT)/$(case) --out $(GRID_CURRENT)/$(case).txt > /dev/null && \
+	  grep '^  miss: $(GRID_CURRENT_MISS_$(case))' $(GRID_CURRENT)/$(case).txt &&) true
 
 # utilization of the lane and of the top's regions, and the channel widths; the bad case is a lane placed
 # 60 um from its neighbour
