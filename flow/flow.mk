@@ -338,27 +338,120 @@ fill-timing-bad: $(LANE_FINAL_DATABASE) $(LANE_FILLED_GDS)
 	grep 'no routing layer Metal9' $(FILL_TIMING_BAD)/unknown_layer.log
 
 
-# hand-off: layout, abstract, timing views, netlists, parasitics and constraints of both levels
+# hand-off: layout, abstract, timing views, netlists, parasitics, constraints and scan chains of both levels
+# handoff-files reads only the final files, so it runs alone without make remaking the layout.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: lane-final lane-views top-final top-views
+HANDOFF_LEVELS = tbims tbims_lane
+HANDOFF_FILES = tbims.def $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).scandef \
+	$(foreach corner,$(CORNERS_ALL),$(level)_$(corner).lib $(level)_$(corner).spef) \
+	$(foreach mode,$(MODES),sdc/$(level)_$(mode).sdc))
+.PHONY: handoff handoff-files check-handoff check-handoff-bad
+handoff: lane-final lane-views top-final top-views scan-def
+	$(MAKE) --no-print-directory handoff-files
+
+# handoff_sdc: level, mode, macro names, hardened block views
+handoff_sdc = DATABASE=$(call results,$(1))/6_final.odb SDC=constraints/$(1)/$(2).sdc \
+	LIBS_SLOW="$(call corner_libs,slow,$(3)) $(if $(4),$(4)_slow.lib)" \
+	LIBS_FAST="$(call corner_libs,fast,$(3)) $(if $(4),$(4)_fast.lib)" \
+	SPEF_SLOW=$(BUILD)/$(1)/final/$(1)_slow.spef SPEF_FAST=$(BUILD)/$(1)/final/$(1)_fast.spef \
+	OUT=$(HANDOFF)/sdc/$(1)_$(2).sdc $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(HANDOFF)/sdc/$(1)_$(2).log; false; }
+
+# manifest: file, level, kind, corner or mode, description
+handoff_row = printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' >> $(HANDOFF)/MANIFEST.tsv;
+corner_text_slow = slow corner (cells $(CELL_CORNER_slow), SRAMs $(SRAM_CORNER_slow))
+corner_text_typ = typical corner (cells $(CELL_CORNER_typ), SRAMs $(SRAM_CORNER_typ))
+corner_text_fast = fast corner (cells $(CELL_CORNER_fast), SRAMs $(SRAM_CORNER_fast))
+level_rows = \
+	$(call handoff_row,$(1).gds,$(1),layout,-,GDS with density fill) \
+	$(call handoff_row,$(1).lef,$(1),abstract,-,outline and pins with every used layer obstructed) \
+	$(call handoff_row,$(1).v,$(1),netlist,-,final netlist without physical cells) \
+	$(call handoff_row,$(1).scandef,$(1),scan chains,-,scan chain definition) \
+	$(foreach corner,$(CORNERS_ALL),$(call handoff_row,$(1)_$(corner).lib,$(1),timing view,$(corner),Liberty \
+	  with the clock tree latency at the $(corner_text_$(corner))) \
+	  $(call handoff_row,$(1)_$(corner).spef,$(1),parasitics,$(corner),extracted RC with capacitance times \
+	  $(CAP_SCALE_$(corner)) and no fill)) \
+	$(foreach mode,$(MODES),$(call handoff_row,sdc/$(1)_$(mode).sdc,$(1),constraints,$(mode),plain SDC of \
+	  $(mode) with the port budgets resolved))
+
+handoff-files:
+	@test -s $(HANDOFF)/tbims.scandef || { echo "handoff: no $(HANDOFF)/tbims.scandef, run make scan-def"; false; }
 	mkdir -p $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims_*.spef $(TOP_FINAL)/tbims.def $(HANDOFF)/
-	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_FINAL)/tbims_lane_*.spef $(HANDOFF)/
-	cp $(TOP_VIEWS)/tbims.lef $(TOP_VIEWS)/tbims_*.lib $(LANE_VIEWS)/tbims_lane.lef $(LANE_VIEWS)/tbims_lane_*.lib $(HANDOFF)/
-	$(foreach mode,$(MODES),DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/tbims/$(mode).sdc \
-	  LIBS="$(call corner_libs,slow,$(TOP_SRAM)) $(LANE_VIEWS)/tbims_lane_slow.lib" OUT=$(HANDOFF)/sdc/tbims_$(mode).sdc \
-	  $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/tbims_$(mode).log 2>&1 && \
-	  DATABASE=$(LANE_RESULTS)/6_final.odb SDC=constraints/tbims_lane/$(mode).sdc \
-	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" OUT=$(HANDOFF)/sdc/tbims_lane_$(mode).sdc \
-	  $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/tbims_lane_$(mode).log 2>&1 &&) true
+	rm -f $(HANDOFF)/sdc/* $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/SHA256SUMS
+	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims.def $(TOP_VIEWS)/tbims.lef \
+	  $(foreach corner,$(CORNERS_ALL),$(TOP_FINAL)/tbims_$(corner).spef $(TOP_VIEWS)/tbims_$(corner).lib) $(HANDOFF)/
+	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_VIEWS)/tbims_lane.lef $(SCAN)/tbims_lane.scandef \
+	  $(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef $(LANE_VIEWS)/tbims_lane_$(corner).lib) \
+	  $(HANDOFF)/
+	$(foreach mode,$(MODES),$(call handoff_sdc,tbims,$(mode),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane) && \
+	  $(call handoff_sdc,tbims_lane,$(mode),$(LANE_SRAM),) &&) true
 	rm -f $(HANDOFF)/sdc/*.log
-	cd $(HANDOFF) && sha256sum *.gds *.v *.spef *.def *.lef *.lib sdc/*.sdc > SHA256SUMS
+	@printf 'file\tlevel\tkind\tcorner_or_mode\tdescription\n' > $(HANDOFF)/MANIFEST.tsv
+	@$(call handoff_row,tbims.def,tbims,layout,-,DEF of the final layout)
+	@$(foreach level,$(HANDOFF_LEVELS),$(call level_rows,$(level)))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) MANIFEST.tsv > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# The hand-off is checked as it is handed over: the checksums, SDC that sources nothing, each level, mode
+# and corner timed from the hand-off files alone against sign-off, and the top's port arcs against the
+# budgets. HANDOFF_COLLECT= checks a collection as it stands.
+HANDOFF_COLLECT ?= handoff-files
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_CORNERS = slow fast
+SDC_OUTSIDE = ^[[:space:]]*source[[:space:]]|/opt/|$(CURDIR)/|$(abspath $(BUILD))/|constraints/
+handoff_libs_tbims = $(call corner_libs,$(1),$(TOP_SRAM)) $(HANDOFF)/tbims_lane_$(1).lib
+handoff_libs_tbims_lane = $(call corner_libs,$(1),$(LANE_SRAM))
+handoff_macros_tbims = $(TOP_SRAM)
+handoff_macros_tbims_lane = $(LANE_SRAM)
+handoff_blocks_tbims = tbims_lane
+
+# handoff_session: level, mode, corner
+handoff_session = NETLIST=$(HANDOFF)/$(1).v DESIGN=$(1) SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc \
+	SPEF=$(HANDOFF)/$(1)_$(3).spef LIBS="$(call handoff_libs_$(1),$(3))" MODE=$(2) CORNER=$(3) \
+	MACROS="$(handoff_macros_$(1))" BLOCKS="$(handoff_blocks_$(1))" \
+	PORT_SLACKS=$(if $(filter tbims_func,$(1)_$(2)),1,0) REPORT=$(HANDOFF_CHECK)/$(1)_$(2)_$(3).tsv \
+	$(layout_run) flow/handoff_timing.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -5 $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log; false; }
+
+check-handoff: $(HANDOFF_COLLECT)
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
+	for sdc in $(filter sdc/%,$(HANDOFF_FILES)); do \
+	  ! grep -HnE '$(SDC_OUTSIDE)' $(HANDOFF)/$$sdc || { echo "handoff: $$sdc reads another file"; exit 1; }; \
+	done
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_session,$(level),$(mode),$(corner)) && grep -h '^handoff ' $(HANDOFF_CHECK)/$(level)_$(mode)_$(corner).log &&))) true
+	$(PYTHON) flow/handoff_compare.py $(HANDOFF_CHECK) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" \
+	  --modes "$(MODES)" --corners "$(HANDOFF_CORNERS)" --table $(HANDOFF_CHECK)/timing.tsv
+	$(PYTHON) flow/check_port_arcs.py $(call port_arc_args,$(HANDOFF)/tbims_slow.lib) --table $(HANDOFF_CHECK)/port_arcs.tsv
+	$(MAKE) --no-print-directory check-handoff-bad
+
+# port_arc_args: the top's slow view; the fast one and the rest are the hand-off's
+port_arc_args = --cell tbims $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(if $(filter slow,$(corner)),$(1),$(HANDOFF)/tbims_$(corner).lib) \
+	--cells $(corner)=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+	--session $(corner)=$(HANDOFF_CHECK)/tbims_func_$(corner).tsv) $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/sdc/tbims_$(mode).sdc)
+
+# The bad cases must fail: an SDC that sources the helper, and the slow view with the gate_out arcs 5 ns
+# longer, which must miss on gate_out alone.
+HANDOFF_BAD = $(HANDOFF_CHECK)/bad
+check-handoff-bad:
+	mkdir -p $(HANDOFF_BAD)
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/sdc/tbims_func.sdc; } > $(HANDOFF_BAD)/tbims_func.sdc
+	grep -qE '$(SDC_OUTSIDE)' $(HANDOFF_BAD)/tbims_func.sdc
+	$(PYTHON) -c 'import re, sys; t = open(sys.argv[1]).read(); a = t.index("pin(\"gate_out\")"); b = t.index("pin(", a + 1); later = lambda m: m.group(1) + re.sub(r"-?\d+\.\d+", lambda v: "%.5f" % (float(v.group()) + 5), m.group(2)); open(sys.argv[2], "w").write(t[:a] + re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)", later, t[a:b]) + t[b:])' \
+	  $(HANDOFF)/tbims_slow.lib $(HANDOFF_BAD)/tbims_slow.lib
+	! $(PYTHON) flow/check_port_arcs.py $(call port_arc_args,$(HANDOFF_BAD)/tbims_slow.lib) > $(HANDOFF_BAD)/port_arcs.log 2>&1
+	grep '^gate_out: .*: miss$$' $(HANDOFF_BAD)/port_arcs.log
+	test $$(grep -c ': miss$$' $(HANDOFF_BAD)/port_arcs.log) = 1
+
+# SIGNOFF_FLAGS=--release runs the release bars, with nothing open
+SIGNOFF_FLAGS ?=
 
 # sign-off of both levels, the lane first, since the top reads its result, and then the project's own
 # checks; each run takes many minutes and writes its own log, so the target suits a run in the background
 SIGNOFF_OUT = $(BUILD)/signoff
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top own-checks
 signoff: lane-final lane-views top-final top-views
 	lane=0; top=0; own=0; \
@@ -370,7 +463,7 @@ signoff: lane-final lane-views top-final top-views
 # Every own check runs, each with its log, and the target fails if one did. The supply check reads the
 # drop tables of both sign-off runs.
 OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck flat-timing clock-balance check-topmetal2 \
-	check-supply check-grid-current check-regions check-floorplan-final check-antenna-strict check-fill-timing
+	check-supply check-grid-current check-regions check-floorplan-final check-antenna-strict check-fill-timing check-handoff
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT)
