@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all designs model bench bench-lane bench-top mutants early ci ci-function ci-flow ci-early clean
+.PHONY: all designs model bench bench-lane bench-top mutants early ci ci-function ci-flow ci-early clean release
 
 all: bench
 
@@ -57,6 +57,11 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tbims.toml --early build/tbims/synth/tbims.v -D lane_views=$(CI_LANE_VIEWS) --out $(CI_OUT)/tbims.early
 
 ci: model-check ci-function ci-flow equiv-lane equiv-lane-bad ci-early
+
+# release: both levels rebuilt and signed off with the release bars, the own checks, then the hand-off
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 clean:
 	rm -rf build/*
