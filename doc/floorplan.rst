@@ -300,7 +300,7 @@ the gap. The trees of ``reg_clk`` and ``tck`` serve only the west column. In sca
 of buffers that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and
 hold is then repaired in capture mode at both corners.
 
-.. list-table:: Insertion delay of ``clk`` across the hierarchy, flat timing of run 005, func (ns)
+.. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 005, func (ns)
    :header-rows: 1
 
    * - Registers
@@ -337,7 +337,7 @@ under 0.13 ns.
 The top's tree is long, since the lanes' registers sit 1.4 to 1.5 ns behind the lanes' clock pins at the
 slow corner and the tree balances the top's registers against them, and its latency moves with the
 placement: layouts that differed only in placement gave means from 3.2 to 4.5 ns at the slow corner
-(4.23 ns in the final layout of run 005). The
+(4.23 ns late, with the 5% derate, in the final layout of run 005). The
 port budgets count from that mean, so a port path that crosses into another clock under a bound that
 ignores clock latency loses what the tree gains (see the constraints document on ``scan_in``).
 

@@ -1,83 +1,392 @@
 Integration
 ===========
 
-Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, with the four lanes inside it
-as a hardened block of their own (``tbims_lane``). ``make handoff`` collects the views of both levels in
-``build/handoff/`` with their checksums, and ``make scan-def`` adds the scan chain definition.
+Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, 5,877.6 x 1,198.26 um, with
+the four lanes inside it as a hardened block of their own (``tbims_lane``). The block sits in its strip
+with the TDC array to the south and the readout link to the north. Figures on this page come from the
+release run named in the README unless a row names another run.
+
+Views
+-----
+
+``make handoff`` builds both levels from a clean checkout and collects their views in ``build/handoff/``,
+with ``MANIFEST.tsv`` (each file with its level, kind and corner or mode) and ``SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Corner or mode
      - Contents
    * - ``tbims.gds``, ``tbims_lane.gds``
-     - layout of each level with its density fill; the top's GDS holds the lane's four times and the
-       working-set SRAMs
+     -
+     - Layout of each level with its density fill. The top's GDS holds the lane's four times and the
+       working-set SRAMs.
    * - ``tbims.lef``, ``tbims_lane.lef``
-     - abstract of each level: outline, pins, and obstructions on every layer it uses
-   * - ``tbims_slow.lib``, ``tbims_typ.lib``, ``tbims_fast.lib`` (and the lane's)
-     - timing view of each corner, each written in a session of its own with the clock tree's latency
+     -
+     - Abstract of each level: outline, pins, and an obstruction over the whole outline on every layer.
+   * - ``tbims_CORNER.lib``, ``tbims_lane_CORNER.lib``
+     - slow, typ, fast
+     - Timing view of each corner, each written in a session of its own from the routed level with its
+       clock tree's latency and extracted at the corner's RC.
    * - ``tbims.v``, ``tbims_lane.v``
-     - final netlists; the top instantiates ``tbims_lane`` four times
-   * - ``tbims_slow.spef``, ``tbims_typ.spef``, ``tbims_fast.spef`` (and the lane's)
-     - parasitics of the final layouts at each corner, as sign-off reads them: the technology LEF's via
-       resistances and the capacitance at 1.12, 1 and 0.88 of nominal; the fill is not in them
+     -
+     - Final netlists. The top instantiates ``tbims_lane`` four times.
+   * - ``tbims_CORNER.spef``, ``tbims_lane_CORNER.spef``
+     - slow, typ, fast
+     - Parasitics of the final layouts as sign-off reads them: the technology LEF's via resistances and
+       the capacitance at 1.12, 1 and 0.88 of nominal. The fill is not in them.
    * - ``tbims.def``
-     - the top's final layout as DEF
+     -
+     - The top's final layout.
    * - ``sdc/tbims_MODE.sdc``, ``sdc/tbims_lane_MODE.sdc``
-     - constraints of ``func``, ``mbist``, ``shift`` and ``capture``, written out with the port budgets
-       resolved against the routed clock tree
-   * - ``tbims.scandef``
-     - the 16 scan chains, their cells in order, lockup latches and the hold values of each test mode
+     - func, mbist, shift, capture
+     - Constraints of each mode, written by the timing tool from the routed level with the port budgets
+       resolved against the routed clock tree. Each file stands alone.
+   * - ``tbims.scandef``, ``tbims_lane.scandef``
+     - shift, capture
+     - Scan chain definitions, described in the test-mode document.
 
-Physical
---------
+The own check ``check-handoff`` holds the collection to its checksums and checks that no SDC sources
+another file. It then times each level in each mode at the slow and fast corners in a fresh session from
+the hand-off netlist, SPEF, Liberty and SDC alone, and compares the worst setup and hold slack with
+sign-off's. The run record of the release gives the comparison, within 1.3% of the clock period
+everywhere.
 
-The block measures 5,877.6 x 1,198.3 um. Signals use Metal2 to Metal5, and the block's pins are on
-Metal3 (west and east edges) and Metal4 (south and north edges), as the floorplan document lists them.
-TopMetal1 carries the grid inside the block, and TopMetal2 its straps along the strip, so chip-level
-wiring must not cross the block on any layer.
+The corners are the kit's: slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C (the
+SRAMs' fast view is characterized at -55 C).
 
-Supply enters at six taps per rail, 16 um lengths of the 4 um TopMetal2 straps, which are the block's only
-supply pins:
+Pins
+----
+
+Signal pins are 0.2 x 0.72 um at the block edge, on Metal3 on the west and east edges and on Metal4 on the
+south and north edges. Positions count from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - y (um)
-     - x of the six taps (um)
-   * - VDD
-     - 619.56
-     - 489.8, 1469.4, 2449.0, 3428.6, 4408.2, 5387.8
-   * - VSS
-     - 595.56
-     - 489.8, 1469.4, 2449.0, 3428.6, 4408.2, 5387.8
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - South
+     - Metal4
+     - ``ev0_time[23:0]``, ``ev0_valid``
+     - x 805.0 to 1,011.8
+   * - South
+     - Metal4
+     - ``ev1_time[23:0]``, ``ev1_valid``
+     - x 1,763.5 to 1,969.9
+   * - South
+     - Metal4
+     - ``clk``
+     - x 2,939.0
+   * - South
+     - Metal4
+     - ``ev2_time[23:0]``, ``ev2_valid``
+     - x 3,947.5 to 4,153.9
+   * - South
+     - Metal4
+     - ``ev3_time[23:0]``, ``ev3_valid``
+     - x 4,906.1 to 5,112.5
+   * - North
+     - Metal4
+     - ``out_data[63:0]``, ``out_ready``, ``out_valid``
+     - x 2,821.0 to 3,096.5
+   * - East
+     - Metal3
+     - ``gate_out``
+     - y 589.7
+   * - West
+     - Metal3
+     - ``reg_ack``, ``reg_addr[15:0]``, ``reg_clk``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_rst_n``,
+       ``reg_wdata[31:0]``, ``reg_we``, ``rst_n``
+     - y 12.2 to 816.9, in that order
+   * - West
+     - Metal3
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``tck``, ``tdi``, ``tdo``, ``test_mode``,
+       ``tms``, ``trst_n``
+     - y 826.1 to 1,186.1, in that order
 
-The static drop inside the block, fed at these taps, is 0.48% (VDD) and 0.38% (VSS) at the workload's
-power of 72.3 mW, and 0.34% at the lanes' supply pins with the lanes' own drop. At 1.25 times that power,
-where the limit of 2% applies, the block takes about 0.60% of it, and the chip's grid up to the taps
-takes the rest.
+The LEF gives every pin's exact rectangle. Inside the block each input meets a buffer and an antenna
+diode, and each output is driven by a buffer.
 
-The GDS carries its density fill: Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 on the kit's filler
-datatype, drawn in the block's top cell and in the lane's, and decap cells in the rows. The kit's density
-deck passes on the block alone, so chip fill should treat the block as a blockage; its abstract obstructs
-every layer over the whole outline. Every input pin of both levels has an antenna diode beside it inside
-the block.
+Layers and blockages
+--------------------
 
-Timing
+Inside the block, signals use Metal2 to Metal5, the grid uses Metal1 to TopMetal1, and TopMetal2 carries
+the block's supply straps, which run the length of the block: 4 um wide, on a pitch of 48 um for each
+rail, with VDD and VSS 24 um apart. The abstract obstructs every layer, Metal1 to TopMetal2, over the
+whole outline, so the chip routes nothing over the block and places nothing inside it. Chip wiring and chip fill keep the kit's
+spacing from the outline on every layer.
+
+Supply
 ------
 
-``clk`` enters in the middle of the south edge. Its tree inside the block has a mean insertion delay of
-4.23 ns at the slow corner and 1.76 ns at the fast corner to the top's registers, and the lanes' registers
-lie within 0.12 ns of that. The timing views carry this latency. Every port budget of the block counts
-from the mean clock arrival at its registers, so the chip's tree must deliver ``clk`` to the pin that
-much ahead of the chip's own registers for the budgets of the constraints document to hold. ``reg_clk``
-and ``tck`` serve only the west column.
+Supply enters at six taps per rail. Each tap is a 16 um length of a 4 um TopMetal2 strap, and the taps
+are the block's only supply pins. The chip's supply network must land on each of them. The currents are
+those of the sign-off drop analysis scaled to 1.25 times the workload's power.
+
+.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um
+   :header-rows: 1
+
+   * - Tap
+     - x (um)
+     - VDD current (mA)
+     - VSS current (mA)
+   * - 1
+     - 481.8 to 497.8
+     - 13.63
+     - 14.17
+   * - 2
+     - 1,461.4 to 1,477.4
+     - 13.37
+     - 13.22
+   * - 3
+     - 2,441.0 to 2,457.0
+     - 10.79
+     - 10.39
+   * - 4
+     - 3,420.6 to 3,436.6
+     - 10.70
+     - 10.41
+   * - 5
+     - 4,400.2 to 4,416.2
+     - 13.12
+     - 13.43
+   * - 6
+     - 5,379.8 to 5,395.8
+     - 13.56
+     - 13.55
+   * - Sum
+     -
+     - 75.16
+     - 75.16
+
+Each rail carries 75.3 mA at 1.25 times the workload's 72.3 mW. The four taps over the lanes take more
+than the two over the centre region, since the lanes draw 52.0 of the 72.3 mW. Inside the block every
+supply layer stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15
+Maximum Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
+``check-grid-current``). The highest ratio is 0.41, on the Metal1 pin fingers of decap cells. The taps'
+TopMetal2 carries 2.0 mA/um against 8.0, and TopVia2 1.7 mA a cut against 5.0. The chip's connection to
+each tap must carry 14.2 mA.
+
+The static drop inside the block, fed at these taps, is 0.48% (VDD) and 0.38% (VSS) of 1.2 V at the
+workload's power of 72.3 mW, and 0.34% (VDD) and 0.32% (VSS) at the lanes' supply pins with the lanes'
+own drop added. At 1.25 times that power, where the limit of 2% applies, the block's worst drop is 0.60%,
+so the chip's network up to the taps may drop the remaining 1.40%.
+
+Clocks
+------
+
+``clk`` enters in the middle of the south edge, ``reg_clk`` and ``tck`` on the west edge. Each clock's
+insertion delay is the arrival at the clock pins of the registers and SRAMs of the top and of the four
+lanes, from the block's clock pin, as the hand-off check reads it with the hand-off netlist, SPEF and SDC
+of each mode:
+
+.. list-table:: Insertion delay from the block's clock pins (ns, minimum / mean / maximum), the same in every mode
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - 2,596 registers of the top
+     - 3.58 / 4.03 / 4.32
+     - 1.44 / 1.67 / 1.76
+   * - ``clk``
+     - 5,116 registers of the four lanes, through the lanes' pins
+     - 4.06 / 4.13 / 4.22
+     - 1.68 / 1.73 / 1.76
+   * - ``clk``
+     - clock pins of the four lanes
+     - 2.59 / 2.62 / 2.67
+     - 1.06 / 1.09 / 1.11
+   * - ``clk``
+     - clock pins of the four working-set SRAMs
+     - 3.37 / 3.54 / 3.72
+     - 1.42 / 1.49 / 1.56
+   * - ``reg_clk``
+     - 83 registers of the register port front end
+     - 3.19 / 3.63 / 3.64
+     - 1.37 / 1.56 / 1.56
+   * - ``tck``
+     - 78 registers of the TAP
+     - 0.52 / 0.53 / 0.54
+     - 0.26 / 0.26 / 0.27
+
+The modes differ only in the period of ``clk`` and ``reg_clk`` and in the case analysis of ``test_mode``
+and ``scan_en``, which sets no clock path, so each mode gives the same arrivals. The lanes' registers are
+the lane pin's arrival plus the lane's own tree (1.47 / 1.51 / 1.55 ns slow, 0.62 / 0.64 / 0.66 ns fast).
+Each figure is the mean of the early and late arrival, so it leaves out the constraints' 5% derate,
+which takes the late arrival of the top's registers to 4.23 ns at the slow corner. Sign-off's own
+extraction reads the top's arrivals up to 0.05 ns earlier than the hand-off SPEF.
+
+The timing views carry these latencies. The chip's tree must deliver ``clk`` to the block's pin ahead of
+its own registers by the block's mean insertion delay for the budgets below to hold, and the same holds
+for ``reg_clk`` and ``tck`` on the west edge. In the scan modes ``clk`` and ``reg_clk`` must come from the
+same tester edge, and the block delays the root of its ``reg_clk`` tree to within 0.2 ns of the core
+clock's latency, so the chip must not skew them by more than the shift-mode hold slack.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's registers. An input budget
+is the time after that arrival by which the outside must have settled the input, and an output budget is
+the time before the next arrival that the outside keeps for itself. Hold budgets are 0 ns on both sides.
+The block's timing views give the same requirements as arcs from the block's clock pin; the hand-off
+check holds each arc to its budget:
+
+.. list-table:: Port budgets and the timing views' arcs (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Arcs, slow
+     - Arcs, fast
+     - Least margin, slow and fast
+   * - ``evN_time``, ``evN_valid``
+     - ``clk``
+     - input 3.9
+     - setup -2.89 to -2.50, hold 2.65 to 3.01
+     - setup -1.19 to -1.01, hold 1.05 to 1.23
+     - setup 3.08, 3.91; hold 0.89, 0.36
+   * - ``out_ready``
+     - ``clk``
+     - input 3.5
+     - setup -1.07, hold 2.96
+     - setup -0.53, hold 1.27
+     - setup 2.05, 3.83; hold 0.94, 0.32
+   * - ``out_data``, ``out_valid``
+     - ``clk``
+     - output 3.5
+     - 4.63 to 4.99
+     - 1.92 to 2.08
+     - setup 3.89, 4.50; hold 0.63, 0.23
+   * - ``gate_out``
+     - ``clk``
+     - output 3.5
+     - 5.50
+     - 2.20
+     - setup 3.38, 4.37; hold 1.50, 0.51
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 20
+     - setup -2.67 to -2.41, hold 2.57 to 2.82
+     - setup -1.20 to -1.07, hold 1.13 to 1.25
+     - setup 18.53, 19.25; hold 0.75, 0.26
+   * - ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     - output 20
+     - 4.18 to 4.65
+     - 1.78 to 1.93
+     - setup 18.71, 19.36; hold 0.51, 0.18
+   * - ``tms``, ``tdi``, ``trst_n``
+     - ``tck``
+     - input 20
+     - setup 0.18 to 1.30, hold -0.39 to -0.14
+     - setup 0.03 to 0.41, hold -0.08 to -0.02
+     - setup 27.94, 29.08; hold 0.60, 0.22
+   * - ``tdo``
+     - ``tck``, falling edge
+     - output 20
+     - 0.90
+     - 0.42
+     - setup 4.35, 4.57
+   * - ``scan_in``
+     - ``clk``
+     - input 0.4 of the period in functional modes, 20 in the scan modes
+     - setup -2.84 to -1.32, hold 1.44 to 3.01
+     - setup -1.14 to -0.62, hold 0.68 to 1.20
+     - setup 2.33, 3.94; hold 0.89, 0.39
+   * - ``scan_out``
+     - ``clk``
+     - output as ``scan_in``
+     - 5.23 to 5.55
+     - 2.15 to 2.26
+     - setup 3.35, 4.33; hold 1.24, 0.46
+
+An input's setup arc is the time before the clock edge at the block's clock pin by which the input must
+have settled, and its hold arc the time after that edge for which it must stay. A negative setup arc
+means that the input may settle after the edge at the pin, because the edge reaches the registers some
+4 ns later. An output's arc is its delay from the edge at the clock pin. The margin is what is left when
+the neighbour uses its whole budget, counted from the mean register arrival above, with the constraints'
+uncertainty. The views carry no on-chip variation derate, so the margins lie above sign-off's port slacks
+(for example 0.89 ns against 0.45 ns for the events' hold at the slow corner). The resets have arcs as
+inputs of ``clk``, ``reg_clk`` and ``tck``, which the budgets of the scan modes cover; ``scan_en`` and
+``test_mode`` have none, since every mode holds them constant.
+
+The neighbours must meet these budgets:
+
+- The TDC array drives ``evN_time`` and ``evN_valid`` from registers on ``clk``. Launched at a clock edge,
+  each must reach the block's pins no later than 3.9 ns after that edge reaches the block's registers,
+  and must not change before that arrival. There is no back-pressure: the block takes one event per lane
+  in every cycle.
+- The readout link takes ``out_data`` and ``out_valid`` within 3.5 ns of the end of the cycle and drives
+  ``out_ready`` within 3.5 ns of the edge. ``out_ready`` enables the block's output register directly, so
+  a word is transferred in every cycle in which ``out_valid`` and ``out_ready`` are both high, and the link
+  may hold ``out_ready`` low for any time.
+- The pulse generator of the ion gate takes ``gate_out`` from the east edge, a register output on ``clk``,
+  with 3.5 ns kept for the wire and its own setup.
+- The register master and the tester use 20 ns of the 40 ns and 50 ns periods outside the block.
+
+Reset and time base
+-------------------
+
+The resets ``rst_n``, ``reg_rst_n`` and ``trst_n`` are asserted asynchronously and must each be held low
+for at least 250 ns. Each is released through a two-stage synchronizer of its own clock, and the three
+may be released in any order. After ``rst_n`` the lanes clear both banks, which takes about 520 cycles,
+and ``STATUS.LANES_READY`` then rises. Register accesses wait for the core to leave reset (``reg_ack``
+stays low until then). Acquisition starts with a write of ``CONTROL.RUN`` once ``LANES_READY`` is high.
+
+The time base starts at E0, the first rising edge of ``clk`` at which the first stage of the ``rst_n``
+synchronizer samples ``rst_n`` high, and counts ``clk`` cycles from there, as the interface document
+defines it. A TDC whose counter is cleared by the same ``rst_n`` and counts the same ``clk`` edges matches
+it exactly. Any fixed difference that remains, for example from the TDC's own reset synchronizer, is
+written to ``TIME_OFFSET`` before the first start. A release of ``rst_n`` close to a ``clk`` edge can move
+E0 by one cycle, so the chip should release ``rst_n`` from a register on ``clk`` that the TDC's counter
+restart follows too.
+
+Fill and density
+----------------
+
+The GDS of each level carries its density fill: Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 on the
+kit's filler datatype, drawn in the level's top cell, and decap cells in the rows. The kit's density deck
+passes on each level alone. Chip fill must treat the block's outline as a blockage.
+
+.. list-table:: Density of each level with fill (the kit's density deck in the sign-off runs)
+   :header-rows: 1
+
+   * - Layer
+     - Lane
+     - Top
+     - Rule
+   * - Activ
+     - 39.2%
+     - 38.9%
+     - at least 35%
+   * - Metal1 to Metal5, lowest
+     - 36.0% (Metal2)
+     - 41.4% (Metal1)
+     - 35% to 60%
+   * - Metal1 to Metal5, highest
+     - 51.5% (Metal5)
+     - 50.0% (Metal5)
+     - 35% to 60%
+   * - TopMetal1
+     - 35.6%
+     - 35.1%
+     - at least 25%
+   * - TopMetal2
+     - 31.0%
+     - 47.4%
+     - at least 25%
 
 Test
 ----
 
-The test modes, the scan chains, MBIST through the TAP and the hold values of each mode are described
-in the test-mode document. In shift and capture, ``clk`` and ``reg_clk`` must come from the same tester
-edge, and the tester drives the three resets directly.
+The test modes, the scan chains, MBIST through the TAP and the pin states of each mode are described in
+the test-mode document. In every functional use ``test_mode`` and ``scan_en`` are tied or held at 0, and
+``tck`` may be stopped with ``trst_n`` low.

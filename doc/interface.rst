@@ -299,7 +299,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - 4'b1111, and every other code
      - 1 bit
 
-Fail bits: bit 2i is bank 0 of lane i, bit 2i + 1 is bank 1 of lane i, and bits 8 to 11 are the working-set SRAMs 0 to 3. MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; either r0) with solid backgrounds, through port A and then port B of each two-port macro and through the single port of each working-set macro. It takes about 10,400 ``clk`` cycles.
+Fail bits: bit 2i is bank 0 of lane i, bit 2i + 1 is bank 1 of lane i, and bits 8 to 11 are the working-set SRAMs 0 to 3. MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; either r0) with solid backgrounds, through port A and then port B of each two-port macro and through the single port of each working-set macro. It takes about 10,300 ``clk`` cycles when the block is idle.
 
 Scan ports
 ----------

@@ -20,35 +20,42 @@ Two pins select the mode. The tester holds every pin in the table for the whole 
      - ``scan_en``
      - ``rst_n``, ``reg_rst_n``
      - ``trst_n``
-     - Clocks
+     - ``tck``
+     - ``clk``, ``reg_clk``
    * - Functional
      - 0
      - 0
      - as in use
      - as in use
-     - ``clk`` 115 MHz, ``reg_clk`` 25 MHz, ``tck`` 20 MHz, asynchronous
+     - 20 MHz or stopped
+     - 115 MHz and 25 MHz, asynchronous to each other and to ``tck``
    * - Scan shift
      - 1
      - 1
      - 1
      - 0
-     - ``clk`` and ``reg_clk`` from one tester clock of 40 ns (25 MHz), ``tck`` low
+     - 0
+     - one tester clock of 40 ns (25 MHz) on both pins, high from 0 to 20 ns of each cycle
    * - Scan capture
      - 1
      - 0
      - 1
      - 0
-     - as in shift
+     - 0
+     - one pulse of the shift waveform on both pins
    * - MBIST
      - 0
      - 0
      - 1
      - as the TAP sequence needs
-     - as in functional mode
+     - 20 MHz, 50% duty cycle
+     - ``clk`` 115 MHz, ``reg_clk`` 25 MHz if the register port is read, else stopped
 
 ``scan_en`` selects the scan input of every scan flop and opens every clock gate through its test input.
 ``trst_n`` stays low in both scan modes, so the TAP, which is not scanned, stays in Test-Logic-Reset and
-its MBIST request stays low. The other inputs do not affect shifting.
+its MBIST request stays low. The event inputs, ``out_ready``, the register port inputs, ``tms`` and
+``tdi`` do not affect shifting and may be held at 0. In capture they feed the captured logic, so a pattern
+sets them.
 
 Scan chains
 -----------
@@ -65,28 +72,28 @@ crossing from the core clock in the functional modes. The lane, hardened once, h
 in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 
-The chains of the final layouts (run 005):
+The chains of the final layouts, as the scan chain definition of the release run gives them:
 
-=====  ====  =======  =========  ==========  ======  ==============
-Chain  Lane  Segment  Top flops  Lane flops  Length  Lockup latches
-=====  ====  =======  =========  ==========  ======  ==============
-0      0     0        166        319         485     2
-1      0     1        166        319         485     4
-2      0     2        166        318         484     3
-3      0     3        166        318         484     2
-4      1     0        166        319         485     3
-5      1     1        166        319         485     2
-6      1     2        166        318         484     3
-7      1     3        165        318         483     4
-8      2     0        166        319         485     2
-9      2     1        165        319         484     5
-10     2     2        166        318         484     3
-11     2     3        166        318         484     2
-12     3     0        166        319         485     2
-13     3     1        166        319         485     2
-14     3     2        166        318         484     4
-15     3     3        166        318         484     2
-=====  ====  =======  =========  ==========  ======  ==============
+=====  ===============  ================  ====  =======  =========  ==========  ======  ==============
+Chain  Input            Output            Lane  Segment  Top flops  Lane flops  Length  Lockup latches
+=====  ===============  ================  ====  =======  =========  ==========  ======  ==============
+0      ``scan_in[0]``   ``scan_out[0]``   0     0        166        319         485     2
+1      ``scan_in[1]``   ``scan_out[1]``   0     1        166        319         485     4
+2      ``scan_in[2]``   ``scan_out[2]``   0     2        166        318         484     3
+3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     2
+4      ``scan_in[4]``   ``scan_out[4]``   1     0        166        319         485     3
+5      ``scan_in[5]``   ``scan_out[5]``   1     1        166        319         485     2
+6      ``scan_in[6]``   ``scan_out[6]``   1     2        166        318         484     3
+7      ``scan_in[7]``   ``scan_out[7]``   1     3        165        318         483     4
+8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     2
+9      ``scan_in[9]``   ``scan_out[9]``   2     1        165        319         484     5
+10     ``scan_in[10]``  ``scan_out[10]``  2     2        166        318         484     3
+11     ``scan_in[11]``  ``scan_out[11]``  2     3        166        318         484     2
+12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     2
+13     ``scan_in[13]``  ``scan_out[13]``  3     1        166        319         485     2
+14     ``scan_in[14]``  ``scan_out[14]``  3     2        166        318         484     4
+15     ``scan_in[15]``  ``scan_out[15]``  3     3        166        318         484     2
+=====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 
 The top flops include the flop at the ``scan_out`` pin. The lengths lie between 483 and 485 flops, 0.4%
 apart, against the 3% allowed. The scan chain definition lists every chain in full and is the reference
@@ -141,25 +148,131 @@ each 40 ns cycle. Times in the table count from the rising edge.
 Loading a chain takes as many rising edges as it has flops. After the last load edge the chain's last
 flop drives ``scan_out``, so the first bit of the unload is strobed before the first shift edge. Bit 1 is
 the flop next to ``scan_in``, and the first value shifted in ends in the last bit. Lockup latches add no
-cycle. At 478 flops a load, overlapped with the unload of the previous pattern, takes 19.1 us.
+cycle.
 
-A capture is one pulse of ``clk`` and ``reg_clk`` with ``scan_en`` low. Both scan modes are timed at the
-slow and fast corners with their own constraints.
+A pattern runs as follows, the unload of each pattern overlapping the load of the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_en``
+     - Clock periods
+   * - Load the pattern and unload the previous response, 485 shift edges (the longest chain)
+     - 1
+     - 485
+   * - Stop the clocks, lower ``scan_en``
+     - 1 to 0
+     - 1
+   * - Capture, one pulse of ``clk`` and ``reg_clk``
+     - 0
+     - 1
+   * - Stop the clocks, raise ``scan_en``
+     - 0 to 1
+     - 1
+
+Each pattern therefore takes 488 periods, 19.52 us at 25 MHz, and the unload of the last one another
+485 periods (19.4 us). Chains shorter than 485 flops are padded at their ``scan_in`` end. Both scan modes
+are timed at the slow and fast corners with their own constraints, so capture is a slow-speed test of
+the functional paths at the 40 ns period and not an at-speed test.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and is clocked by ``tck``. ``tms`` and
+``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge and is low
+outside the Shift states. ``trst_n`` low, or five cycles of ``tck`` with ``tms`` high, resets it to
+Test-Logic-Reset with IDCODE selected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 4'b0001
+     - 32 bits, 0x1B1D5001: version 1, part number 0xB1D5, manufacturer field 0 with bit 0 set
+   * - ``MBIST_START``
+     - 4'b1000
+     - 1 bit, captures 0. Update-DR with a 1 starts MBIST.
+   * - ``MBIST_STATUS``
+     - 4'b1001
+     - 14 bits, captured at Capture-DR: [11:0] fail bits, [12] DONE, [13] BUSY
+   * - ``BYPASS``
+     - 4'b1111 and every other code
+     - 1 bit
+
+The instruction register captures 4'b0001. The manufacturer field is left at 0 for the chip to assign.
 
 MBIST through the TAP
 ---------------------
 
 MBIST runs in functional mode, with ``test_mode`` and ``scan_en`` low, ``rst_n`` released and ``clk`` at
-115 MHz. The tester resets the TAP, loads ``MBIST_START`` and shifts in a 1, and then polls
-``MBIST_STATUS`` until DONE is set. A run takes about 10,400 ``clk`` cycles (90 us). The instruction codes,
-the status bits and the fail bit of each macro are given in the Test access port section of the
-interface. After MBIST the lanes clear both banks again, and acquisition restarts only on a register
-write.
+115 MHz. It tests the 12 SRAMs in parallel with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0), solid backgrounds, through port A and then port B of each two-port bank and through the
+single port of each working-set SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TAP sequence
+     - Cycles
+   * - Reset the TAP
+     - ``trst_n`` pulse of 250 ns, or five ``tck`` with ``tms`` high, then one with ``tms`` low
+     - 6 ``tck``
+   * - Select ``MBIST_START``
+     - IR scan of 4'b1000 from Run-Test/Idle back to Run-Test/Idle
+     - 10 ``tck``
+   * - Start
+     - DR scan of one bit, 1; MBIST starts at Update-DR
+     - 6 ``tck``
+   * - Wait
+     - ``tck`` may run or stop; the run takes about 10,300 ``clk`` cycles when the block is idle
+     - about 90 us
+   * - Select ``MBIST_STATUS`` and read it
+     - IR scan of 4'b1001, then a DR scan of 14 bits
+     - 29 ``tck``
+
+The run takes 5,120 ``clk`` cycles for each port (512 addresses, ten operations each), two ports in turn,
+and about 40 cycles to drain, enter and settle. If acquisition is running, MBIST first stops it and
+waits until every finished frame has been sent, which takes up to a few frames' time with ``out_ready``
+high. With the TAP at 20 MHz the sequence takes about 92 us. A status read before DONE shows BUSY and
+can be repeated; the fail bits are sticky until the next start.
+
+.. list-table:: Fail bits of ``MBIST_STATUS`` (and ``MBIST_RESULT`` on the register port)
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Instance in the final netlists
+     - Ports tested
+   * - 2i (i = 0 to 3)
+     - Bank 0 of lane i, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_laneI`` / ``u_bank0.u_macro``
+     - A, then B
+   * - 2i + 1
+     - Bank 1 of lane i, ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_laneI`` / ``u_bank1.u_macro``
+     - A, then B
+   * - 8 + k (k = 0 to 3)
+     - Working-set SRAM k, ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_datapath.g_ws[k].u_sram.u_macro``
+     - the single port
+
+A fail bit names its macro, not the port or the address: a fault seen through either port of a bank sets
+the same bit. After MBIST the lanes clear both banks again, which takes about 520 ``clk`` cycles, and
+``STATUS.LANES_READY`` then rises. ``CONTROL.RUN`` stays 0, and acquisition restarts only on a register
+write of ``CONTROL.RUN`` once ``LANES_READY`` is high. The working-set SRAMs keep the last pattern until
+the next frame overwrites them, which the datapath does before it reads them. The register settings are
+kept.
 
 Scan chain definition
 ---------------------
 
-``make scan-def`` writes the definition to ``build/handoff/tbims.scandef``. It is traced from the latest
+``make scan-def`` writes the definition to ``build/handoff/tbims.scandef``, and ``make handoff`` adds the
+lane's beside it. It is traced from the latest
 database of each level (placed, after the clock tree, routed or final), so it describes exactly the
 connections in the layout, and it names the databases it was traced from. It is plain text, one
 statement a line, and lines that begin with ``#`` are comments.
@@ -211,7 +324,7 @@ corner, which the SDF must carry, because the SRAM models hold every input to a 
 them. A copy of the top's netlist with one scan input of chain 5 tied low must fail, and so must a fast
 run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
 
-.. list-table:: Shift simulation of the routed databases of both levels
+.. list-table:: Shift simulation of the final databases of both levels in the release run
    :header-rows: 1
 
    * - Run
@@ -247,4 +360,45 @@ The timed runs start only once both levels have their clock trees, since the clo
 netlist are not buffered yet. On the layout of run 003 the closest SRAM input in simulation met hold by
 0.21 ns at the fast corner (``A_DIN[42]`` of ``u_datapath.g_ws[0]``) and by 0.41 ns at the slow corner,
 where timing analysis, with its uncertainty and early delays, gave the SRAM inputs at least 0.06 ns and
-0.12 ns of hold slack. The table above is that of run 005.
+0.12 ns of hold slack.
+
+``make netlist-mbist`` runs MBIST through the TAP on the final netlists of both levels
+(``tests/netlist/tbims_netlist_mbist_tb.sv``): after the three resets it reads the IDCODE, waits for
+``STATUS.LANES_READY``, loads ``MBIST_START``, shifts in a 1 and reads ``MBIST_STATUS`` every 1,500
+``clk`` cycles until DONE, and then checks the fail bits and ``MBIST_RESULT``. The runs without delays
+use the kit's SRAM models with a stuck-at fault injected where a run names one.
+
+.. list-table:: MBIST on the final netlists of the release run
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - Result
+   * - ``clean``
+     - None
+     - Passes: DONE, no fail bit, seen at the status read after 11,672 cycles
+   * - ``lane2_bank1``
+     - Bank 1 of lane 2, word 0x0A5 bit 17 stuck at 0
+     - Passes: fail bit 5 alone
+   * - ``workset2``
+     - Working-set SRAM 2, word 0x13C bit 40 stuck at 1
+     - Passes: fail bit 10 alone
+   * - ``lane2_bank1_as_clean``
+     - As ``lane2_bank1``, expecting no fail bit
+     - Fails, as required
+
+Not provided
+------------
+
+This release gives the chains, their definition and the simulations above, but no test patterns:
+
+- No ATPG patterns and no stuck-at or transition fault coverage figure. The flow has no ATPG step, and
+  the scan shift simulation shows only that every chain shifts.
+- No at-speed test. Capture runs at the 40 ns shift period, and no launch-on-capture or
+  launch-on-shift timing is signed off at 115 MHz.
+- No boundary scan. The TAP holds IDCODE, BYPASS and the two MBIST instructions only, without a
+  boundary register, SAMPLE/PRELOAD or EXTEST, and no BSDL file is written. These belong to the chip's
+  TAP.
+- No MBIST diagnosis or repair. A fail bit names a macro, not the failing address or port, and the
+  SRAMs have no redundancy.
+- No IDDQ test and no data-retention test of the SRAMs.

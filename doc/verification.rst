@@ -249,7 +249,7 @@ The top's SDC bounds the lanes' reset pins (``u_lane*/rst_n``) at two core perio
 Results on the routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks ran within ``make signoff`` of run 005, on the routed netlists and SPEFs of both levels: the lane with 14,362 cells and 2 SRAMs, the top with 17,590 cells and 4 SRAMs, 75,038 cells and 12 SRAMs in all.
+The checks ran within ``make signoff`` of run 005 and again within the release run (run 006), with the same results, on the routed netlists and SPEFs of both levels: the lane with 14,362 cells and 2 SRAMs, the top with 17,590 cells and 4 SRAMs, 75,038 cells and 12 SRAMs in all.
 
 .. list-table:: ``netlist-mbist`` (5 s for the four runs)
    :header-rows: 1
@@ -419,9 +419,21 @@ fail.
        database as it is and with the metal fill of its GDS added as one grounded net, an upper bound on the
        floating fill that sign-off's extraction leaves out; every slack with fill must stay positive
      - the routed GDS before fill, and a fill list on a layer that the database lacks
+   * - ``check-handoff``
+     - ``flow/handoff_timing.tcl``, ``flow/handoff_compare.py``, ``flow/check_port_arcs.py``
+     - The hand-off collection against its checksums; no SDC that sources or names another file; each
+       level in each mode at the slow and fast corners timed in a fresh session from the hand-off
+       netlist, SPEF, Liberty and SDC alone, with no negative slack and no unconstrained endpoint that
+       sign-off does not also leave, compared with sign-off's worst slacks (a difference over 2% of the
+       period is marked); the top's Liberty arcs of every port held to its budget at both corners
+     - an SDC that sources the sign-off helper, and the slow view with the ``gate_out`` arcs 5 ns longer,
+       which must miss on ``gate_out`` alone
 
-Results of run 005
-~~~~~~~~~~~~~~~~~~
+Results of runs 005 and 006
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run (run 006) rebuilt run 005's layout exactly and gave the same figures. The grid current
+and hand-off checks ran first in run 006.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +461,11 @@ Results of run 005
    * - ``check-fill-timing``
      - with the fill grounded, worst setup at the slow corner from +0.765 to +0.611 ns at the top and from
        +0.844 to +0.705 ns in the lane; worst hold rises in every mode; both bad cases fail
+   * - ``check-handoff``
+     - 16 sessions from the hand-off files, no negative slack and no unconstrained endpoint; the largest
+       difference from sign-off is the lane's setup at the slow corner, 0.108 ns lower (1.24% of the
+       period); every port group of the top's views meets its budget, least margins 2.05 ns of setup and
+       0.18 ns of hold; both bad cases fail
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -463,6 +480,10 @@ Misses and weaknesses
 - The solver joins a via array to nodes up to 4.5 um from its cuts. The grid check takes each via
   resistor for the nearest array within 5 um and adds up the resistors of an array. A slanted resistor
   inside a cell's pin takes the narrower side of the pin's rectangle.
+- The hand-off sessions read the flow's own extraction, which holds 1.6% (top) and 4.0% (lane) more wire
+  capacitance than sign-off's, so their setup slack reads up to 0.108 ns lower. The timing views carry no
+  on-chip variation derate. The hand-off netlist leaves out the antenna diodes, so ten inputs of the top
+  drive nothing in it.
 - The stricter antenna deck reports only violations, so the worst ratio on the design is unknown. A ratio
   over 200 fails the check.
 - The TopMetal2 check does not add up separate short shapes beside a wide line, and checks no edges that
