@@ -116,3 +116,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 17,590
      - 309,220 cells, 7,042,893 die
+   * - 006
+     - lane
+     - release 1.0 from a clean checkout, layout of run 005, SIGNOFF PASS with the release bars
+     - +0.952
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 14,362
+     - 201,534 cells, 926,389 die
+   * - 006
+     - top
+     - release 1.0 from a clean checkout, layout of run 005, SIGNOFF PASS with the release bars
+     - +0.734
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 17,590
+     - 309,220 cells, 7,042,893 die
