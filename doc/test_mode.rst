@@ -239,7 +239,7 @@ The run takes 5,120 ``clk`` cycles for each port (512 addresses, ten operations 
 and about 40 cycles to drain, enter and settle. If acquisition is running, MBIST first stops it and
 waits until every finished frame has been sent, which takes up to a few frames' time with ``out_ready``
 high. With the TAP at 20 MHz the sequence takes about 92 us. A status read before DONE shows BUSY and
-can be repeated; the fail bits are sticky until the next start.
+can be repeated. The fail bits hold until the next start or a core reset.
 
 .. list-table:: Fail bits of ``MBIST_STATUS`` (and ``MBIST_RESULT`` on the register port)
    :header-rows: 1
