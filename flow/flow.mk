@@ -346,7 +346,10 @@ HANDOFF_FILES = tbims.def $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level
 	$(foreach corner,$(CORNERS_ALL),$(level)_$(corner).lib $(level)_$(corner).spef) \
 	$(foreach mode,$(MODES),sdc/$(level)_$(mode).sdc))
 .PHONY: handoff handoff-files check-handoff check-handoff-bad
-handoff: lane-final lane-views top-final top-views scan-def
+# The scan definitions are made by a make of their own, since the databases that they are traced from are
+# chosen when the makefile is read, before a clean checkout has any.
+handoff: lane-final lane-views top-final top-views
+	$(MAKE) --no-print-directory scan-def
 	$(MAKE) --no-print-directory handoff-files
 
 # handoff_sdc: level, mode, macro names, hardened block views
