@@ -1,28 +1,40 @@
 Run 006: release 1.0, hand-off views and supply grid currents
 =============================================================
 
-This run is the release of the block. ``make release THREADS=8`` in a clean clone of commit c6723f3
+This run is the release of the block. ``make release THREADS=8`` in a clean clone of commit 951aab7
 built both levels from the RTL to GDS, ran the sign-off command on each level with the release bars
 (``--release``), ran every own check and collected the hand-off. The layout is that of run 005: the final
 DEFs of both levels are byte for byte those of run 005, and the filled GDS files differ from run 005's
-only in their date records, since no layout input changed. The new work is
-the hand-off (``make handoff`` and the own check ``check-handoff``) and the check of the supply grid's
-currents (``check-grid-current``).
+only in their date records, since no layout input changed. The new work is the hand-off (``make handoff``
+and the own check ``check-handoff``) and the check of the supply grid's currents
+(``check-grid-current``).
+
+A first release run at commit c6723f3 passed in the same way, with the same figures. A separate
+``make handoff`` from a clean checkout then failed in the scan trace::
+
+   [ERROR ORD-0054] odb file flow/scan_trace.tcl is invalid: not an OpenROAD database file
+   make: *** [flow/scan.mk:24: build/scan/tbims.trace] Error 1
+
+The trace rule takes the latest database of each level, which make chooses when it reads the makefile.
+A clean checkout has none then, so the rule was given its own script as the database. ``make handoff``
+now traces the scan definitions in a make of its own once the layout exists, and the release was run
+again at that commit. ``make handoff`` alone, from another clean clone of 951aab7 at 7 threads, then ran
+through in 13 minutes, and its final DEFs equal the release run's.
 
 Sign-off
 --------
 
 Lines from the two sign-off runs with ``--release``. The figures equal run 005's, and the record check
 holds them to ``runs/signoff.csv``. At a release the sign-off command leaves out the kit's extra DRC rules
-on a level of over 10,000 cells, so DRC took 429 s and 1,532 s against run 005's 453 s and 2,370 s.
+on a level of over 10,000 cells, so DRC took 404 s and 1,840 s against run 005's 453 s and 2,370 s.
 Run 005 ran those rules on the same GDS and passed::
 
-   tbims_lane  PASS  lock     2 of 2      PASS  slack  84 of 84     PASS  drc  3 of 3 (429 s)
+   tbims_lane  PASS  lock     2 of 2      PASS  slack  84 of 84     PASS  drc  3 of 3 (404 s)
    tbims_lane  PASS  lvs     10 of 10     PASS  ir      2 of 2      PASS  crossings  8 of 8
    tbims_lane  PASS  goals    2 of 2      PASS  record 18 of 18
    tbims_lane  figures: setup_slack_ns=0.95219 hold_slack_ns=0.072462 power_mw=13.001 die_area_um2=9.2639e+05
    tbims_lane  SIGNOFF PASS tbims_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   tbims       PASS  lock     2 of 2      PASS  slack  96 of 96     PASS  drc  3 of 3 (1,532 s)
+   tbims       PASS  lock     2 of 2      PASS  slack  96 of 96     PASS  drc  3 of 3 (1,840 s)
    tbims       PASS  lvs     11 of 11     PASS  ir      2 of 2      PASS  crossings  12 of 12
    tbims       PASS  goals    2 of 2      PASS  record 16 of 16
    tbims       figures: setup_slack_ns=0.73369 hold_slack_ns=0.088116 power_mw=72.266 die_area_um2=7.0429e+06
@@ -35,7 +47,7 @@ The own checks that followed (``build/checks/summary.txt``)::
    PASS check-grid-current                   PASS check-regions       PASS check-floorplan-final
    PASS check-antenna-strict                 PASS check-fill-timing   PASS check-handoff
 
-The release run took 72 minutes on 8 threads: both flows to GDS with fill and views, the two sign-off
+The release run took 73 minutes on 8 threads: both flows to GDS with fill and views, the two sign-off
 runs, the 14 own checks and the hand-off. The scan shift simulations, MBIST runs and every other own check
 gave exactly run 005's results; the test-mode document lists them.
 
