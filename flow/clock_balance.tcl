@@ -1,7 +1,7 @@
-# The top's tree is balanced against the lanes' insertion delay from placement estimates, and routing
-# moved one pair of lanes 0.17 ns off it at the slow corner. On the routed top, each lane whose registers
-# see the core clock earlier than the top's registers by more than CLOCK_BALANCE_TOLERANCE gets delay
-# buffers at its clock pin, and only their nets are routed again.
+# The top's groups are balanced against the lanes' registers at the clock tree, from a global route. On
+# the routed top, each lane whose registers see the core clock earlier than the top's registers by more
+# than CLOCK_BALANCE_TOLERANCE gets delay buffers at its clock pin as a trim, and only their nets are
+# routed again.
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
 source [file join [file dirname [info script]] corner_parasitics.tcl]
@@ -50,10 +50,18 @@ foreach inst [$block getInsts] {
   set y [ord::dbu_to_microns [$box yMin]]
   while {$early > $tolerance && $added < 8} {
     set net [get_nets -of_objects $pin]
+
+    # the trunk's nets are held from repair, and let go here for the trim alone
+    set trunk_net [$block findNet [get_name $net]]
+    set driver [$block findInst [get_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]]
+    $trunk_net setDoNotTouch 0
+    $driver setDoNotTouch 0
     set location [list [expr {$x + 2.4 * $added}] [expr {$y - 12.0}]]
     set cell [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_name $net] -location $location \
       -buffer_name [$inst getName]_clk_delay -net_name [$inst getName]_clk_delayed]
     set_dont_touch $cell
+    $trunk_net setDoNotTouch 1
+    $driver setDoNotTouch 1
     set early [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
     incr added
   }

@@ -48,7 +48,8 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 	$(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef
 
 LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/spares.tcl flow/spare_sites.py flow/rows.tcl flow/tracks.tcl \
-	flow/fastroute.tcl flow/release_guides.tcl
+	flow/fastroute.tcl flow/release_guides.tcl flow/clock_plan.tcl flow/clock_trunk.tcl flow/clock_taps.tcl \
+	flow/post_global_place.tcl
 
 # The register-port clock's tree is delayed to this much under the core clock's latency, since the two are
 # timed against each other in the test modes. Hold in capture mode is repaired with placement estimates,
@@ -66,9 +67,10 @@ ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/
 # mean latency behind the lane's clock pin is measured on the routed lane. A lane more than this early gets
 # delay buffers at its clock pin.
 CLOCK_BALANCE_TOLERANCE = 0.05
-clock_balance = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=slow SDC=constraints/tbims_lane/func.sdc \
+lane_latency = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=slow SDC=constraints/tbims_lane/func.sdc \
 	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,slow) \
-	  $(layout_run) flow/clock_latency.tcl | sed -n 's/^clock latency //p') && test -n "$$lane_latency" && \
+	  $(layout_run) flow/clock_latency.tcl | sed -n 's/^clock latency //p') && test -n "$$lane_latency"
+clock_balance = $(lane_latency) && \
 	DATABASE=$(1)/5_2_route.odb LANE_LATENCY=$$lane_latency CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
 	  SDC=constraints/tbims/func.sdc LIBS="$(call corner_libs,slow,$(2)) $(3)_slow.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance.log 2>&1 && \
@@ -77,8 +79,8 @@ clock_balance = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=slow
 # stage_rules: level, results folder, SRAM name, views of a hardened block inside
 # Each stage starts from the database of the one before, so a change reruns only the stages after it.
 define stage_rules
-$(2)/4_cts.odb: $(2)/3_place.odb flow/post_cts.tcl flow/test_clocks.tcl
-	$$(call orfs,$(1)) do-cts
+$(2)/4_cts.odb: $(2)/3_place.odb flow/post_cts.tcl flow/test_clocks.tcl flow/clock_leaves.tcl flow/clock_delays.tcl
+	$$(if $(4),$$(lane_latency) && LANE_LATENCY=$$$$lane_latency) $$(call orfs,$(1)) do-cts
 	DATABASE=$$@ SDC=constraints/$(1)/capture.sdc PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SLACK_MARGIN=$(TEST_HOLD_MARGIN) \
 	  TEST_CLOCK_LEAD=$(TEST_CLOCK_LEAD) \
 	  LIBS_SLOW="$$(call corner_libs,slow,$(3)) $$(if $(4),$(4)_slow.lib)" \
@@ -155,7 +157,7 @@ endef
 LANE_FILES ?= $(call design_files,tbims_lane)
 LANE_RESULTS = $(call results,tbims_lane)
 LANE_CONSTRAINTS = $(wildcard constraints/tbims_lane/*)
-LANE_FLOW_SCRIPTS = flow/tbims_lane/config.mk flow/pdn_lane.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+LANE_FLOW_SCRIPTS = flow/tbims_lane/config.mk flow/pdn_lane.tcl flow/post_pdn_lane.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
 LANE_FINAL = $(BUILD)/tbims_lane/final
 LANE_ROUTED_VIEWS = $(BUILD)/tbims_lane/views
 # the top is synthesized and timed against these; the placed views of lane-abstract serve for a quick run
@@ -245,6 +247,7 @@ $(eval $(call final_rules,tbims,$(TOP_RESULTS)))
 
 # the top's layout takes in the routed lane's, and its routed tree is balanced against the routed lane's
 $(TOP_RESULTS)/6_final.gds: $(LANE_FINAL)/tbims_lane.gds
+$(TOP_RESULTS)/4_cts.odb: $(LANE_RESULTS)/6_final.odb flow/clock_latency.tcl
 $(TOP_RESULTS)/5_route.odb: $(LANE_RESULTS)/6_final.odb flow/clock_balance.tcl flow/clock_latency.tcl flow/mean_latency.tcl
 
 $(BUILD)/tbims/tbims_placed.def: $(TOP_RESULTS)/3_place.odb

@@ -128,6 +128,18 @@ proc by_branch {flops} {
   return [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $groups]]
 }
 
+# the same groups from west to east by their mean place, since each clock tap serves one stretch of the
+# strip
+proc by_branch_west_to_east {flops} {
+  set entries {}
+  foreach group [by_branch $flops] {
+    set sum 0
+    foreach inst $group { incr sum [lindex [$inst getLocation] 0] }
+    lappend entries [list [expr {$sum / [llength $group]}] $group]
+  }
+  return [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]
+}
+
 # A chain's share starts on the core clock's branches. Its input is timed against the core clock in the
 # functional modes, so a chain that began on the register port's flops began with a crossing, whose
 # budget counts from the core tree's latency.
@@ -225,7 +237,7 @@ if {[llength $lanes] == 0} {
   # to the chains from west to east by their mean place, chain 4i + j running into segment j of lane i
   set chains [expr {[llength $lanes] * $segments}]
   set order {}
-  foreach group [by_branch $flops] {
+  foreach group [by_branch_west_to_east $flops] {
     set entries {}
     foreach inst $group { lappend entries [list [lindex [$inst getLocation] 0] $inst] }
     foreach entry [lsort -integer -index 0 $entries] { lappend order [lindex $entry 1] }
@@ -252,13 +264,12 @@ if {[llength $lanes] == 0} {
     set length [llength $share]
     set last [stitch $chain [settle_runs $share] [port_net scan_in\[$chain\]]]
 
-    # into the lane through a lockup latch on the last flop's branch, placed above the lane's pin
+    # into the lane through a lockup latch on the last flop's branch, placed beside that flop so that
+    # the branch's clock stays local; the wire to the lane's pin is on the latch's output
     set lane [lindex $lanes [expr {$chain / $segments}]]
     set segment [expr {$chain % $segments}]
     set lane_input [$lane findITerm scan_in\[$segment\]]
-    set box [$lane_input getBBox]
-    set y [expr {[[$lane getBBox] yMax] + [ord::microns_to_dbu 5.0]}]
-    set latch [add_latch scan_lockup_${chain}_lane $last [net_of $last CLK] [$box xMin] $y]
+    set latch [add_latch scan_lockup_${chain}_lane $last [net_of $last CLK]]
     set constant [$lane_input getNet]
     $lane_input disconnect
     drop_if_unused $constant

@@ -28,6 +28,6 @@ export SETUP_SLACK_MARGIN = 0.8
 
 # sixteen scan chains through the top's flops and four segments of each lane, stitched by
 # place once the cells have one; the TAP holds the test controls, so its registers stay out of the chains
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/post_global_place.tcl
 export SCAN_SEGMENTS = 4
 export SCAN_EXCLUDE = u_tap*

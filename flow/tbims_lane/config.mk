@@ -13,7 +13,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 # floorplan
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn_lane.tcl
 # spare clusters, fixed on the rows before placement
-export POST_PDN_TCL = $(FLOW_ROOT)/flow/spares.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/post_pdn_lane.tcl
 
 # placement; the corner where the band meets the logic column came a track over the global router's
 # capacity at 0.62 without padding, so the lane is placed a little looser and with a site either side
@@ -22,5 +22,5 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # four scan segments, stitched by place once the cells have one
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/post_global_place.tcl
 export SCAN_SEGMENTS = 4

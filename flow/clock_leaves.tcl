@@ -1,0 +1,17 @@
+# The tree builder extends only the taps' nets and the nets behind the clock gates; the trunk above them
+# stays as planned.
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+set block [ord::get_db_block]
+set leaves {}
+foreach node [clock_plan] {
+  lassign $node name cell x y parent kind region
+  if {$kind in {tap macro}} { lappend leaves $name }
+}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend leaves [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_tree_balance -useful_skew 0 -max_skew 0.1 -clk_nets [list $leaves]]
+puts "clock leaves: [llength $leaves] nets"
