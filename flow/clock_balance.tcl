@@ -17,10 +17,21 @@ source [file join [file dirname [info script]] mean_latency.tcl]
 
 set block [ord::get_db_block]
 set lane_latency $::env(LANE_LATENCY)
-set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set top [mean_latency clk]
 puts [format "clock balance: top registers %.3f ns, lane registers %.3f ns after the lane's clock pin" \
   $top $lane_latency]
+
+# at another corner the balance as built is only measured
+if {[info exists ::env(CLOCK_BALANCE_MEASURE)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tbims_lane"} continue
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "clock balance: %s registers %+.3f ns from the top's as built, %s corner" [$inst getName] \
+      [expr {$lane_latency + $arrival - $top}] $::env(CLOCK_BALANCE_MEASURE)]
+  }
+  exit
+}
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 
 # what each net connects before the change
 set connections [dict create]
@@ -40,6 +51,7 @@ foreach inst [$block getInsts] {
 
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
+set touched {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tbims_lane"} continue
   set pin [get_pins [$inst getName]/clk]
@@ -48,6 +60,7 @@ foreach inst [$block getInsts] {
   set box [[$inst findITerm clk] getBBox]
   set x [ord::dbu_to_microns [$box xMin]]
   set y [ord::dbu_to_microns [$box yMin]]
+  puts [format "clock balance: %s registers %+.3f ns from the top's as built, slow corner" [$inst getName] [expr {-$early}]]
   while {$early > $tolerance && $added < 8} {
     set net [get_nets -of_objects $pin]
 
@@ -57,12 +70,29 @@ foreach inst [$block getInsts] {
     $trunk_net setDoNotTouch 0
     $driver setDoNotTouch 0
     set location [list [expr {$x + 2.4 * $added}] [expr {$y - 12.0}]]
-    set cell [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_name $net] -location $location \
-      -buffer_name [$inst getName]_clk_delay -net_name [$inst getName]_clk_delayed]
-    set_dont_touch $cell
+    set cell [$block findInst [get_name [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_name $net] -location $location \
+      -buffer_name [$inst getName]_clk_delay -net_name [$inst getName]_clk_delayed]]]
+    set now [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
+
+    # a buffer that leaves the lane further off than it was is taken out again
+    if {abs($now) >= abs($early)} {
+      set dropped [[$cell findITerm A] getNet]
+      if {[$dropped getName] eq [$trunk_net getName]} { set dropped [[$cell findITerm X] getNet] }
+      odb::dbInst_destroy $cell
+      foreach iterm [$dropped getITerms] {
+        $iterm disconnect
+        $iterm connect $trunk_net
+      }
+      odb::dbNet_destroy $dropped
+      lappend touched [$trunk_net getName]
+      $trunk_net setDoNotTouch 1
+      $driver setDoNotTouch 1
+      break
+    }
+    $cell setDoNotTouch 1
     $trunk_net setDoNotTouch 1
     $driver setDoNotTouch 1
-    set early [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
+    set early $now
     incr added
   }
   puts [format "clock balance: %s %d delay buffers, registers %+.3f ns from the top's" [$inst getName] $added \
@@ -77,7 +107,8 @@ set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set now [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-  if {[dict exists $connections [$net getName]] && [dict get $connections [$net getName]] eq $now} continue
+  if {[dict exists $connections [$net getName]] && [dict get $connections [$net getName]] eq $now
+      && [$net getName] ni $touched} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed

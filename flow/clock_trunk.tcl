@@ -58,6 +58,7 @@ foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+$clock_net setSigType CLOCK
 foreach node $plan {
   lassign $node name cell x y parent kind region
   set master [$db findMaster $cell]

@@ -67,20 +67,26 @@ ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/
 # mean latency behind the lane's clock pin is measured on the routed lane. A lane more than this early gets
 # delay buffers at its clock pin.
 CLOCK_BALANCE_TOLERANCE = 0.05
-lane_latency = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=slow SDC=constraints/tbims_lane/func.sdc \
-	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,slow) \
+lane_latency = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=$(1) SDC=constraints/tbims_lane/func.sdc \
+	  LIBS="$(call corner_libs,$(1),$(LANE_SRAM))" PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,$(1)) \
 	  $(layout_run) flow/clock_latency.tcl | sed -n 's/^clock latency //p') && test -n "$$lane_latency"
-clock_balance = $(lane_latency) && \
+
+# The balance as built is measured at the fast corner first, and the trim is made at the slow one.
+clock_balance = $(call lane_latency,fast) && \
+	DATABASE=$(1)/5_2_route.odb LANE_LATENCY=$$lane_latency CLOCK_BALANCE_MEASURE=fast \
+	  SDC=constraints/tbims/func.sdc LIBS="$(call corner_libs,fast,$(2)) $(3)_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call corner_parasitics,fast) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance_fast.log 2>&1 && \
+	$(call lane_latency,slow) && \
 	DATABASE=$(1)/5_2_route.odb LANE_LATENCY=$$lane_latency CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
 	  SDC=constraints/tbims/func.sdc LIBS="$(call corner_libs,slow,$(2)) $(3)_slow.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance.log 2>&1 && \
-	grep -h '^clock balance' $(1)/5_2_clock_balance.log
+	grep -h '^clock balance' $(1)/5_2_clock_balance_fast.log $(1)/5_2_clock_balance.log
 
 # stage_rules: level, results folder, SRAM name, views of a hardened block inside
 # Each stage starts from the database of the one before, so a change reruns only the stages after it.
 define stage_rules
 $(2)/4_cts.odb: $(2)/3_place.odb flow/post_cts.tcl flow/test_clocks.tcl flow/clock_leaves.tcl flow/clock_delays.tcl
-	$$(if $(4),$$(lane_latency) && LANE_LATENCY=$$$$lane_latency) $$(call orfs,$(1)) do-cts
+	$$(if $(4),$$(call lane_latency,slow) && LANE_LATENCY=$$$$lane_latency) $$(call orfs,$(1)) do-cts
 	DATABASE=$$@ SDC=constraints/$(1)/capture.sdc PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SLACK_MARGIN=$(TEST_HOLD_MARGIN) \
 	  TEST_CLOCK_LEAD=$(TEST_CLOCK_LEAD) \
 	  LIBS_SLOW="$$(call corner_libs,slow,$(3)) $$(if $(4),$(4)_slow.lib)" \
@@ -276,12 +282,21 @@ doc/images/tbims_lane_placed.png doc/images/tbims_placed.png doc/images/tbims_la
 	  LEFS="$(LAYOUT_LEFS) $(wildcard $(LANE_VIEWS)/tbims_lane.lef)" \
 	  $(PIN) $(VIEWER_PROGRAM) -exit -no_splash flow/save_image.tcl
 
+# the clock nets alone, with the trunk's wide wires picked out
+doc/images/tbims_clock.png: $(TOP_FINAL)/tbims.def flow/save_clock_image.tcl
+doc/images/tbims_lane_clock.png: $(LANE_FINAL)/tbims_lane.def flow/save_clock_image.tcl
+doc/images/tbims_clock.png doc/images/tbims_lane_clock.png:
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(firstword $^) IMAGE=$@ LEFS="$(LAYOUT_LEFS) $(LANE_VIEWS)/tbims_lane.lef" \
+	  $(PIN) $(VIEWER_PROGRAM) -exit -no_splash flow/save_clock_image.tcl
+
 doc/images/tbims_congestion.png: $(BUILD)/tbims/congestion.rpt flow/congestion_map.py
 	$(PYTHON) flow/congestion_map.py $(TOP_RESULTS)/route.guide $(BUILD)/tbims/congestion.rpt \
 	  $(BUILD)/tbims/floorplan/floorplan.json flow/global_route.tcl $@
 
 .PHONY: pictures
-pictures: doc/images/tbims_lane_routed.png doc/images/tbims_routed.png doc/images/tbims_congestion.png
+pictures: doc/images/tbims_lane_routed.png doc/images/tbims_routed.png doc/images/tbims_congestion.png \
+	doc/images/tbims_clock.png doc/images/tbims_lane_clock.png
 
 # timing of a level in every sign-off mode at both corners: placed with estimated wires, final extracted
 .PHONY: lane-timing top-timing
@@ -627,10 +642,12 @@ check-floorplan-final:
 	LANE_LEF=$(LANE_VIEWS)/tbims_lane.lef $(PYTHON) flow/check_floorplan.py top $(TOP_FINAL)/tbims.def
 
 # the trees' insertion delay and skew across the hierarchy, from the flat timing runs; the bad case has
-# lane 2 clocked 0.28 ns after the top's registers
+# lane 2 clocked 0.28 ns after the top's registers, and must fail on that alone
 clock-balance:
 	$(PYTHON) tests/netlist/check_clocks.py $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).rpt.clocks))
-	! $(PYTHON) tests/netlist/check_clocks.py tests/cases/clocks_late_lane.tsv
+	! $(PYTHON) tests/netlist/check_clocks.py tests/cases/clocks_late_lane.tsv > $(FLAT)/clocks_late_lane.log
+	test "$$(grep -c '  miss:' $(FLAT)/clocks_late_lane.log)" = 1
+	grep -q '  miss: clocks_late_lane: u_lane2 is +0.275 ns' $(FLAT)/clocks_late_lane.log
 
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes the nets that cross the
 # lanes' edge, which the router sees without antenna values. A stricter copy of the deck, made at run time,

@@ -21,7 +21,7 @@ proc driver_of {net} {
   return ""
 }
 
-# the root of a clock net: a port, or a clock gate named after its own root
+# the root of a clock net: a port, or a clock gate or a clock tap named after its own root
 proc branch_of {net} {
   if {$net eq "NULL"} { return "none" }
   set name [$net getName]
@@ -35,6 +35,8 @@ proc branch_of {net} {
     set inst [$driver getInst]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
       set branch "[branch_of [[$inst findITerm CLK] getNet]]>[$inst getName]"
+    } elseif {[string match clk_tap_* [$inst getName]]} {
+      set branch "[branch_of [[$inst findITerm A] getNet]]:[$inst getName]"
     } elseif {[passes $inst]} {
       set branch [branch_of [[$inst findITerm A] getNet]]
     }

@@ -8,7 +8,7 @@ import statistics
 import sys
 
 # A lane's registers must see the core clock within this of the top's registers, on average.
-BALANCE_NS = 0.15
+BALANCE_NS = 0.10
 
 
 def read(path):
@@ -32,14 +32,21 @@ def judge(name, groups):
     # the sign-off command judges, stands.
     core = {group: [latency for latency, _ in pins] for (clock, group), pins in groups.items() if clock == "clk"}
     top = core.get("top")
-    lanes = [group for group in core if group.startswith("u_lane") and not group.endswith("_sram")]
+    lanes = [group for group in core if group.startswith("u_lane") and not group.endswith(("_sram", "_pin"))]
     if not top:
         misses.append(f"{name}: no register of the top on clk")
         return misses
     if len(lanes) != 4:
         misses.append(f"{name}: {len(lanes)} lanes with registers on clk, not 4")
-    flops = [value for group, values in core.items() if not group.endswith("_sram") for value in values]
+    flops = [value for group, values in core.items() if not group.endswith(("_sram", "_pin")) for value in values]
     print(f"{name:16s} clk      all flops    {len(flops):5d} pins  skew {max(flops) - min(flops):.3f}")
+    pins = {lane: core[f"{lane}_pin"][0] for lane in lanes if f"{lane}_pin" in core}
+    if pins:
+        print(f"{name:16s} clk      lane pins    mean {statistics.mean(pins.values()):.3f}  "
+              f"spread {max(pins.values()) - min(pins.values()):.3f}  "
+              f"own tree mean {statistics.mean(statistics.mean(core[lane]) - pins[lane] for lane in pins):.3f}")
+    elif lanes:
+        misses.append(f"{name}: no lane clock pin in the table")
     for lane in sorted(lanes):
         offset = statistics.mean(core[lane]) - statistics.mean(top)
         verdict = "ok" if abs(offset) <= BALANCE_NS else "over"

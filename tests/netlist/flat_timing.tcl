@@ -78,6 +78,13 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# the lanes' clock pins, for the trunk's share of the latency
+foreach lane $lanes {
+  set pin [get_pins $lane/clk]
+  puts $clocks_out [format "%s\t%s_pin\t%s\t%.4f\t%.4f\t%.4f" clk $lane [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max]]
+}
 close $clocks_out
 
 set report $::env(REPORT)
