@@ -134,3 +134,10 @@ foreach group $groups {
     [expr {[mean_arrival $pins] + $offset}] [expr {[mean_arrival $pins] + $offset + $wanted - $target}]]
 }
 puts "clock delays: $added cells"
+
+# the tree builder can take the rule off a trunk net that feeds a gate, so the trunk gets it again
+set rule [$block findNonDefaultRule CLOCK_TRUNK]
+foreach node [clock_plan] {
+  lassign $node name cell x y parent kind region
+  if {$kind in {trunk lane}} { [$block findNet $name] setNonDefaultRule $rule }
+}

@@ -151,6 +151,13 @@ $(BUILD)/$(1)/final/$(1)_physical.v: $(2)/6_final.odb flow/write_physical_netlis
 	DATABASE=$$< NETLIST=$$@ EMPTY_CELLS="$(EMPTY_CELLS)" $$(layout_run) flow/write_physical_netlist.tcl \
 	  > $$(@:.v=.log) 2>&1 || (tail -20 $$(@:.v=.log); false)
 
+# the clock network as routed, at the slow corner
+$(BUILD)/$(1)/final/clock_tree.txt: $(2)/6_final.odb flow/clock_report.tcl flow/corner_parasitics.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< REPORT=$$@ SDC=constraints/$(1)/func.sdc LIBS="$$(call corner_libs,slow,$(3)) $$(if $(4),$(4)_slow.lib)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,slow) $$(layout_run) flow/clock_report.tcl \
+	  > $$(@:.txt=.log) 2>&1 || (tail -20 $$(@:.txt=.log); false)
+
 $(BUILD)/$(1)/final/$(1).def: $(2)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(2)/6_final.def $$@
@@ -178,7 +185,7 @@ lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-groute: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.def $(LANE_FINAL)/timing.txt \
-	$(LANE_FINAL)/tbims_lane_physical.v \
+	$(LANE_FINAL)/tbims_lane_physical.v $(LANE_FINAL)/clock_tree.txt \
 	$(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef)
 lane-views: $(LANE_ROUTED_VIEWS)/tbims_lane.lef
 
@@ -196,7 +203,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
 	$(call orfs,tbims_lane) do-place
 
 $(eval $(call stage_rules,tbims_lane,$(LANE_RESULTS),$(LANE_SRAM)))
-$(eval $(call final_rules,tbims_lane,$(LANE_RESULTS)))
+$(eval $(call final_rules,tbims_lane,$(LANE_RESULTS),$(LANE_SRAM)))
 
 $(BUILD)/tbims_lane/tbims_lane_placed.def: $(LANE_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$@ $(layout_run) flow/write_def.tcl
@@ -232,6 +239,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-groute: $(TOP_RESULTS)/5_1_grt.odb $(BUILD)/tbims/congestion.rpt
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.def $(TOP_FINAL)/timing.txt $(TOP_FINAL)/tbims_physical.v \
+	$(TOP_FINAL)/clock_tree.txt \
 	$(foreach corner,$(CORNERS_ALL),$(TOP_FINAL)/tbims_$(corner).spef)
 top-views: $(TOP_VIEWS)/tbims.lef
 
@@ -249,7 +257,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(call orfs,tbims) do-place
 
 $(eval $(call stage_rules,tbims,$(TOP_RESULTS),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
-$(eval $(call final_rules,tbims,$(TOP_RESULTS)))
+$(eval $(call final_rules,tbims,$(TOP_RESULTS),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
 
 # the top's layout takes in the routed lane's, and its routed tree is balanced against the routed lane's
 $(TOP_RESULTS)/6_final.gds: $(LANE_FINAL)/tbims_lane.gds
