@@ -370,63 +370,133 @@ and hold slack with it. The run record gives the figures.
 Clock trees
 ~~~~~~~~~~~
 
-Each lane's tree is built and routed at lane level, and the lane's timing views, written from the routed
-lane one corner a session, carry its insertion delay. The top's tree starts at ``clk`` in the middle of
-the south edge and is balanced against that delay, so a lane's pin latency plus its own latency equals
-the latency of the top's registers. Only the trunk of the top's tree keeps the double-spaced rule of the
-tree builder, since the rule on the gated branches filled the corner where the readout buses turn into
-the gap. The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture
-``reg_clk`` comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain
-of buffers that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and
-hold is then repaired in capture mode at both corners.
+The core clock ``clk`` is carried at both levels by a planned trunk of strong buffers at fixed places,
+and the tree builder makes only the leaves below the trunk's taps. The trunk is laid out once the grid
+is built, ahead of the spare cells and of placement (``flow/clock_trunk.tcl``), at places that
+``flow/clock_plan.tcl`` derives from the floorplan by query: the clock pin, the lanes' clock pins, the
+lanes' and SRAMs' outlines and the core. Each node is an ``sg13g2_buf_16``, or an ``sg13g2_buf_8``
+for a tap, fixed on the rows and held from repair, and each node's output net carries the node's name.
+After global placement every sink of the pin's net moves to the tap of its region, and every clock
+gate moves to the net that feeds its tap, beside the tap's own buffer (``flow/clock_taps.tcl``). The
+tree builder then extends only the taps' nets and the gates' outputs (``flow/clock_leaves.tcl``), with
+clusters of eight sinks and buffers up to 500 um apart.
 
-.. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 008, func (ns)
+Top
+^^^
+
+.. list-table:: Trunk of the top, west half (the east half is its mirror image about the clock pin)
    :header-rows: 1
 
-   * - Registers
-     - Slow, mean
-     - Slow, skew
-     - Fast, mean
-     - Fast, skew
-   * - Top (2,596 clock pins)
-     - 4.250
-     - 0.529
-     - 1.745
-     - 0.169
-   * - Each lane (1,279 clock pins)
-     - 4.236 to 4.279
-     - 0.120
-     - 1.754 to 1.793
-     - 0.079
-   * - Working-set SRAMs
-     - 3.821
-     - 0.436
-     - 1.570
-     - 0.162
-   * - Lane banks
-     - 3.898 to 3.941
-     - 0.341
-     - 1.595 to 1.633
-     - 0.128
+   * - Node
+     - Place
+     - Feeds
+   * - ``clk_trunk_root``
+     - first row above the clock pin, in the middle of the south edge
+     - both runs, the centre tap, the SRAM tap and the eight clock gates of the centre region
+   * - ``clk_trunk_west_run``
+     - south channel, halfway to the branch point
+     - the branch point
+   * - ``clk_trunk_west``
+     - south channel, halfway between the clock pins of lanes 0 and 1
+     - both lanes' drivers, the south taps of lanes 0 and 1, the run up the channel
+   * - ``clk_lane_0``, ``clk_lane_1``
+     - under each lane's clock pin
+     - the lane's clock pin alone
+   * - ``clk_trunk_west_up``, ``clk_trunk_north_west``
+     - foot and head of the channel between lanes 0 and 1
+     - the north taps of lanes 0 and 1 and the west column's tap
+   * - ``clk_tap_south_N``, ``clk_tap_north_N``
+     - middle of the south and north channel under and over lane N
+     - the registers of the channel under or over the lane (about 95 each)
+   * - ``clk_tap_west``, ``clk_tap_east``
+     - west column at the north channel, east column at the south channel
+     - the scan return flops and the ``gate_out`` register
+   * - ``clk_tap_centre``, ``clk_tap_sram``
+     - in the gap between the working-set columns, at the middle of the band
+     - the centre region's 1,027 free-running registers, and the working set's clock pins
 
-The tree builder balances the lanes from placement estimates, and routing can move a pair of lanes off
-that balance: with the spare cells placed, lanes 2 and 3 came 0.165 ns ahead of the top's registers at the
-slow corner in flat timing. After routing, ``flow/clock_balance.tcl`` therefore measures, with the
-slow corner's extraction, the mean arrival at the top's registers and at each lane's clock pin, adds the
-mean latency of the lane's registers behind its pin (``flow/clock_latency.tcl`` on the routed lane), and
-puts delay buffers (``sg13g2_buf_2``) at the clock pin of every lane that comes more than 0.05 ns early.
-Only the new nets are routed again. In the release layout (run 008) this gave one buffer each to lanes 2
-and 3. Each lane's registers then see the clock from 0.014 ns before to 0.048 ns after the top's on
-average, in every mode and corner, under the 0.15 ns that the clock-balance check allows. The SRAMs are clocked 0.5 ns ahead of the
-registers at the slow corner, which the SRAMs' read paths take as useful skew. The clock pins' slew stays
-under 0.13 ns.
+The two runs from the pin to the branch points are equal within 40 um, and each branch point lies
+halfway between the pins of its pair of lanes, so the four lanes' clock pins are reached through the same
+four buffers and within 2,060 um of wire each. A lane's pin stays where it was, at the foot of its logic
+column: the trunk runs along the south channel and passes each pin there, while a pin on the column's
+side facing the centre would have put a 500 um climb up the narrow channel into every lane's path and
+the lane's own run would have grown by as much.
 
-The top's tree is long, since the lanes' registers sit 1.4 to 1.5 ns behind the lanes' clock pins at the
-slow corner and the tree balances the top's registers against them, and its latency moves with the
-placement: layouts that differed only in placement gave means from 3.2 to 4.5 ns at the slow corner
-(4.23 ns late, with the 5% derate, in the final layout of run 005, and 4.25 ns in that of run 008). The
-port budgets count from that mean, so a port path that crosses into another clock under a bound that
-ignores clock latency loses what the tree gains (see the constraints document on ``scan_in``).
+The trunk's nets keep a non-default rule of twice the width and twice the spacing on Metal2 to Metal5
+(``CLOCK_TRUNK``). The router takes Metal5 for the runs along the channels and Metal4 for the climbs
+between them, which the rule makes about 0.26 ohm/um. The doubled spacing stands in for a shield beside
+the readout buses in the north channel and the broadcast in the south channel. The repeaters stand at
+most about 800 um apart, so each run's wire adds some 0.04 ns at the slow corner against the 0.19 ns of
+its buffer, and the global route's estimate, which reads the wide wires at the default width, errs
+little on the trunk.
+
+.. list-table:: Latency budget of the top's trunk, slow corner, late arrival with the derate, run 010 (ns)
+   :header-rows: 1
+
+   * - Segment
+     - Arrival at its end
+     - Share
+   * - pin to the root's output
+     - 0.22
+     - 0.22
+   * - two runs to a branch point's output
+     - 0.71 to 0.72
+     - 0.50
+   * - branch point to a lane's clock pin
+     - 1.07 to 1.09
+     - 0.36, with a delay cell ahead of each eastern lane's driver
+   * - lane's clock pin to its registers (the lane's own tree)
+     - 2.18 to 2.20
+     - 1.11
+   * - trunk to a tap's input, delay cells included
+     - 1.47 to 2.06
+     - 
+   * - tap to its registers
+     - 2.03 to 2.23
+     - 0.20 to 0.60
+
+Lane
+^^^^
+
+The lane's trunk is one run from the pin at the foot of the logic column up the column to the corner
+where the band between the banks meets it, which is near the middle of the lane's registers, and a tap
+there (``clk_tap_core``). The corrector's clock gate, which serves 783 of the lane's 1,279 registers, takes
+the clock from the root's net beside that tap, so its registers are not a gate's delay and a second
+tree behind the others. The banks have a tap of their own (``clk_tap_sram``). The lane's registers see the
+clock 1.08 to 1.14 ns after its pin at the slow corner (run 010), against 1.47 to 1.55 ns with the tree
+builder's own tree, which had climbed the column through a chain of ten inverters.
+
+Balance and useful skew
+^^^^^^^^^^^^^^^^^^^^^^^
+
+After the tree, ``flow/clock_delays.tcl`` times each group of registers below a tap or a clock gate from a
+global route of the whole level, since the placement estimate reads the trunk's wide upper-layer runs
+several times slower than they are. At the top the latest group sets the target, which is the lanes'
+registers: a lane's pin arrival plus the mean latency behind its pin, measured on the routed lane. Each
+group more than 0.03 ns early gets delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, or an
+``sg13g2_buf_2``) ahead of its tap or gate, taken from a ladder of about 0.6, 0.3, 0.2 and 0.1 ns, and a
+group that comes out late has its last cell taken one step down. Run 010 took 55 such cells at the top
+and 4 in the lane.
+
+The working-set SRAMs at the top and the banks in the lane are clocked 0.4 ns ahead of the registers
+(``SRAM_CLOCK_LEAD``), which their read paths take as useful skew: the clock-to-data time of the SRAMs
+is some 6.6 ns of the 8.695 ns period. In run 010 the working set sees the clock at 1.71 ns and the top's
+registers at 2.12 ns on average, and the banks at 0.74 ns against the lane's registers at 1.11 ns.
+
+After detailed routing ``flow/clock_balance.tcl`` measures the balance as built with the extraction of
+each corner, and then trims it at the slow corner: a lane more than 0.05 ns ahead of the top's registers
+gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, and only the new nets
+are routed again. The run record of each layout gives what the trim added.
+
+The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture ``reg_clk``
+comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain of buffers
+that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and hold is then
+repaired in capture mode at both corners.
+
+Each tap is a branch of the clock for the scan chains: a chain that passes from one tap's registers to
+another's has a lockup latch there, clocked by the launching tap, as at a clock gate. The latch that
+takes a chain into a lane stands beside the chain's last flop of the top, so that its clock stays on that
+flop's tap and the long wire to the lane's scan input is on the latch's output.
 
 Routed hold repair
 ~~~~~~~~~~~~~~~~~~

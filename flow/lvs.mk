@@ -27,6 +27,10 @@ $(PHYSICAL_LVS)/bad/tbims_lane.cdl: $(LANE_FINAL)/tbims_lane_physical.v flow/phy
 	mkdir -p $(@D)
 	$(physical_spice) --swap-outputs sg13g2_nand2_1 --output $@
 
+# The physical netlist takes its cells' circuits from the kit's cell CDL as installed, so the check
+# records the file's digest and stops on any other file than the one the release was checked with.
+CELL_CDL_SHA256 = 6f629dc6b0d21df83fba7deb462a11217dd4b0737e99cd18a0a05ab876667c9a
+
 # run_physical_lvs: netlist, run folder; run_lvs.py exits 0 on a mismatch, which the verdict reads
 run_physical_lvs = rm -rf $(2) && mkdir -p $(2) && status=0 && \
 	/usr/bin/time -v -o $(2)/time.txt $(PIN) timeout --kill-after=60 $(LVS_TIMEOUT) $(PYTHON) $(LVS_RUN) \
@@ -38,6 +42,9 @@ run_physical_lvs = rm -rf $(2) && mkdir -p $(2) && status=0 && \
 
 .PHONY: check-physical-lvs check-physical-lvs-pins check-physical-lvs-bad
 check-physical-lvs: $(PHYSICAL_LVS)/tbims_lane.gds $(PHYSICAL_LVS)/tbims_lane.cdl
+	sha256sum $(CELL_CDL) | tee $(PHYSICAL_LVS)/cell_cdl.sha256
+	test "$$(cut -d ' ' -f 1 $(PHYSICAL_LVS)/cell_cdl.sha256)" = $(CELL_CDL_SHA256) \
+	  || { echo "physical lvs: the cell CDL is not the file the release was checked with"; exit 1; }
 	$(call run_physical_lvs,$(PHYSICAL_LVS)/tbims_lane.cdl,$(PHYSICAL_LVS)/run)
 	$(PYTHON) flow/physical_spice.py verdict $(PHYSICAL_LVS)/run --top tbims_lane --expect match
 	$(MAKE) --no-print-directory check-physical-lvs-pins

@@ -129,6 +129,13 @@ The kit's SRAM is held to the kit's GDS and given to the deck as pins, since the
 macro's own CDL against its GDS. Most of each run goes to a clean-up pass in the deck, driven by the
 router's via cells and the fill.
 
+These results were obtained with a hand-rebuilt copy of the kit's standard-cell CDL. Earlier on the same
+machine the installed file had been cut short by a mistyped command, and it was rebuilt from the flow
+platform's copy of the same file and the cell blocks that survived. Its 84 subcircuits and their device
+lists match the kit's, but device names inside some cells may differ from the kit's original. The
+physical netlist takes its cells' circuits from that file, so the match above is a match against that
+copy. Release 1.2 (run 012) repeats the check with the file's digest recorded.
+
 Weaknesses
 ----------
 
