@@ -51,12 +51,12 @@ set groups {}
 foreach node [clock_plan] {
   lassign $node name cell x y parent kind region
   switch $kind {
-    tap   { lappend groups [list $name [clock_sinks [$block findNet $name]] 0.0 0.0] }
-    macro { lappend groups [list $name [clock_sinks [$block findNet $name]] 0.0 $lead] }
+    tap   { lappend groups [list $name [clock_sinks [node_net $name]] 0.0 0.0] }
+    macro { lappend groups [list $name [clock_sinks [node_net $name]] 0.0 $lead] }
     lane  { lappend groups [list $name [get_pins $region/clk] $lane_latency 0.0] }
   }
   if {$kind ni {trunk lane}} continue
-  foreach iterm [[$block findNet $name] getITerms] {
+  foreach iterm [[node_net $name] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match *lgcp* [[$inst getMaster] getName]]} {
       lappend groups [list [$inst getName] [clock_sinks [[$inst findITerm GCLK] getNet]] 0.0 0.0]
@@ -139,5 +139,5 @@ puts "clock delays: $added cells"
 set rule [$block findNonDefaultRule CLOCK_TRUNK]
 foreach node [clock_plan] {
   lassign $node name cell x y parent kind region
-  if {$kind in {trunk lane}} { [$block findNet $name] setNonDefaultRule $rule }
+  if {$kind in {trunk lane}} { [node_net $name] setNonDefaultRule $rule }
 }

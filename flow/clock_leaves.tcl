@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set leaves {}
 foreach node [clock_plan] {
   lassign $node name cell x y parent kind region
-  if {$kind in {tap macro}} { lappend leaves $name }
+  if {$kind in {tap macro}} { lappend leaves ${name}_net }
 }
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {

@@ -1,5 +1,6 @@
 # The core clock's trunk at each level, planned from the floorplan. Each node is a buffer at a fixed
-# place; its output net carries its name. A tap is a node whose net the tree builder extends to the
+# place; its output net carries its name with _net added (a net may not share an instance's name in the
+# netlist). A tap is a node whose net the tree builder extends to the
 # sinks of its region. The plan is a list of {name cell x y parent kind region}, where the parent is
 # a node or "port", kind is trunk, lane, tap or macro, and region is {x0 y0 x1 y1} in microns for a tap.
 
@@ -14,6 +15,10 @@ proc plan_box {object} {
 proc plan_centre {box} {
   lassign $box x0 y0 x1 y1
   list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+
+proc node_net {name} {
+  [ord::get_db_block] findNet ${name}_net
 }
 
 proc clock_plan {} {

@@ -10,9 +10,9 @@ set macro_tap ""
 set parents [dict create]
 foreach node [clock_plan] {
   lassign $node name cell x y parent kind region
-  if {$kind eq "tap"} { lappend taps [list [$block findNet $name] $region] }
-  if {$kind eq "macro"} { set macro_tap [$block findNet $name] }
-  dict set parents $name $parent
+  if {$kind eq "tap"} { lappend taps [list [node_net $name] $region] }
+  if {$kind eq "macro"} { set macro_tap [node_net $name] }
+  dict set parents ${name}_net $parent
 }
 
 set moved [dict create]
@@ -49,7 +49,7 @@ foreach tap $taps {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match *lgcp* [[$inst getMaster] getName]]} continue
-    set feed [$block findNet [dict get $parents [$net getName]]]
+    set feed [node_net [dict get $parents [$net getName]]]
     $iterm disconnect
     $feed setDoNotTouch 0
     $iterm connect $feed

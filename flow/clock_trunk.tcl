@@ -71,14 +71,14 @@ foreach node $plan {
   lappend taken [plan_box $inst]
 
   # the tree builder extends the taps' nets, and leaves the rest as they are
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   if {$kind in {trunk lane}} { $net setNonDefaultRule $ndr }
   [$inst findITerm X] connect $net
   if {$parent eq "port"} {
     [$inst findITerm A] connect $clock_net
   } else {
-    [$inst findITerm A] connect [$block findNet $parent]
+    [$inst findITerm A] connect [node_net $parent]
   }
   if {$kind eq "lane"} {
     set lane [$block findInst $region]
@@ -93,5 +93,5 @@ foreach node $plan {
 foreach node $plan {
   lassign $node name cell x y parent kind region
   [$block findInst $name] setDoNotTouch 1
-  if {$kind in {trunk lane}} { [$block findNet $name] setDoNotTouch 1 }
+  if {$kind in {trunk lane}} { [node_net $name] setDoNotTouch 1 }
 }
