@@ -1,7 +1,7 @@
 # The top's groups are balanced against the lanes' registers at the clock tree, from a global route. On
 # the routed top, each lane whose registers see the core clock earlier than the top's registers by more
-# than CLOCK_BALANCE_TOLERANCE gets delay buffers at its clock pin as a trim, and only their nets are
-# routed again.
+# than CLOCK_BALANCE_TOLERANCE gets delay buffers at its clock pin as a trim, and one that sees it later
+# loses a delay cell ahead of its driver; only the nets that change are routed again.
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
 source [file join [file dirname [info script]] corner_parasitics.tcl]
@@ -95,7 +95,39 @@ foreach inst [$block getInsts] {
     set early $now
     incr added
   }
-  puts [format "clock balance: %s %d delay buffers, registers %+.3f ns from the top's" [$inst getName] $added \
+
+  # A lane that came out late loses the delay cell ahead of its driver, where the tree's balance put one
+  # and its delay brings the lane nearer.
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver [$block findInst [get_name [get_cells -of_objects $driver_pin]]]
+  set feed [[$driver findITerm A] getNet]
+  set cell ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_delay* [[$iterm getInst] getName]]} { set cell [$iterm getInst] }
+  }
+  if {$early < -$tolerance && $cell ne ""} {
+    set delay [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] \
+      - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+    if {abs($early + $delay) < abs($early)} {
+      set input [[$cell findITerm A] getNet]
+      $input setDoNotTouch 0
+      $feed setDoNotTouch 0
+      $cell setDoNotTouch 0
+      $driver setDoNotTouch 0
+      odb::dbInst_destroy $cell
+      foreach iterm [$feed getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $feed
+      lappend touched [$input getName]
+      $input setDoNotTouch 1
+      $driver setDoNotTouch 1
+      set early [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
+      incr added -1
+    }
+  }
+  puts [format "clock balance: %s %+d delay cells, registers %+.3f ns from the top's" [$inst getName] $added \
     [expr {-$early}]]
 }
 detailed_placement

@@ -13,5 +13,13 @@ foreach inst [$block getInsts] {
     lappend leaves [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# the register port's and the TAP's clocks get trees of their own from their pins
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} continue
+  foreach source [get_property $clock sources] {
+    set term [$block findBTerm [get_name $source]]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend leaves [[$term getNet] getName] }
+  }
+}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_tree_balance -useful_skew 0 -max_skew 0.1 -clk_nets [list $leaves]]
 puts "clock leaves: [llength $leaves] nets"

@@ -2,7 +2,8 @@
 # place; its output net carries its name with _net added (a net may not share an instance's name in the
 # netlist). A tap is a node whose net the tree builder extends to the
 # sinks of its region. The plan is a list of {name cell x y parent kind region}, where the parent is
-# a node or "port", kind is trunk, lane, tap or macro, and region is {x0 y0 x1 y1} in microns for a tap.
+# a node or "port", kind is trunk, lane, tap, macro or gates (the node that feeds the clock gates), and
+# region is {x0 y0 x1 y1} in microns for a tap.
 
 proc plan_rect {box} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
@@ -95,8 +96,12 @@ proc top_plan {core_x0 core_y0 core_x1 core_y1 port_x port_y lanes macros} {
   lappend plan [list clk_tap_east sg13g2_buf_8 [expr {($lane3_x1 + $core_x1) / 2.0}] $south_y clk_trunk_east tap \
     [list $lane3_x1 $core_y0 $core_x1 $core_y1]]
   set centre [list [lindex $boxes 1 2] $core_y0 [lindex $boxes 2 0] $core_y1]
-  lappend plan [list clk_tap_centre sg13g2_buf_16 $port_x $middle_y clk_trunk_root tap $centre]
-  lappend plan [list clk_tap_sram sg13g2_buf_8 $port_x [expr {$middle_y - 20.0}] clk_trunk_root macro $centre]
+  # the centre region's taps and its eight clock gates each have a feed of their own beside the root, so
+  # that no trunk net drives more than the fanout limit of eight
+  lappend plan [list clk_trunk_centre sg13g2_buf_16 $port_x [expr {$core_y0 + 4.0}] clk_trunk_root trunk {}]
+  lappend plan [list clk_trunk_gates sg13g2_buf_16 $port_x [expr {$core_y0 + 4.0}] clk_trunk_root gates {}]
+  lappend plan [list clk_tap_centre sg13g2_buf_16 $port_x $middle_y clk_trunk_centre tap $centre]
+  lappend plan [list clk_tap_sram sg13g2_buf_8 $port_x [expr {$middle_y - 20.0}] clk_trunk_centre macro $centre]
   return $plan
 }
 

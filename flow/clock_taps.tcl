@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] clock_plan.tcl]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set taps {}
+set gate_feed ""
 set macro_tap ""
 set parents [dict create]
 foreach node [clock_plan] {
@@ -13,6 +14,7 @@ foreach node [clock_plan] {
   if {$kind eq "tap"} { lappend taps [list [node_net $name] $region] }
   if {$kind eq "macro"} { set macro_tap [node_net $name] }
   dict set parents ${name}_net $parent
+  if {$kind eq "gates"} { set gate_feed $name }
 }
 
 set moved [dict create]
@@ -42,18 +44,19 @@ foreach iterm [$clock_net getITerms] {
 }
 dict for {name count} $moved { puts "clock taps: $name $count sinks" }
 
-# A clock gate takes the clock from the net that feeds its tap, beside the tap's own buffer, so that the
-# registers behind it are not a gate's delay and a second tree later than the tap's own.
+# A clock gate takes the clock from the net that feeds its tap, beside the tap's own buffer, or from the
+# level's feed for gates where the plan has one, so that the registers behind it are not a gate's delay
+# and a second tree later than the tap's own.
 foreach tap $taps {
   set net [lindex $tap 0]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match *lgcp* [[$inst getMaster] getName]]} continue
-    set feed [node_net [dict get $parents [$net getName]]]
+    set feed [node_net [expr {$gate_feed ne "" ? $gate_feed : [dict get $parents [$net getName]]}]]
     $iterm disconnect
     $feed setDoNotTouch 0
     $iterm connect $feed
     $feed setDoNotTouch 1
-    puts "clock taps: [$inst getName] from [dict get $parents [$net getName]]"
+    puts "clock taps: [$inst getName] from [$feed getName]"
   }
 }

@@ -73,7 +73,7 @@ foreach node $plan {
   # the tree builder extends the taps' nets, and leaves the rest as they are
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  if {$kind in {trunk lane}} { $net setNonDefaultRule $ndr }
+  if {$kind in {trunk lane gates}} { $net setNonDefaultRule $ndr }
   [$inst findITerm X] connect $net
   if {$parent eq "port"} {
     [$inst findITerm A] connect $clock_net
@@ -93,5 +93,5 @@ foreach node $plan {
 foreach node $plan {
   lassign $node name cell x y parent kind region
   [$block findInst $name] setDoNotTouch 1
-  if {$kind in {trunk lane}} { [node_net $name] setDoNotTouch 1 }
+  if {$kind in {trunk lane gates}} { [node_net $name] setDoNotTouch 1 }
 }
