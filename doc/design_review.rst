@@ -92,3 +92,59 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The swap is decided at the start of chip 510 of each period that could end the frame and held for the boundary.
      - Top bench runs ``boundaries`` and ``window``
+
+Clock distribution of release 1.2
+---------------------------------
+
+The planned clock trunks of release 1.2 (the floorplan document, section Clock trees) had the same kind of
+review, on the requirements, the plan and its scripts, against the first layouts built with them. The
+last finding was met at sign-off of the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tree builder was given only the core clock's taps and gates, so the ``reg_clk`` and ``tck``
+       nets drove their 83 and 78 registers unbuffered: fanout 83 and 78 against 8, and a clock-pin slew
+       of 0.54 ns against 0.15 ns.
+     - serious
+     - The nets of every other clock's pins are given to the tree builder too, and the ``reg_clk`` delay
+       chain is put at the root of the built tree.
+     - Sign-off checks ``electrical`` and ``clocks`` at both levels
+   * - C2
+     - The root fed both runs, the centre's two taps and its eight clock gates (12 loads), and the tree
+       builder hung 13 leaf buffers on one tap's net; both nets are held from repair, so nothing later
+       could mend them.
+     - serious
+     - The centre's taps and its gates each have a feed beside the root; a tap net over eight loads gets a
+       level of buffers after the tree; the flow stops on a trunk net over eight.
+     - Sign-off check ``electrical``; the clock tree step's log
+   * - C3
+     - Delay cells were chosen from their delay into a light load: a ``sg13g2_buf_2`` taken for 0.10 ns
+       added 0.154 ns ahead of lane 2's driver and left the lane 0.074 ns late, with no step that could
+       take it back. After routing the lanes lay from -0.063 to +0.094 ns of the top's registers, 6 ps
+       within the own check's bar, and the routed trim could move only an early lane.
+     - serious
+     - Each cell's delay is measured in place after every step, a cell that would leave a group late by
+       more than the tolerance is refused, a late group has its last cell shortened or taken out, a tap or
+       lane driver can step one drive size, and the routed trim also takes a delay cell off a late lane.
+     - Own check ``clock-balance`` at 0.10 ns; the balance as built at both corners in each run record
+   * - C4
+     - A tap whose region holds no register when the tree is built would stop the balance step on a
+       division by zero.
+     - minor
+     - Such a tap is reported and left out of the balance.
+     - The clock tree step's log
+   * - C5
+     - Each trunk net carried its buffer's name, which the netlist's readers refuse (a cell and a wire of
+       one name), and the test-mode note still gave the lockup latch count from before the taps.
+     - minor
+     - The nets are named after their buffer with ``_net`` added; the documents are written from the
+       release run.
+     - Sign-off checks ``gatesim``, ``equiv`` and ``parasitics``

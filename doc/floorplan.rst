@@ -375,11 +375,15 @@ and the tree builder makes only the leaves below the trunk's taps. The trunk is 
 is built, ahead of the spare cells and of placement (``flow/clock_trunk.tcl``), at places that
 ``flow/clock_plan.tcl`` derives from the floorplan by query: the clock pin, the lanes' clock pins, the
 lanes' and SRAMs' outlines and the core. Each node is an ``sg13g2_buf_16``, or an ``sg13g2_buf_8``
-for a tap, fixed on the rows and held from repair, and each node's output net carries the node's name.
+for a tap, fixed on the rows and held from repair, and each node's output net carries the node's name
+with ``_net`` added, since a netlist cannot hold a wire and a cell of one name.
 After global placement every sink of the pin's net moves to the tap of its region, and every clock
-gate moves to the net that feeds its tap, beside the tap's own buffer (``flow/clock_taps.tcl``). The
-tree builder then extends only the taps' nets and the gates' outputs (``flow/clock_leaves.tcl``), with
-clusters of eight sinks and buffers up to 500 um apart.
+gate moves to the net that feeds its tap, beside the tap's own buffer, or to the level's feed for gates
+where the plan has one (``flow/clock_taps.tcl``). The tree builder then extends only the taps' nets, the
+gates' outputs and the pins' nets of ``reg_clk`` and ``tck`` (``flow/clock_leaves.tcl``), with clusters of
+eight sinks and buffers up to 500 um apart. No trunk net drives more than the fanout limit of eight,
+and a tap's net that the tree builder leaves with more gets a level of ``sg13g2_buf_8``, each on a run of
+its loads along the strip.
 
 Top
 ^^^
@@ -392,7 +396,10 @@ Top
      - Feeds
    * - ``clk_trunk_root``
      - first row above the clock pin, in the middle of the south edge
-     - both runs, the centre tap, the SRAM tap and the eight clock gates of the centre region
+     - both runs and the two feeds of the centre region
+   * - ``clk_trunk_centre``, ``clk_trunk_gates``
+     - beside the root
+     - the centre tap and the SRAM tap, and the centre region's eight clock gates
    * - ``clk_trunk_west_run``
      - south channel, halfway to the branch point
      - the branch point
@@ -474,9 +481,10 @@ global route of the whole level, since the placement estimate reads the trunk's 
 several times slower than they are. At the top the latest group sets the target, which is the lanes'
 registers: a lane's pin arrival plus the mean latency behind its pin, measured on the routed lane. Each
 group more than 0.03 ns early gets delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, or an
-``sg13g2_buf_2``) ahead of its tap or gate, taken from a ladder of about 0.6, 0.3, 0.2 and 0.1 ns, and a
-group that comes out late has its last cell taken one step down. Run 010 took 55 such cells at the top
-and 4 in the lane.
+``sg13g2_buf_2``) ahead of its tap or gate, from a ladder of about 0.66, 0.38, 0.28 and 0.15 ns at the
+slow corner, whose values are measured again in place after each step. A cell that would leave the
+group late by more than 0.03 ns is not taken, a group that comes out late has its last cell shortened or
+taken out, and a tap's or a lane's driver can step one drive size for the finest steps.
 
 The working-set SRAMs at the top and the banks in the lane are clocked 0.4 ns ahead of the registers
 (``SRAM_CLOCK_LEAD``), which their read paths take as useful skew: the clock-to-data time of the SRAMs
@@ -485,8 +493,9 @@ registers at 2.12 ns on average, and the banks at 0.74 ns against the lane's reg
 
 After detailed routing ``flow/clock_balance.tcl`` measures the balance as built with the extraction of
 each corner, and then trims it at the slow corner: a lane more than 0.05 ns ahead of the top's registers
-gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, and only the new nets
-are routed again. The run record of each layout gives what the trim added.
+gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, a lane more than 0.05 ns
+behind them loses the delay cell ahead of its driver where that brings it nearer, and only the nets that
+change are routed again. The run record of each layout gives what the trim added.
 
 The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture ``reg_clk``
 comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain of buffers

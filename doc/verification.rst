@@ -241,12 +241,15 @@ The simulations run in the four-state simulator from an unknown start, with the 
 ``flat-timing`` runs ``tests/netlist/flat_timing.tcl`` in the layout program, one session for each mode and corner. The session reads both netlists and links the top with its hierarchy kept, reads the top's SPEF, and reads the lane's SPEF under each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``). It then reads the top's SDC of the mode with the clocks propagated, and reads the SPEFs again so that the SDC's loads are timed. The Liberty files are those of the cells and both SRAMs at the corner. Setup and hold WNS and TNS of every session go to ``build/flat/summary.txt``. The target fails on negative slack, on a driver without parasitics and on a missing SPEF.
 
 Each session also writes the clock arrival at every register and macro clock pin (``REPORT.clocks``).
+The table also holds the arrival at the four lanes' clock pins.
 ``clock-balance`` reads them with ``tests/netlist/check_clocks.py``, which gives the insertion delay, skew
-and clock-pin slew of each clock in the top, in each lane and at the SRAMs, and requires the mean
-insertion of each lane's registers to lie within 0.15 ns of the mean of the top's registers in every mode
-and corner. A falling-edge register is counted from the clock's falling edge. The constraints set no slew
-limit on clock paths, so the slew is reported and the Liberty limit, which the sign-off command judges,
-stands. ``tests/cases/clocks_late_lane.tsv``, with lane 2 clocked 0.28 ns late, must fail.
+and clock-pin slew of each clock in the top, in each lane and at the SRAMs, the mean and spread of the
+lanes' pin arrivals and the mean of each lane's own tree (its registers' mean less its pin's arrival), and
+requires the mean insertion of each lane's registers to lie within 0.10 ns of the mean of the top's
+registers in every mode and corner. A falling-edge register is counted from the clock's falling edge. The
+constraints set no slew limit on clock paths, so the slew is reported and the Liberty limit, which the
+sign-off command judges, stands. ``tests/cases/clocks_late_lane.tsv``, with lane 2 clocked 0.275 ns late,
+must fail on that lane alone.
 
 The top's SDC bounds the lanes' reset pins (``u_lane*/rst_n``) at two core periods. Those are hierarchical pins in the flat design, where no path ends, so the reset from ``u_core_reset`` to each lane's synchronizer is timed as a recovery check within one period. The lane's port budgets do not apply. Paths inside the lanes are clocked by the top's tree.
 
