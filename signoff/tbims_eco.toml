@@ -120,10 +120,10 @@ from = ["rst_n", "reg_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the tester drives the reset pins and the synchronizers are bypassed"
 
-# chain 1 leaves the register port's flops for lane 0 through a lockup latch on reg_clk
+# chain 0 leaves the register port's flops for lane 0 through a lockup latch on reg_clk
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_1_lane"]
+from = ["scan_lockup_0_lane"]
 to = ["u_lane0.scan_in"]
 modes = ["func", "mbist", "capture"]
 reason = "scan path only: the lane's segment reads scan_in while scan_en is high, in shift mode, where both clocks come from one tester edge and the lockup latch holds the bit over the lane clock's edge; scan_en is low in the other modes"
