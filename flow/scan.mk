@@ -36,11 +36,16 @@ $(HANDOFF)/tbims.scandef: $(SCAN)/tbims.trace $(SCAN)/tbims_lane.trace flow/scan
 .PHONY: scan-def scan-check scan-sim
 scan-def: $(HANDOFF)/tbims.scandef $(SCAN)/tbims_lane.scandef
 
-# The bad case must fail: one chain runs through a lane segment two flops longer than the others, 22% over.
+# The bad cases must fail: one chain runs through a lane segment two flops longer than the others, 22% over,
+# and the lane's first closing latch is gated by reg_clk instead of the core clock.
 scan-check: scan-def
 	$(PYTHON) tests/scan/check_chains.py $(SCAN)/tbims_lane.scandef --chains 4 --balanced
 	$(PYTHON) tests/scan/check_chains.py $(HANDOFF)/tbims.scandef --chains 16 --exclude 'u_tap*'
 	! $(PYTHON) tests/scan/check_chains.py tests/cases/scan_unbalanced.scandef --chains 16 --exclude 'u_tap*'
+	sed 's/\(latch scan_lockup_0_end [^ ]*\) clk[^ ]*$$/\1 reg_clk/' $(SCAN)/tbims_lane.scandef > $(SCAN)/latch_gated_wrong.scandef
+	! $(PYTHON) tests/scan/check_chains.py $(SCAN)/latch_gated_wrong.scandef --chains 4 --balanced \
+	  > $(SCAN)/latch_gated_wrong.log
+	grep -q 'MISS latch scan_lockup_0_end is gated by reg_clk' $(SCAN)/latch_gated_wrong.log
 
 # shift-mode delays of each level at a corner, from the same database as its netlist
 SCAN_LANE_LIBS = $(if $(wildcard $(LANE_VIEWS)/tbims_lane_slow.lib),$(LANE_VIEWS),$(BUILD)/tbims_lane/abstract)/tbims_lane

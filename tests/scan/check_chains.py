@@ -34,6 +34,19 @@ def root(branch):
     return branch.split(">")[0]
 
 
+def clock(branch):
+    """The clock of a branch, without its clock gates or its clock tap (clk:clk_tap_core)."""
+    return root(branch).split(":")[0]
+
+
+def gates_for(latch, launching):
+    """A latch is gated by the launching branch, or, after a gated branch, by an ungated branch of the
+    same clock, which may be the root or one of its taps."""
+    if latch in (launching, root(launching)):
+        return True
+    return ">" in launching and ">" not in latch and clock(latch) == clock(launching)
+
+
 def instance_of(name):
     return name.split("/")[0] if "/" in name else ""
 
@@ -78,7 +91,7 @@ def check(header, chains, tolerance, balanced, segments, excluded):
             if element["kind"] == "latch":
                 if previous is None:
                     misses.append(f"chain {index} starts with latch {element['name']}")
-                elif element["branch"] not in (previous["branch"], root(previous["branch"])):
+                elif not gates_for(element["branch"], previous["branch"]):
                     misses.append(f"latch {element['name']} is gated by {element['branch']}, "
                                   f"not by the branch of {previous['name']}")
                 if previous is not None and fnmatch.fnmatchcase(previous["name"], FIRST_STAGE):
