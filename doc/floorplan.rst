@@ -437,30 +437,35 @@ most about 800 um apart, so each run's wire adds some 0.04 ns at the slow corner
 its buffer, and the global route's estimate, which reads the wide wires at the default width, errs
 little on the trunk.
 
-.. list-table:: Latency budget of the top's trunk, slow corner, late arrival with the derate, run 010 (ns)
+.. list-table:: Latency budget of the core clock at the slow corner, late arrival with the derate (ns); the
+   release figures are those of run 011, from the clock report of each level and the flat timing
    :header-rows: 1
 
    * - Segment
-     - Arrival at its end
-     - Share
+     - Budget
+     - Release
    * - pin to the root's output
-     - 0.22
-     - 0.22
+     - 0.20
+     - 0.20
    * - two runs to a branch point's output
-     - 0.71 to 0.72
-     - 0.50
+     - 0.45
+     - 0.43 to 0.45 (0.63 to 0.64 from the pin)
    * - branch point to a lane's clock pin
-     - 1.07 to 1.09
-     - 0.36, with a delay cell ahead of each eastern lane's driver
-   * - lane's clock pin to its registers (the lane's own tree)
-     - 2.18 to 2.20
-     - 1.11
+     - 0.25
+     - 0.21 to 0.25 (0.85 to 0.89 from the pin); the eastern lanes' drivers were stepped down to
+       ``sg13g2_buf_4`` by the balance
+   * - lane's clock pin to its registers, the lane's own tree
+     - 1.20
+     - 1.08 on average in flat timing
+   * - the top's registers, through a tap or a gate
+     - 3.00
+     - 1.97 on average in flat timing, 0.16 ns apart at most
    * - trunk to a tap's input, delay cells included
-     - 1.47 to 2.06
-     - 
-   * - tap to its registers
-     - 2.03 to 2.23
-     - 0.20 to 0.60
+     - the rest
+     - 0.91 (SRAM tap) to 1.86 (east column)
+   * - tap's input to its registers
+     - 0.65
+     - 0.24 to 0.64
 
 Lane
 ^^^^
@@ -470,7 +475,7 @@ where the band between the banks meets it, which is near the middle of the lane'
 there (``clk_tap_core``). The corrector's clock gate, which serves 783 of the lane's 1,279 registers, takes
 the clock from the root's net beside that tap, so its registers are not a gate's delay and a second
 tree behind the others. The banks have a tap of their own (``clk_tap_sram``). The lane's registers see the
-clock 1.08 to 1.14 ns after its pin at the slow corner (run 010), against 1.47 to 1.55 ns with the tree
+clock 1.08 to 1.15 ns after its pin at the slow corner (run 011), against 1.47 to 1.55 ns with the tree
 builder's own tree, which had climbed the column through a chain of ten inverters.
 
 Balance and useful skew
@@ -488,8 +493,9 @@ taken out, and a tap's or a lane's driver can step one drive size for the finest
 
 The working-set SRAMs at the top and the banks in the lane are clocked 0.4 ns ahead of the registers
 (``SRAM_CLOCK_LEAD``), which their read paths take as useful skew: the clock-to-data time of the SRAMs
-is some 6.6 ns of the 8.695 ns period. In run 010 the working set sees the clock at 1.71 ns and the top's
-registers at 2.12 ns on average, and the banks at 0.74 ns against the lane's registers at 1.11 ns.
+is some 6.6 ns of the 8.695 ns period. In run 011 the working set sees the clock at 1.57 ns and the top's
+registers at 1.97 ns on average, and the banks at 0.71 ns after the lane's pin against the lane's
+registers at 1.11 ns.
 
 After detailed routing ``flow/clock_balance.tcl`` measures the balance as built with the extraction of
 each corner, and then trims it at the slow corner: a lane more than 0.05 ns ahead of the top's registers

@@ -1,18 +1,18 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,339725
+tbims,cell_area_um2,320314
 tbims,core_area_um2,6.93585e+06
 tbims,die_area_um2,7.04289e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.092258
+tbims,hold_slack_ns,0.04975
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,73.6301
-tbims,setup_slack_ns,1.04546
-tbims,synth_cells,11256
-tbims,timed_endpoints,33780
-tbims,wire_length_um,2.35771e+06
+tbims,power_mw,70.3094
+tbims,setup_slack_ns,1.15056
+tbims,synth_cells,11585
+tbims,timed_endpoints,33816
+tbims,wire_length_um,2.29851e+06
 tbims_eco,bench_deconv_cycles,2331
 tbims_eco,cell_area_um2,339725
 tbims_eco,core_area_um2,6.93585e+06
@@ -29,20 +29,20 @@ tbims_eco,timed_endpoints,33780
 tbims_eco,wire_length_um,2.35809e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
-tbims_lane,cell_area_um2,205851
+tbims_lane,cell_area_um2,205178
 tbims_lane,core_area_um2,897257
 tbims_lane,correct_cycles_by_multipliers,1046
 tbims_lane,die_area_um2,926389
 tbims_lane,excepted_endpoints,16
 tbims_lane,exceptions,12
-tbims_lane,hold_slack_ns,0.068241
+tbims_lane,hold_slack_ns,0.058302
 tbims_lane,max_delays_ns,8.695
 tbims_lane,period_ns,8.695
-tbims_lane,power_mw,13.0327
-tbims_lane,setup_slack_ns,0.969365
+tbims_lane,power_mw,12.7036
+tbims_lane,setup_slack_ns,0.918797
 tbims_lane,synth_cells,12191
 tbims_lane,timed_endpoints,12616
-tbims_lane,wire_length_um,672679
+tbims_lane,wire_length_um,662741
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
 tbims_lane_eco,cell_area_um2,205851
