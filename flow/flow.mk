@@ -58,9 +58,12 @@ TEST_CLOCK_LEAD = 0.2
 TEST_HOLD_MARGIN = 0.15
 
 # Hold is repaired once more on the routed database, one mode at one corner a session (the flow's
-# constraints, which leave scan_en free, and the two test modes), wherever extraction puts it under this
-# margin.
-ECO_HOLD_MARGIN = 0.05
+# constraints, which leave scan_en free, and the two test modes), wherever extraction puts it under the
+# corner's margin. At the slow corner the margin keeps every hold slack within 2% of the period of release
+# 1.1's (+0.380 ns): with the working set clocked 0.4 ns early, the paths into its SRAMs' inputs came to
+# +0.177 ns there, and only they lay under 0.35 ns.
+ECO_HOLD_MARGIN_fast = 0.05
+ECO_HOLD_MARGIN_slow = 0.21
 ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/settings.mk)
 
 # At the top the routed tree is balanced once more against the lanes' registers at the slow corner, whose
@@ -103,7 +106,7 @@ $(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl 
 	$$(if $(4),$$(call clock_balance,$(2),$(3),$(4)))
 	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
 	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTING_LAYERS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$$(corner)) $(ROUTING_LAYERS) \
 	  $$(layout_run) flow/eco_hold.tcl > $(2)/5_2_eco_$$(mode)_$$(corner).log 2>&1 &&)) true
 	grep -h '^eco hold' $(2)/5_2_eco_*.log
 	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
