@@ -1,18 +1,18 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,320314
+tbims,cell_area_um2,321838
 tbims,core_area_um2,6.93585e+06
 tbims,die_area_um2,7.04289e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.04975
+tbims,hold_slack_ns,0.097605
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,70.3094
-tbims,setup_slack_ns,1.15056
+tbims,power_mw,70.3243
+tbims,setup_slack_ns,1.15057
 tbims,synth_cells,11585
 tbims,timed_endpoints,33816
-tbims,wire_length_um,2.29851e+06
+tbims,wire_length_um,2.30012e+06
 tbims_eco,bench_deconv_cycles,2331
 tbims_eco,cell_area_um2,339725
 tbims_eco,core_area_um2,6.93585e+06
