@@ -64,11 +64,13 @@ Scan chains
 Chain 4i + j runs from ``scan_in[4i+j]`` through its share of the top's registers, through segment j of
 lane i (``u_lane0`` to ``u_lane3``, west to east) and through a flop beside its ``scan_out`` pin. The
 top holds 2,638 scan flops, cut into 16 shares of 164 or 165. The shares are cut from the flops taken
-clock branch by clock branch and from west to east within a branch, and handed to the chains from west
-to east by their mean place, so each chain's share lies near the way to its lane. Within a share the
-flops are ordered by branch, the core clock's branches first and largest first, then the register
-port's, and within a branch each flop is followed by the nearest flop not yet taken, starting from the
-``scan_in`` pin. A chain therefore never begins on the register port's flops, whose input would be a
+clock branch by clock branch, the branches from west to east by their mean place and the flops from west
+to east within a branch, and handed to the chains from west to east by their mean place, so each chain's
+share lies near the way to its lane. The core clock's branches are its taps, one for each stretch of the
+strip (the floorplan document, section Clock trees), and its clock gates. Within a share the flops are
+ordered by branch, the core clock's branches first and largest first, then the register port's, and
+within a branch each flop is followed by the nearest flop not yet taken, starting from the ``scan_in``
+pin. A chain therefore never begins on the register port's flops, whose input would be a
 crossing from the core clock in the functional modes. The lane, hardened once, holds 1,274 scan flops
 in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
@@ -78,22 +80,22 @@ The chains of the final layouts, as the scan chain definition of the release run
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 Chain  Input            Output            Lane  Segment  Top flops  Lane flops  Length  Lockup latches
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   0     0        166        319         485     2
+0      ``scan_in[0]``   ``scan_out[0]``   0     0        166        319         485     3
 1      ``scan_in[1]``   ``scan_out[1]``   0     1        166        319         485     4
-2      ``scan_in[2]``   ``scan_out[2]``   0     2        166        318         484     3
-3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     2
+2      ``scan_in[2]``   ``scan_out[2]``   0     2        166        318         484     5
+3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     4
 4      ``scan_in[4]``   ``scan_out[4]``   1     0        166        319         485     3
 5      ``scan_in[5]``   ``scan_out[5]``   1     1        166        319         485     2
 6      ``scan_in[6]``   ``scan_out[6]``   1     2        166        318         484     3
-7      ``scan_in[7]``   ``scan_out[7]``   1     3        165        318         483     4
-8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     2
-9      ``scan_in[9]``   ``scan_out[9]``   2     1        165        319         484     5
+7      ``scan_in[7]``   ``scan_out[7]``   1     3        166        318         484     3
+8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     3
+9      ``scan_in[9]``   ``scan_out[9]``   2     1        166        319         485     2
 10     ``scan_in[10]``  ``scan_out[10]``  2     2        166        318         484     3
 11     ``scan_in[11]``  ``scan_out[11]``  2     3        166        318         484     2
-12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     2
-13     ``scan_in[13]``  ``scan_out[13]``  3     1        166        319         485     2
-14     ``scan_in[14]``  ``scan_out[14]``  3     2        166        318         484     4
-15     ``scan_in[15]``  ``scan_out[15]``  3     3        166        318         484     2
+12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     4
+13     ``scan_in[13]``  ``scan_out[13]``  3     1        166        319         485     4
+14     ``scan_in[14]``  ``scan_out[14]``  3     2        165        318         483     5
+15     ``scan_in[15]``  ``scan_out[15]``  3     3        165        318         483     4
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 
 The top flops include the flop at the ``scan_out`` pin. The lengths lie between 483 and 485 flops, 0.4%
@@ -104,12 +106,15 @@ Lockup latches and port flops
 -----------------------------
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low, ``RESET_B`` tied high) stands
-wherever a chain passes from one clock or clock branch to another. The branches are ``clk``, ``reg_clk``,
-each clock gate's output and each lane's own tree. The latch is clocked by the branch that launches into
-it, so the next flop sees the old value until the launching clock falls, however late its own clock
-arrives. The top has 25 latches: one before each lane's ``scan_in`` pin and nine at branch changes within
-the shares. Each lane has five: one closing each segment on the lane clock at the ``scan_out`` pin, and
-one where a segment passes from the corrector's gated branch to the free-running one.
+wherever a chain passes from one clock or clock branch to another. The branches are each tap of the
+core clock's trunk, ``reg_clk``, each clock gate's output and each lane's own tree. The latch is clocked
+by the branch that launches into it, so the next flop sees the old value until the launching clock
+falls, however late its own clock arrives. The top has 34 latches: one before each lane's ``scan_in``
+pin, placed beside the chain's last flop of the top so that its clock stays on that flop's tap, and 18 at
+branch changes within the shares. Each lane has five: one closing each segment on the lane's core tap at
+the ``scan_out`` pin, and one where a segment passes from the corrector's gated branch to the core tap.
+The scan chain definition names each branch by its root pin, then ``:`` and the tap, or ``>`` and the
+clock gate.
 
 A lane's closing latch opens on the falling edge, which leaves too little of the period for the wire
 back across the block within the 20 ns budget of ``scan_out``. Each chain therefore ends in a flop on
@@ -298,7 +303,7 @@ statement a line, and lines that begin with ``#`` are comments.
    * - ``BIT KIND INSTANCE CELL BRANCH``
      - One element, in order from ``scan_in``: the bit number of a flop (``-`` for a latch), ``flop`` or
        ``latch``, the instance with the lane's instance before a ``/``, the cell, and the clock branch
-       (its root pin, then ``>`` and the clock gate)
+       (its root pin, then ``:`` and the clock tap, or ``>`` and the clock gate)
    * - ``end N``
      - End of chain N
 
@@ -351,7 +356,7 @@ run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
    * - ``late``
      - Top with four lanes
      - Fast corner, the clock of ``u_datapath.g_ws[0]``'s SRAM 1 ns later
-     - 16 chains pass, fails on 2,090 hold violations at that SRAM, as required
+     - 16 chains pass, fails on 1,182 hold violations at that SRAM, as required
    * - ``broken``
      - Top, chain 5 bit 80 tied low
      - None
