@@ -503,6 +503,44 @@ gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane neare
 behind them loses the delay cell ahead of its driver where that brings it nearer, and only the nets that
 change are routed again. The run record of each layout gives what the trim added.
 
+.. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 011, func (ns)
+   :header-rows: 1
+
+   * - Clock pins
+     - Slow, mean
+     - Slow, skew
+     - Fast, mean
+     - Fast, skew
+   * - Top's registers (2,605)
+     - 1.985
+     - 0.277
+     - 0.840
+     - 0.171
+   * - Each lane's registers (1,279)
+     - 1.916 to 1.971
+     - 0.097 to 0.141
+     - 0.847 to 0.867
+     - 0.044 to 0.062
+   * - Lanes' clock pins
+     - 0.844 to 0.883
+     - 
+     - 0.368 to 0.389
+     - 
+   * - Working-set SRAMs
+     - 1.545
+     - 0.002
+     - 0.634
+     - 0.020
+   * - Lane banks
+     - 1.513 to 1.569
+     - 0.002
+     - 0.653 to 0.674
+     - 0.002
+
+Each lane's registers see the clock from 0.070 ns before to 0.014 ns before the top's at the slow corner
+on average, and from 0.007 to 0.028 ns after at the fast one; the modes give the same arrivals. The own
+check ``clock-balance`` holds every lane within 0.10 ns in every mode and corner.
+
 The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture ``reg_clk``
 comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain of buffers
 that brings its latency to within 0.2 ns of the core clock's (``flow/test_clocks.tcl``), and hold is then
