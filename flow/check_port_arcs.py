@@ -23,6 +23,10 @@ class Group:
         return [group for group in self.groups if group.kind == kind]
 
 
+# The view's tree is read from its tables at one slew of the clock pin, while the session takes that slew
+# from the SDC's driving cell, so a tree as narrow as the TAP's (21 ps) can read a few ps apart.
+TREE_TOLERANCE_NS = 0.005
+
 TOKEN = re.compile(r'\s*(?:/\*.*?\*/|\\\n|("(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+))', re.S)
 
 
@@ -299,7 +303,7 @@ class Check:
             mean = session["mean"][clock]
             print(f"port arcs: {clock} at {corner}: mean register arrival {mean:.3f} ns from the pin, tree of "
                   f"the view {low:.3f} to {high:.3f} ns at a slew of {point['input_net_transition']:.3f} ns")
-            if not low <= mean <= high:
+            if not low - TREE_TOLERANCE_NS <= mean <= high + TREE_TOLERANCE_NS:
                 self.failures.append(f"{clock} {corner}: mean arrival {mean:.3f} ns outside the view's tree")
 
         for port, pin in ports.items():
