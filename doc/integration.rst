@@ -200,36 +200,37 @@ of each mode:
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 2,596 registers of the top
-     - 3.58 / 4.03 / 4.32
-     - 1.44 / 1.67 / 1.76
+     - 2,605 registers of the top
+     - 1.77 / 1.89 / 2.03
+     - 0.73 / 0.80 / 0.89
    * - ``clk``
      - 5,116 registers of the four lanes, through the lanes' pins
-     - 4.06 / 4.13 / 4.22
-     - 1.68 / 1.73 / 1.76
+     - 1.80 / 1.88 / 1.93
+     - 0.80 / 0.83 / 0.86
    * - ``clk``
      - clock pins of the four lanes
-     - 2.59 / 2.62 / 2.67
-     - 1.06 / 1.09 / 1.11
+     - 0.81 / 0.83 / 0.84
+     - 0.35 / 0.36 / 0.37
    * - ``clk``
      - clock pins of the four working-set SRAMs
-     - 3.37 / 3.54 / 3.72
-     - 1.42 / 1.49 / 1.56
+     - 1.47 / 1.47 / 1.47
+     - 0.59 / 0.60 / 0.61
    * - ``reg_clk``
      - 83 registers of the register port front end
-     - 3.19 / 3.63 / 3.64
-     - 1.37 / 1.56 / 1.56
+     - 1.42 / 1.69 / 1.70
+     - 0.62 / 0.72 / 0.73
    * - ``tck``
      - 78 registers of the TAP
-     - 0.52 / 0.53 / 0.54
-     - 0.26 / 0.26 / 0.27
+     - 0.66 / 0.68 / 0.69
+     - 0.27 / 0.28 / 0.28
 
 The modes differ only in the period of ``clk`` and ``reg_clk`` and in the case analysis of ``test_mode``
 and ``scan_en``, which sets no clock path, so each mode gives the same arrivals. The lanes' registers are
-the lane pin's arrival plus the lane's own tree (1.47 / 1.51 / 1.55 ns slow, 0.62 / 0.64 / 0.66 ns fast).
-Each figure is the mean of the early and late arrival, so it leaves out the constraints' 5% derate,
-which takes the late arrival of the top's registers to 4.23 ns at the slow corner. Sign-off's own
-extraction reads the top's arrivals up to 0.05 ns earlier than the hand-off SPEF.
+the lane pin's arrival plus the lane's own tree (1.00 / 1.06 / 1.09 ns slow, 0.44 / 0.47 / 0.49 ns fast),
+with the tree's minimum added to the earliest lane pin, its mean to the mean of the four pins and its
+maximum to the latest pin. Each figure is the mean of the early and late arrival, so it leaves out the
+constraints' 5% derate, which takes the late arrival of the top's registers to 1.99 ns at the slow corner.
+Sign-off's own extraction reads the top's arrivals up to 0.02 ns earlier than the hand-off SPEF.
 
 The timing views carry these latencies. The chip's tree must deliver ``clk`` to the block's pin ahead of
 its own registers by the block's mean insertion delay for the budgets below to hold, and the same holds
@@ -258,71 +259,71 @@ check holds each arc to its budget:
    * - ``evN_time``, ``evN_valid``
      - ``clk``
      - input 3.9
-     - setup -2.89 to -2.50, hold 2.65 to 3.01
-     - setup -1.19 to -1.01, hold 1.05 to 1.23
-     - setup 3.08, 3.91; hold 0.89, 0.36
+     - setup -1.11 to -0.81, hold 0.91 to 1.23
+     - setup -0.50 to -0.39, hold 0.43 to 0.55
+     - setup 3.47, 4.14; hold 0.59, 0.19
    * - ``out_ready``
      - ``clk``
      - input 3.5
-     - setup -1.07, hold 2.96
-     - setup -0.53, hold 1.27
-     - setup 2.05, 3.83; hold 0.94, 0.32
+     - setup 1.00, hold 1.15
+     - setup 0.34, hold 0.48
+     - setup 2.07, 3.81; hold 0.67, 0.25
    * - ``out_data``, ``out_valid``
      - ``clk``
      - output 3.5
-     - 4.63 to 4.99
-     - 1.92 to 2.08
-     - setup 3.89, 4.50; hold 0.63, 0.23
+     - 2.62 to 2.92
+     - 1.07 to 1.15
+     - setup 3.88, 4.57; hold 0.70, 0.23
    * - ``gate_out``
      - ``clk``
      - output 3.5
-     - 5.50
-     - 2.20
-     - setup 3.38, 4.37; hold 1.50, 0.51
+     - 2.60 to 2.63
+     - 1.10 to 1.11
+     - setup 4.17, 4.62; hold 0.69, 0.26
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 20
-     - setup -2.67 to -2.41, hold 2.57 to 2.82
-     - setup -1.20 to -1.07, hold 1.13 to 1.25
-     - setup 18.53, 19.25; hold 0.75, 0.26
+     - setup -0.93 to -0.65, hold 0.82 to 1.07
+     - setup -0.42 to -0.34, hold 0.40 to 0.47
+     - setup 18.71, 19.37; hold 0.55, 0.19
    * - ``reg_rdata``, ``reg_ack``
      - ``reg_clk``
      - output 20
-     - 4.18 to 4.65
-     - 1.78 to 1.93
-     - setup 18.71, 19.36; hold 0.51, 0.18
+     - 2.24 to 2.69
+     - 0.94 to 1.09
+     - setup 18.72, 19.37; hold 0.52, 0.17
    * - ``tms``, ``tdi``, ``trst_n``
      - ``tck``
      - input 20
-     - setup 0.18 to 1.30, hold -0.39 to -0.14
-     - setup 0.03 to 0.41, hold -0.08 to -0.02
-     - setup 27.94, 29.08; hold 0.60, 0.22
+     - setup 0.06 to 0.99, hold -0.19 to -0.02
+     - setup 0.02 to 0.35, hold -0.04 to 0.00
+     - setup 28.14, 29.14; hold 0.59, 0.21
    * - ``tdo``
      - ``tck``, falling edge
      - output 20
-     - 0.90
-     - 0.42
-     - setup 4.35, 4.57
+     - 1.02
+     - 0.43
+     - setup 4.34, 4.57
    * - ``scan_in``
      - ``clk``
      - input 0.4 of the period in functional modes, 20 in the scan modes
-     - setup -2.84 to -1.32, hold 1.44 to 3.01
-     - setup -1.14 to -0.62, hold 0.68 to 1.20
-     - setup 2.33, 3.94; hold 0.89, 0.39
+     - setup -0.98 to 1.18, hold -0.98 to 1.14
+     - setup -0.46 to 0.29, hold -0.22 to 0.52
+     - setup 1.91, 3.88; hold 0.68, 0.22
    * - ``scan_out``
      - ``clk``
      - output as ``scan_in``
-     - 5.23 to 5.55
-     - 2.15 to 2.26
-     - setup 3.35, 4.33; hold 1.24, 0.46
+     - 2.76 to 2.81
+     - 1.19 to 1.20
+     - setup 4.02, 4.55; hold 0.84, 0.35
 
 An input's setup arc is the time before the clock edge at the block's clock pin by which the input must
 have settled, and its hold arc the time after that edge for which it must stay. A negative setup arc
 means that the input may settle after the edge at the pin, because the edge reaches the registers some
-4 ns later. An output's arc is its delay from the edge at the clock pin. The margin is what is left when
+1.9 ns later. An output's arc is its delay from the edge at the clock pin. The margin is what is left when
 the neighbour uses its whole budget, counted from the mean register arrival above, with the constraints'
 uncertainty. The views carry no on-chip variation derate, so the margins lie above sign-off's port slacks
-(for example 0.89 ns against 0.45 ns for the events' hold at the slow corner). The resets have arcs as
+(for example 0.59 ns against 0.40 ns for the events' hold at the slow corner). The resets have arcs as
 inputs of ``clk``, ``reg_clk`` and ``tck``, which the budgets of the scan modes cover; ``scan_en`` and
 ``test_mode`` have none, since every mode holds them constant.
 

@@ -2,10 +2,10 @@ Run 010: planned clock trunks at both levels
 ============================================
 
 This run replaced the tree builder's own core clock tree at both levels by the planned trunks of the
-floorplan document (section Clock trees) and rebuilt both levels from the RTL at 8 threads, five times
-(a to e), each time with the sign-off command and the own checks. The first four builds each failed
-somewhere, and each failure changed the flow. Build e is the layout of release 1.2, whose figures run 011
-gives.
+floorplan document (section Clock trees) and rebuilt both levels from the RTL at 8 threads, six times
+(a to f), each time with the sign-off command and the own checks. The first five builds each failed
+somewhere or missed a target, and each failure changed the flow. Build f is the layout of release 1.2,
+which run 011 repeated from a clean checkout.
 
 Release 1.1 for comparison
 --------------------------
@@ -95,11 +95,56 @@ definition with a closing latch on ``reg_clk`` must fail.
 Build e
 -------
 
-Build e is build d with the top's leaves at 0.15 ns. Its sign-off run wrote the figures of
-``runs/signoff.csv`` (``--record``), and run 011 repeats the build from a clean clone as release 1.2.
+Build e is build d with the top's leaves at 0.15 ns. Both levels passed sign-off, with the top's clock
+tree at 4.59 mW, 561 clock buffers and inverters (27 trunk, 37 delay cells, 497 of the tree builder) and
+430 hold buffers, and the lanes from -0.027 to +0.014 ns of the top's registers as built at the slow
+corner. One target was missed: no sign-off slack was to fall under release 1.1's by more than 2% of the
+period (0.174 ns), and the top's hold slack at the slow corner fell from +0.380 to +0.177 ns, in every
+mode. Release 1.1's slacks of every mode and corner were taken with ``signoff run --only slack`` on the
+rebuild of commit 0f53d21. Only the paths into the working set's inputs lay under 0.35 ns at the slow
+corner (5 of the 20 worst):
+
+::
+
+   0.1767 u_datapath.u_ws_collar.macro_addr[5]$_DFF_P_ -> u_datapath.g_ws[1].u_sram.u_macro
+   0.2170 u_datapath.u_transform.write_data[80]$_DFFE_PP_ -> u_datapath.g_ws[1].u_sram.u_macro
+   0.3557 u_tap.u_status_sync.stage1[7]$_DFF_PP0_ -> u_tap.u_status_sync.stage2[7]$_DFF_PP0_
+
+The working set is clocked 0.4 ns ahead of the registers, as in release 1.1, but release 1.1 had put 1,452
+hold buffers into the top against 430. The routed hold repair now keeps 0.21 ns at the slow corner and
+0.05 ns at the fast one. In the flow's constraints, which leave ``scan_en`` free, that took 210 more hold
+buffers at the slow corner and rerouted 362 nets.
+
+Build f
+-------
+
+Build f is build e with the routed hold repair at 0.21 ns at the slow corner; only the top's layout
+changed. Both levels passed sign-off with ``--record``, which wrote ``runs/signoff.csv``, and every own
+check passed once the hand-off check allowed a clock's mean register arrival 5 ps outside its view's
+tree. The TAP's tree is 21 ps wide, and at the fast corner the hand-off session read its mean arrival at
+0.253 ns against a view whose tree began at 0.255 ns: the view reads its tree at one slew of the clock
+pin, and the session at the SDC's driving cell. A copy of the fast view with the TAP clock's arcs 0.1 ns
+longer still fails (``mean arrival 0.253 ns outside the view's tree``).
+
+.. list-table:: Worst change of any sign-off slack against release 1.1, over the four modes and three corners (ns)
+   :header-rows: 1
+
+   * - Level
+     - Build e
+     - Build f
+   * - Lane
+     - -0.051 (setup, slow corner)
+     - -0.051 (setup, slow corner)
+   * - Top
+     - -0.203 (hold, slow corner)
+     - -0.024 (hold in capture, slow corner)
+
+The routed trim added nothing in builds d to f: the lanes came out within 0.05 ns of the top's
+registers as built. The lane's physical LVS and the ECO drill ran on build f's layouts (run 012).
 
 What was not run
 ----------------
 
-Builds a to c did not reach the own checks. In build d the checks after ``check-floorplan-final``
-(``check-antenna-strict``, ``check-fill-timing`` and ``check-handoff``) were stopped when build e started.
+Builds a to c did not reach the own checks. In builds d and e the checks after ``check-floorplan-final``
+(``check-antenna-strict``, ``check-fill-timing`` and ``check-handoff``) were stopped when the next build
+started. Build b was a layout without sign-off and is not recorded.

@@ -196,3 +196,43 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 19,709
      - 339,725 cells, 7,042,893 die
+   * - 010
+     - lane
+     - planned clock trunk (build f), routed, SIGNOFF PASS with the figures recorded
+     - +0.919
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 14,538
+     - 205,178 cells, 926,389 die
+   * - 010
+     - top
+     - planned clock trunk, leaves at 0.15 ns of slew, routed hold repair at 0.21 ns slow (build f), SIGNOFF PASS with the figures recorded
+     - +1.151
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 18,147
+     - 321,838 cells, 7,042,893 die
+   * - 011
+     - lane
+     - release 1.2 from a clean checkout, SIGNOFF PASS with the release bars
+     - +0.919
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 14,538
+     - 205,178 cells, 926,389 die
+   * - 011
+     - top
+     - release 1.2 from a clean checkout, SIGNOFF PASS with the release bars
+     - +1.151
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 18,147
+     - 321,838 cells, 7,042,893 die
