@@ -444,10 +444,10 @@ fail.
      - an SDC that sources the sign-off helper, the slow view with the ``gate_out`` arcs 5 ns longer,
        which must miss on ``gate_out`` alone, and the lane's physical netlist without a spare flop
 
-Results of run 008
+Results of run 011
 ~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.1 ran every check above on the release layouts.
+The release run of release 1.2 ran every check above on the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -455,34 +455,41 @@ The release run of release 1.1 ran every check above on the release layouts.
    * - Check
      - Result
    * - ``check-supply``
-     - VDD 0.290% at the lane pins and 0.063% in the lane, 0.352% added up; VSS 0.338%
+     - VDD 0.278% at the lane pins and 0.046% in the lane, 0.324% added up; VSS 0.319%
    * - ``check-grid-current``
-     - taps 10.7 to 14.3 mA, 76.58 mA a rail against 76.70 mA from the power; worst ratio 0.454 at the
-       top (a Metal1 rail, 0.44 um); each bad case fails on its own miss
+     - taps 10.5 to 13.2 mA, 73.14 mA a rail against 73.26 mA from the power; worst ratio 0.50 at the
+       top (a Metal1 pin of a delay cell, 0.26 um); each bad case fails on its own miss
    * - ``check-topmetal2``
      - 21,992 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
        as listed
    * - ``check-antenna-strict``
      - no violation on the top's filled GDS; the plate and the Metal3 diode fail
    * - ``check-regions``
-     - lane 52.0% at synthesis, 56.5% routed; top: west column 20%, south channel 9%
+     - lane 52.0% at synthesis, 56.4% routed; top: west column 19%, south channel 10%
    * - ``check-floorplan-final``
      - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops, the top 2,638 scan flops
    * - ``check-spares``
-     - lane 20 clusters, 280 cells, farthest standard cell 139.9 um from a cluster's centre; top 107
-       clusters, 1,498 cells, 140.3 um; both bad cases fail on their own miss
+     - lane 20 clusters, 280 cells, farthest standard cell 139.1 um from a cluster's centre; top 107
+       clusters, 1,498 cells, 139.7 um; both bad cases fail on their own miss
    * - ``clock-balance``
-     - each lane from 0.014 ns before to 0.048 ns after the top's registers on average, every mode and
-       corner
+     - each lane from 0.070 ns before to 0.028 ns after the top's registers on average, every mode and
+       corner; the lanes' pins 0.039 ns apart at the slow corner; the bad case fails on lane 2 alone
+   * - ``scan-check``
+     - 16 chains of 483 to 485 flops with 54 lockup latches, the lane's 4 of 318 and 319 with 5; the
+       unbalanced chain fails, and so does the lane's definition with a closing latch on ``reg_clk``
    * - ``check-fill-timing``
-     - with the fill grounded, worst setup at the slow corner from +0.933 to +0.794 ns at the top; worst
+     - with the fill grounded, worst setup at the slow corner from +1.061 to +0.954 ns at the top; worst
        hold rises in every mode; both bad cases fail
    * - ``check-handoff``
-     - 16 sessions from the hand-off files, no negative slack and no unconstrained endpoint; the largest
-       difference from sign-off is the top's setup at the slow corner, 0.113 ns lower (1.30% of the
-       period); every port group of the top's views meets its budget, least margins 2.11 ns of setup and
-       0.17 ns of hold; both physical netlists equal their DEFs' placed cells with devices (37,734 and
-       160,187 instances); every bad case fails
+     - 16 sessions from the hand-off files, 252 figures, no negative slack and no unconstrained endpoint;
+       none differs from sign-off by over 2% of the period; every port group of the top's views meets its
+       budget; both physical netlists equal their DEFs' placed cells with devices (37,706 and 160,010
+       instances); every bad case fails
+
+``check-handoff`` lets a clock's mean register arrival lie 5 ps outside the tree of its view, since the
+view reads its tree at one slew of the clock pin and the session at the SDC's driving cell; the TAP's tree,
+21 ps wide, read 2 ps under it at the fast corner. A copy of the fast view with the TAP clock's arcs 0.1 ns
+longer fails. Run 008's results are in its run record.
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
