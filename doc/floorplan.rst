@@ -214,7 +214,7 @@ are also marked don't-touch for repair. The flops are not, because the clock tre
 don't-touch flop, and their clock pins on a tie keep them out of every tree. The scan swap runs before
 the clusters exist and the stitching takes scan flops only, so no spare is on a chain.
 
-.. list-table:: Spare clusters of the release layouts (run 008)
+.. list-table:: Spare clusters of the release layouts (run 011)
    :header-rows: 1
 
    * - Level
@@ -226,15 +226,15 @@ the clusters exist and the stitching takes scan flops only, so no spare is on a 
    * - ``tbims_lane``
      - 20
      - 280
-     - 1.97% of 14,222
+     - 1.98% of 14,110
      - 115 um
-     - 139.9 um
+     - 139.1 um
    * - ``tbims``
      - 107
      - 1,498
-     - 8.40% of 17,840
+     - 9.20% of 16,278
      - 139 um
-     - 140.3 um
+     - 139.7 um
 
 The clusters stand on no regular grid, since the sites follow the free rows. Their pitch, taken as the
 mean distance from a cluster to the nearest other one, is 115 um in the lane and 139 um at the top.
@@ -242,7 +242,7 @@ The 135 um reach leaves room for the bins of the site search and the spread of a
 under the 150 um that every standard cell must lie within. The lane's 20 clusters cover its band and
 column at 2% of its cells. The top's standard cells lie in long, narrow strips: the north and south
 channels, 6 mm long and 45 to 120 um tall, the west and east columns, and the band of the centre region.
-A disk of 135 um covers only about 240 um of such a channel, so the reach takes 107 clusters, 8.4% of the
+A disk of 135 um covers only about 240 um of such a channel, so the reach takes 107 clusters, 9.2% of the
 top's other cells, where 2% would give about 25. The reach was kept and the share let rise, because a
 fix must find its spares near the logic that it changes. ``make check-spares`` holds both final layouts to these rules
 (content, tied inputs, open outputs, and every standard cell within 150 um of a cluster's centre).

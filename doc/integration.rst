@@ -144,43 +144,43 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - VSS current (mA)
    * - 1
      - 481.8 to 497.8
-     - 13.63
-     - 14.17
+     - 13.20
+     - 13.71
    * - 2
      - 1,461.4 to 1,477.4
-     - 13.37
-     - 13.22
+     - 12.97
+     - 12.82
    * - 3
      - 2,441.0 to 2,457.0
-     - 10.79
-     - 10.39
+     - 10.46
+     - 10.08
    * - 4
      - 3,420.6 to 3,436.6
-     - 10.70
-     - 10.41
+     - 10.46
+     - 10.14
    * - 5
      - 4,400.2 to 4,416.2
+     - 12.81
      - 13.12
-     - 13.43
    * - 6
      - 5,379.8 to 5,395.8
-     - 13.56
-     - 13.55
+     - 13.24
+     - 13.26
    * - Sum
      -
-     - 75.16
-     - 75.16
+     - 73.14
+     - 73.14
 
-Each rail carries 75.3 mA at 1.25 times the workload's 72.3 mW. The four taps over the lanes take more
-than the two over the centre region, since the lanes draw 52.0 of the 72.3 mW. Inside the block every
+Each rail carries 73.3 mA at 1.25 times the workload's 70.3 mW. The four taps over the lanes take more
+than the two over the centre region, since the lanes draw 50.8 of the 70.3 mW. Inside the block every
 supply layer stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15
 Maximum Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
-``check-grid-current``). The highest ratio is 0.41, on the Metal1 pin fingers of decap cells. The taps'
-TopMetal2 carries 2.0 mA/um against 8.0, and TopVia2 1.7 mA a cut against 5.0. The chip's connection to
-each tap must carry 14.2 mA.
+``check-grid-current``). The highest ratio is 0.50, on the Metal1 pin finger of a delay cell of the
+clock tree. The taps' TopMetal2 carries 1.9 mA/um against 8.0, and TopVia2 1.6 mA a cut against 5.0. The
+chip's connection to each tap must carry 13.7 mA.
 
-The static drop inside the block, fed at these taps, is 0.48% (VDD) and 0.38% (VSS) of 1.2 V at the
-workload's power of 72.3 mW, and 0.34% (VDD) and 0.32% (VSS) at the lanes' supply pins with the lanes'
+The static drop inside the block, fed at these taps, is 0.48% (VDD) and 0.36% (VSS) of 1.2 V at the
+workload's power of 70.3 mW, and 0.32% (VDD) and 0.32% (VSS) at the lanes' supply pins with the lanes'
 own drop added. At 1.25 times that power, where the limit of 2% applies, the block's worst drop is 0.60%,
 so the chip's network up to the taps may drop the remaining 1.40%.
 
