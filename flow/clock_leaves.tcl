@@ -21,5 +21,6 @@ foreach clock [all_clocks] {
     if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend leaves [[$term getNet] getName] }
   }
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_tree_balance -useful_skew 0 -max_skew 0.1 -clk_nets [list $leaves]]
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $tool_args -clk_nets [list $leaves]]
 puts "clock leaves: [llength $leaves] nets"

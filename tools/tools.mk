@@ -5,7 +5,15 @@ LAYOUT_PROGRAM ?= /usr/local/bin/laypnr
 VIEWER_PROGRAM ?= openroad
 
 # the stock flow runs its OpenROAD steps in the layout program
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_PROGRAM)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_PROGRAM) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS) $(CTS_TOOL_ARGS_$(1))"
+
+# The tree builder's own options, which flow/clock_leaves.tcl adds below the trunk: no tree waits for
+# another, no skew is spent on purpose and the skew within a tree is bounded, so that the trunk's delay
+# cells balance the taps. The top's leaves aim at 0.15 ns of slew at the slow corner, about 0.10 ns at the
+# typical one under the 0.15 ns that sign-off allows there: against the tree builder's own 0.084 ns this
+# took 52 leaf buffers and a seventh of the clock tree's power out of the top.
+CTS_TOOL_ARGS = -no_tree_balance -useful_skew 0 -max_skew 0.1
+CTS_TOOL_ARGS_tbims = -max_slew 0.15
 
 # layout scripts of our own (odb and OpenROAD commands only) run in the same program
 LAYOUT_RUN = $(LAYOUT_PROGRAM) -exit -no_splash -threads $(THREADS)

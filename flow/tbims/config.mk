@@ -17,11 +17,9 @@ export POST_PDN_TCL = $(FLOW_ROOT)/flow/post_pdn_top.tcl
 
 # clock tree below the taps; only the taps' own nets keep the double-spaced rule, since the gated
 # branches' rule filled the corner where the readout buses turn into the gap between the working-set
-# columns. The leaves aim at 0.15 ns of slew at the slow corner, about 0.10 ns at the typical one under
-# the 0.15 ns that sign-off allows there: against the tree builder's own 0.084 ns this took 52 leaf
-# buffers and a seventh of the clock tree's power out of the top.
+# columns
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only -max_slew 0.15
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
 
 # timing repair after the tree and at global route
 # Setup repair keeps 0.8 ns in hand on every path, not only on failing ones. Without it the 1 mm readout
