@@ -381,7 +381,9 @@ After global placement every sink of the pin's net moves to the tap of its regio
 gate moves to the net that feeds its tap, beside the tap's own buffer, or to the level's feed for gates
 where the plan has one (``flow/clock_taps.tcl``). The tree builder then extends only the taps' nets, the
 gates' outputs and the pins' nets of ``reg_clk`` and ``tck`` (``flow/clock_leaves.tcl``), with clusters of
-eight sinks and buffers up to 500 um apart. No trunk net drives more than the fanout limit of eight,
+eight sinks and buffers up to 500 um apart. At the top the leaves aim at 0.15 ns of slew at the slow
+corner, about 0.10 ns at the typical one, against the tree builder's own 0.084 ns, which took a seventh of
+the top's clock-tree power (run 010). No trunk net drives more than the fanout limit of eight,
 and a tap's net that the tree builder leaves with more gets a level of ``sg13g2_buf_8``, each on a run of
 its loads along the strip.
 
