@@ -4,7 +4,7 @@ Run 011: release 1.2
 This run is release 1.2 of the block. ``make release THREADS=8`` in a clean clone of commit 6b5d0f7 (tag
 ``v1.2``), placed beside the project's lock, built both levels from the RTL to GDS with the planned clock
 trunks of run 010, ran the sign-off command on each level with the release bars (``--release``), ran
-every own check and collected the hand-off. It took RELEASE_MINUTES minutes. The final DEFs of both
+every own check and collected the hand-off. It took 59 minutes. The final DEFs of both
 levels are byte for byte those of build f of run 010, in which the record figures were taken
 (``runs/signoff.csv``), at the same thread count.
 
@@ -13,7 +13,14 @@ Sign-off
 
 ::
 
-   SIGNOFF_EXCERPT
+   tbims_lane  PASS  slack  84 of 84    PASS  lvs  10 of 10 (144 s)   PASS  drc  3 of 3 (292 s)
+   tbims_lane  PASS  record 18 of 18
+   tbims_lane  figures: setup_slack_ns=0.9188 hold_slack_ns=0.058302 power_mw=12.704 cell_area_um2=2.0518e+05
+   tbims_lane  SIGNOFF PASS tbims_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tbims       PASS  slack  96 of 96    PASS  lvs  11 of 11 (683 s)   PASS  drc  3 of 3 (1,235 s)
+   tbims       PASS  record 16 of 16
+   tbims       figures: setup_slack_ns=1.1506 hold_slack_ns=0.097605 power_mw=70.324 cell_area_um2=3.2184e+05
+   tbims       SIGNOFF PASS tbims: 31 passed; not applicable: frozen, rebuilt, faults
 
 As at releases 1.0 and 1.1, the release bars leave out the kit's extra DRC rules on a level of over
 10,000 cells.

@@ -32,9 +32,9 @@ The test changes are those of release 1.1 (``eco/``): an event sent to a disable
    * - ``tbims``
      - seven gates in clusters 1 and 6 of the west column
      - 17, on Metal1 to Metal4
-     - TOP_ECO_SETUP
-     - TOP_ECO_HOLD
-     - TOP_ECO_VERDICT
+     - +1.151 ns, unchanged
+     - +0.098 ns, unchanged
+     - SIGNOFF PASS, 31 checks, ``frozen`` included
 
 The lane's change lengthens the path from the lane enable into ``stat_late`` through the spare gates,
 which took 0.09 ns of the lane's worst setup slack, as in run 009. The runs wrote their figures to

@@ -14,19 +14,19 @@ tbims,synth_cells,11585
 tbims,timed_endpoints,33816
 tbims,wire_length_um,2.30012e+06
 tbims_eco,bench_deconv_cycles,2331
-tbims_eco,cell_area_um2,339725
+tbims_eco,cell_area_um2,321838
 tbims_eco,core_area_um2,6.93585e+06
 tbims_eco,die_area_um2,7.04289e+06
 tbims_eco,excepted_endpoints,1052
 tbims_eco,exceptions,40
-tbims_eco,hold_slack_ns,0.09249
+tbims_eco,hold_slack_ns,0.097605
 tbims_eco,max_delays_ns,66.085
 tbims_eco,period_ns,8.695
-tbims_eco,power_mw,73.6301
-tbims_eco,setup_slack_ns,1.04546
-tbims_eco,synth_cells,11160
-tbims_eco,timed_endpoints,33780
-tbims_eco,wire_length_um,2.35809e+06
+tbims_eco,power_mw,70.3244
+tbims_eco,setup_slack_ns,1.15057
+tbims_eco,synth_cells,11112
+tbims_eco,timed_endpoints,33816
+tbims_eco,wire_length_um,2.30062e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,205178
@@ -45,17 +45,17 @@ tbims_lane,timed_endpoints,12616
 tbims_lane,wire_length_um,662741
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
-tbims_lane_eco,cell_area_um2,205851
+tbims_lane_eco,cell_area_um2,205178
 tbims_lane_eco,core_area_um2,897257
 tbims_lane_eco,correct_cycles_by_multipliers,1046
 tbims_lane_eco,die_area_um2,926389
 tbims_lane_eco,excepted_endpoints,16
 tbims_lane_eco,exceptions,12
-tbims_lane_eco,hold_slack_ns,0.068241
+tbims_lane_eco,hold_slack_ns,0.058815
 tbims_lane_eco,max_delays_ns,8.695
 tbims_lane_eco,period_ns,8.695
-tbims_lane_eco,power_mw,13.0403
-tbims_lane_eco,setup_slack_ns,0.890165
+tbims_lane_eco,power_mw,12.7135
+tbims_lane_eco,setup_slack_ns,0.827413
 tbims_lane_eco,synth_cells,12197
 tbims_lane_eco,timed_endpoints,12624
-tbims_lane_eco,wire_length_um,673029
+tbims_lane_eco,wire_length_um,663421
