@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes designs/tbims_lane.json and designs/tbims.json from the RTL folders.
+"""Writes designs/tbims_lane.json and designs/tbims.json from the RTL folders, and each again
+as tbims_lane_140.json and tbims_140.json with the core clock of the 140 MHz speed grade.
 
 Generated files: run `python3 designs/gen_designs.py` after adding or removing
 an RTL file, and commit the result with it.
@@ -114,7 +115,21 @@ def rooted(path):
     return os.path.join(prefix, path) if prefix and os.path.exists(os.path.join(ROOT, path)) else path
 
 
-for name, design in (("tbims_lane", lane), ("tbims", top)):
+# the 140 MHz speed grade: the same design and benches, with the core clock at 7.143 ns
+GRADE_PERIOD = 7.143
+
+
+def speed_grade(design):
+    graded = json.loads(json.dumps(design))
+    for clock in graded["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = GRADE_PERIOD
+            clock["target_ns"] = GRADE_PERIOD
+    return graded
+
+
+for name, design in (("tbims_lane", lane), ("tbims", top), ("tbims_lane_140", speed_grade(lane)),
+                     ("tbims_140", speed_grade(top))):
     design["files"] = [rooted(path) for path in design["files"]]
     design["bench"]["files"] = [path if path in SRAM_FAULT else rooted(path) for path in design["bench"]["files"]]
     with open(os.path.join(ROOT, "designs", name + ".json"), "w") as handle:

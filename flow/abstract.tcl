@@ -5,7 +5,8 @@ read_db $::env(DATABASE)
 
 # The views are written from the clocks alone. A driving cell on a clock port would be counted into every
 # arc of the model, and the port budgets belong to the level above.
-set clocks {clk 8.695 reg_clk 40.0 tck 50.0}
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.695}]
+set clocks [list clk $core_period reg_clk 40.0 tck 50.0]
 foreach {name period} $clocks {
   if {[llength [get_ports -quiet $name]]} { create_clock -name $name -period $period [get_ports $name] }
 }

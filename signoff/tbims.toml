@@ -47,6 +47,7 @@ output_ns = [0.0, 3.478]
 [[mode]]
 name = "func"
 sdc = ["constraints/tbims/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -59,6 +60,7 @@ sdc = ["constraints/tbims/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tbims/mbist.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }

@@ -1,8 +1,9 @@
 include = ["signoff/tbims.limits.toml", "$build/eco/tbims/frozen.toml"]
-design = "$build/eco/src/tbims/designs/tbims.json"
+design = "$build/eco/src/tbims/designs/tbims_140.json"
 
 # the top's metal-only ECO (eco/tbims.patch) on its spare cells, built by flow/eco.mk from the release
-# layout, with the release's lane; -D build=FOLDER reads another run
+# layout, with the release's lane, and signed off at the 140 MHz speed grade; -D build=FOLDER reads
+# another run
 [vars]
 build = "build"
 # the lane's timing views, as the top's own configuration takes them
@@ -31,7 +32,7 @@ name = "tbims_lane"
 lef = "$lane_views/tbims_lane.lef"
 gds = "$build/tbims_lane/final/tbims_lane.gds"
 lib = { slow = "$lane_views/tbims_lane_slow.lib", typical = "$lane_views/tbims_lane_typ.lib", fast = "$lane_views/tbims_lane_fast.lib" }
-report = "$build/signoff/tbims_lane/report.json"
+report = "$build/signoff/tbims_lane_140/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -46,16 +47,17 @@ model = ["tb/models/tbims_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.478]
+input_ns = [0.0, 2.857]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 3.478]
+output_ns = [0.0, 2.857]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tbims/func.sdc"]
+vars = { CORE_PERIOD = "7.143" }
 
 [[mode]]
 name = "shift"
@@ -68,6 +70,7 @@ sdc = ["constraints/tbims/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tbims/mbist.sdc"]
+vars = { CORE_PERIOD = "7.143" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }

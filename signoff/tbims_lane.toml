@@ -22,6 +22,7 @@ model = ["tb/models/tbims_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2
 [[mode]]
 name = "func"
 sdc = ["constraints/tbims_lane/func.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
@@ -34,6 +35,7 @@ sdc = ["constraints/tbims_lane/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tbims_lane/mbist.sdc"]
+vars = { CORE_PERIOD = "8.695" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

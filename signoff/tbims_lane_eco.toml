@@ -1,8 +1,8 @@
 include = ["signoff/tbims_lane.limits.toml", "$build/eco/tbims_lane/frozen.toml"]
-design = "$build/eco/src/tbims_lane/designs/tbims_lane.json"
+design = "$build/eco/src/tbims_lane/designs/tbims_lane_140.json"
 
 # the lane's metal-only ECO (eco/tbims_lane.patch) on its spare cells, built by flow/eco.mk from the
-# release layout; -D build=FOLDER reads another run
+# release layout and signed off at the 140 MHz speed grade; -D build=FOLDER reads another run
 [vars]
 build = "build"
 
@@ -31,6 +31,7 @@ model = ["tb/models/tbims_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2
 [[mode]]
 name = "func"
 sdc = ["constraints/tbims_lane/func.sdc"]
+vars = { CORE_PERIOD = "7.143" }
 
 [[mode]]
 name = "shift"
@@ -43,6 +44,7 @@ sdc = ["constraints/tbims_lane/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/tbims_lane/mbist.sdc"]
+vars = { CORE_PERIOD = "7.143" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

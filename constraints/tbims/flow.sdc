@@ -1,5 +1,8 @@
 # clocks, asynchronous to each other
+# The specification's period is 8.695 ns (115 MHz). The speed grade gives its own in CORE_PERIOD,
+# 7.143 ns (140 MHz) for the layout and for its own sign-off.
 set core_period 8.695
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 create_clock -name tck -period 50.0 [get_ports tck]

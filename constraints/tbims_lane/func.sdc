@@ -1,5 +1,8 @@
 # core clock
+# The specification's period is 8.695 ns (115 MHz). The speed grade gives its own in CORE_PERIOD,
+# 7.143 ns (140 MHz) for the layout and for its own sign-off.
 set core_period 8.695
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
