@@ -131,10 +131,11 @@ $(eval $(call eco_rules,tbims,$(TOP_RESULTS),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lan
 # The top's GDS takes in the release's lane, and its sign-off reads the lane's release views and run.
 $(ECO)/tbims/results/ihp-sg13g2/tbims/eco/6_final.gds: $(LANE_FINAL)/tbims_lane.gds
 
-$(SIGNOFF_OUT)/tbims_lane/report.json:
-	$(MAKE) --no-print-directory signoff-lane
+$(SIGNOFF_OUT)/tbims_lane_140/report.json:
+	$(MAKE) --no-print-directory signoff-lane GRADE=140
 
-# Both levels' ECOs from the release layouts, each signed off; make builds a release layout that is absent.
+# Both levels' ECOs from the release layouts, each signed off at the 140 MHz speed grade; make builds a
+# release layout that is absent.
 # The first run of each writes its figures to the run record with SIGNOFF_FLAGS=--record.
 ECO_SIGNOFF = $(ECO)/signoff
 eco_signoff = { $(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(ECO_SIGNOFF)/$(1) -j $(THREADS) \
@@ -144,7 +145,7 @@ eco_signoff = { $(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_FLAGS) -D build=$
 eco-reports: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/report.md)
 
 eco-drill: eco-reports eco-bad $(BUILD)/tbims_lane/final/tbims_lane.def $(BUILD)/tbims/final/tbims.def \
-	  $(SIGNOFF_OUT)/tbims_lane/report.json
+	  $(SIGNOFF_OUT)/tbims_lane_140/report.json
 	lane=0; top=0; \
 	$(call eco_signoff,tbims_lane,) || lane=1; \
 	$(call eco_signoff,tbims,-D lane_views=$(LANE_VIEWS)) || top=1; \

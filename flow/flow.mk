@@ -10,6 +10,21 @@ export PDK_ROOT ?= /opt/pdk
 
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
+# The layout is built for the 140 MHz speed grade. The constraints read the core period from CORE_PERIOD
+# and take the specification's 8.695 ns without it; sign-off names the period in each configuration.
+export CORE_PERIOD ?= 7.143
+
+# Sign-off and the own checks that depend on the clock run at each clock of the layout: GRADE=115, the
+# specification's, and GRADE=140, the speed grade. What the grade makes carries _140 in its name.
+GRADE ?= 115
+grade_period_115 = 8.695
+grade_period_140 = 7.143
+grade_name_115 =
+grade_name_140 = _140
+GRADE_PERIOD = $(grade_period_$(GRADE))
+GRADE_NAME = $(grade_name_$(GRADE))
+GRADES = 115 140
+
 # Long steps may be held to a set of cores, for example PIN='taskset -c 8-11'.
 PIN ?=
 
@@ -59,11 +74,10 @@ TEST_HOLD_MARGIN = 0.15
 
 # Hold is repaired once more on the routed database, one mode at one corner a session (the flow's
 # constraints, which leave scan_en free, and the two test modes), wherever extraction puts it under the
-# corner's margin. At the slow corner the margin keeps every hold slack within 2% of the period of release
-# 1.1's (+0.380 ns): with the working set clocked 0.4 ns early, the paths into its SRAMs' inputs came to
-# +0.177 ns there, and only they lay under 0.35 ns.
+# corner's margin. Hold binds at the fast corner, which takes the margin; at the slow corner only a
+# negative slack is repaired.
 ECO_HOLD_MARGIN_fast = 0.05
-ECO_HOLD_MARGIN_slow = 0.21
+ECO_HOLD_MARGIN_slow = 0.0
 ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/settings.mk)
 
 # At the top the routed tree is balanced once more against the lanes' registers at the slow corner, whose
@@ -331,6 +345,32 @@ $(eval $(call timing_rules,tbims,$(TOP_RESULTS)/3_place.odb,$(BUILD)/tbims/timin
 $(eval $(call timing_rules,tbims_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_FINAL)/timing,$(LANE_SRAM),,1))
 $(eval $(call timing_rules,tbims,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/timing,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane,1))
 
+# worst setup path of each endpoint in func at the slow corner, grouped by path class; placed with estimated
+# wires unless PATHS_STAGE=final. The database is read as it stands, without remaking it.
+PATHS_STAGE ?= placed
+paths_database_placed = $(call results,$(1))/3_place.odb
+paths_database_final = $(call results,$(1))/6_final.odb
+paths_routed_final = 1
+.PHONY: lane-paths top-paths
+lane-paths: $(BUILD)/tbims_lane/paths/$(PATHS_STAGE)_classes.txt
+top-paths: $(BUILD)/tbims/paths/$(PATHS_STAGE)_classes.txt
+
+# path_rules: level, macro names, hardened block views
+define path_rules
+$(BUILD)/$(1)/paths/$(PATHS_STAGE)_classes.txt: flow/worst_paths.tcl flow/path_classes.py
+	mkdir -p $$(@D)
+	DATABASE=$(call paths_database_$(PATHS_STAGE),$(1)) SDC=constraints/$(1)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,slow) \
+	  ROUTED=$(paths_routed_$(PATHS_STAGE)) CLOCK_TREE_BUILT=$(paths_routed_$(PATHS_STAGE)) \
+	  LIBS="$$(call corner_libs,slow,$(2)) $$(if $(3),$(3)_slow.lib)" REPORT=$$(@D)/$(PATHS_STAGE)_func_slow.tsv \
+	  $$(layout_run) flow/worst_paths.tcl > $$(@D)/$(PATHS_STAGE)_func_slow.log 2>&1 \
+	  || { tail -5 $$(@D)/$(PATHS_STAGE)_func_slow.log; false; }
+	$(PYTHON) flow/path_classes.py $$(@D)/$(PATHS_STAGE)_func_slow.tsv --level $(1) > $$@
+	cat $$@
+endef
+
+$(eval $(call path_rules,tbims_lane,$(LANE_SRAM),))
+$(eval $(call path_rules,tbims,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
+
 $(LANE_FINAL)/timing.txt: $(LANE_FINAL)/timing/summary.txt
 	cp $< $@
 $(TOP_FINAL)/timing.txt: $(TOP_FINAL)/timing/summary.txt
@@ -352,7 +392,7 @@ $(4)/summary.txt: $(2) $(3) $(if $(6),$(6).lef) $(wildcard constraints/$(1)/*) f
 	mkdir -p $$(@D)
 	$(PIN) $(PYTHON) flow/fill_timing.py boxes $(3) $(1) $$(@D)/fill_boxes.txt
 	$$(foreach mode,$$(MODES),$$(foreach corner,slow fast,$$(foreach state,bare filled,DATABASE=$(2) \
-	  SDC=constraints/$(1)/$$(mode).sdc MODE=$$(mode) CORNER=$$(corner) FILL_STATE=$$(state) \
+	  SDC=constraints/$(1)/$$(mode).sdc CORE_PERIOD=$(GRADE_PERIOD) MODE=$$(mode) CORNER=$$(corner) FILL_STATE=$$(state) \
 	  FILL_BOXES=$$(@D)/fill_boxes.txt PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) \
 	  LIBS="$$(call corner_libs,$$(corner),$(5)) $$(if $(6),$(6)_$$(corner).lib)" REPORT=$$(@D)/$$(mode)_$$(corner)_$$(state) \
 	  $$(layout_run) flow/fill_timing.tcl > $$(@D)/$$(mode)_$$(corner)_$$(state).log 2>&1 \
@@ -362,16 +402,16 @@ $(4)/summary.txt: $(2) $(3) $(if $(6),$(6).lef) $(wildcard constraints/$(1)/*) f
 	mv $$@.part $$@
 endef
 
-$(eval $(call fill_timing_rules,tbims_lane,$(LANE_FINAL_DATABASE),$(LANE_FILLED_GDS),$(LANE_FINAL)/fill_timing,$(LANE_SRAM),))
-$(eval $(call fill_timing_rules,tbims,$(TOP_FINAL_DATABASE),$(TOP_FILLED_GDS),$(TOP_FINAL)/fill_timing,$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
+$(eval $(call fill_timing_rules,tbims_lane,$(LANE_FINAL_DATABASE),$(LANE_FILLED_GDS),$(LANE_FINAL)/fill_timing$(GRADE_NAME),$(LANE_SRAM),))
+$(eval $(call fill_timing_rules,tbims,$(TOP_FINAL_DATABASE),$(TOP_FILLED_GDS),$(TOP_FINAL)/fill_timing$(GRADE_NAME),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane))
 
 .PHONY: fill-timing fill-timing-bad check-fill-timing
-fill-timing: $(LANE_FINAL)/fill_timing/summary.txt $(TOP_FINAL)/fill_timing/summary.txt
+fill-timing: $(LANE_FINAL)/fill_timing$(GRADE_NAME)/summary.txt $(TOP_FINAL)/fill_timing$(GRADE_NAME)/summary.txt
 	cat $^
 
 # as an own check: every mode and corner of both levels keeps positive setup and hold with the fill
 check-fill-timing: fill-timing-bad fill-timing
-	for summary in $(LANE_FINAL)/fill_timing/summary.txt $(TOP_FINAL)/fill_timing/summary.txt; do \
+	for summary in $(LANE_FINAL)/fill_timing$(GRADE_NAME)/summary.txt $(TOP_FINAL)/fill_timing$(GRADE_NAME)/summary.txt; do \
 	  awk '$$2 == "slow" || $$2 == "fast" { rows++; if ($$4 < 0 || $$8 < 0) { print "fill timing: " $$0; bad = 1 } } \
 	    END { exit (bad || rows != 8) }' $$summary || exit 1; \
 	done
@@ -386,7 +426,7 @@ fill-timing-bad: $(LANE_FINAL_DATABASE) $(LANE_FILLED_GDS)
 	grep 'no fill on' $(FILL_TIMING_BAD)/unfilled.log
 	$(PYTHON) flow/fill_timing.py boxes $(LANE_FILLED_GDS) tbims_lane $(FILL_TIMING_BAD)/filled.txt
 	sed 's/^Metal3 /Metal9 /' $(FILL_TIMING_BAD)/filled.txt > $(FILL_TIMING_BAD)/unknown_layer.txt
-	! DATABASE=$(LANE_FINAL_DATABASE) SDC=constraints/tbims_lane/func.sdc MODE=func CORNER=slow FILL_STATE=filled \
+	! DATABASE=$(LANE_FINAL_DATABASE) SDC=constraints/tbims_lane/func.sdc CORE_PERIOD=$(GRADE_PERIOD) MODE=func CORNER=slow FILL_STATE=filled \
 	  FILL_BOXES=$(FILL_TIMING_BAD)/unknown_layer.txt PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,slow) \
 	  LIBS="$(call corner_libs,slow,$(LANE_SRAM))" REPORT=$(FILL_TIMING_BAD)/unknown_layer \
 	  $(layout_run) flow/fill_timing.tcl > $(FILL_TIMING_BAD)/unknown_layer.log 2>&1
@@ -400,7 +440,9 @@ HANDOFF_LEVELS = tbims tbims_lane
 HANDOFF_FILES = tbims.def $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level)_physical.v \
 	$(level).scandef \
 	$(foreach corner,$(CORNERS_ALL),$(level)_$(corner).lib $(level)_$(corner).spef) \
-	$(foreach mode,$(MODES),sdc/$(level)_$(mode).sdc))
+	$(foreach mode,$(MODES),sdc/$(level)_$(mode).sdc) $(foreach mode,$(GRADE_MODES),sdc/$(level)_$(mode)_140.sdc))
+# the modes whose core clock the speed grade changes
+GRADE_MODES = func mbist
 .PHONY: handoff handoff-files check-handoff check-handoff-bad
 # The scan definitions are made by a make of their own, since the databases that they are traced from are
 # chosen when the makefile is read, before a clean checkout has any.
@@ -408,13 +450,13 @@ handoff: lane-final lane-views top-final top-views
 	$(MAKE) --no-print-directory scan-def
 	$(MAKE) --no-print-directory handoff-files
 
-# handoff_sdc: level, mode, macro names, hardened block views
-handoff_sdc = DATABASE=$(call results,$(1))/6_final.odb SDC=constraints/$(1)/$(2).sdc \
+# handoff_sdc: level, mode, macro names, hardened block views, grade
+handoff_sdc = DATABASE=$(call results,$(1))/6_final.odb SDC=constraints/$(1)/$(2).sdc CORE_PERIOD=$(grade_period_$(5)) \
 	LIBS_SLOW="$(call corner_libs,slow,$(3)) $(if $(4),$(4)_slow.lib)" \
 	LIBS_FAST="$(call corner_libs,fast,$(3)) $(if $(4),$(4)_fast.lib)" \
 	SPEF_SLOW=$(BUILD)/$(1)/final/$(1)_slow.spef SPEF_FAST=$(BUILD)/$(1)/final/$(1)_fast.spef \
-	OUT=$(HANDOFF)/sdc/$(1)_$(2).sdc $(layout_run) flow/write_sdc.tcl > $(HANDOFF)/sdc/$(1)_$(2).log 2>&1 \
-	|| { tail -5 $(HANDOFF)/sdc/$(1)_$(2).log; false; }
+	OUT=$(HANDOFF)/sdc/$(1)_$(2)$(grade_name_$(5)).sdc $(layout_run) flow/write_sdc.tcl \
+	> $(HANDOFF)/sdc/$(1)_$(2)$(grade_name_$(5)).log 2>&1 || { tail -5 $(HANDOFF)/sdc/$(1)_$(2)$(grade_name_$(5)).log; false; }
 
 # manifest: file, level, kind, corner or mode, description
 handoff_row = printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' >> $(HANDOFF)/MANIFEST.tsv;
@@ -433,7 +475,9 @@ level_rows = \
 	  $(call handoff_row,$(1)_$(corner).spef,$(1),parasitics,$(corner),extracted RC with capacitance times \
 	  $(CAP_SCALE_$(corner)) and no fill)) \
 	$(foreach mode,$(MODES),$(call handoff_row,sdc/$(1)_$(mode).sdc,$(1),constraints,$(mode),plain SDC of \
-	  $(mode) with the port budgets resolved))
+	  $(mode) with the port budgets resolved)) \
+	$(foreach mode,$(GRADE_MODES),$(call handoff_row,sdc/$(1)_$(mode)_140.sdc,$(1),constraints,$(mode),plain SDC of \
+	  $(mode) at the 140 MHz speed grade with the port budgets resolved))
 
 handoff-files:
 	@test -s $(HANDOFF)/tbims.scandef || { echo "handoff: no $(HANDOFF)/tbims.scandef, run make scan-def"; false; }
@@ -445,8 +489,10 @@ handoff-files:
 	  $(SCAN)/tbims_lane.scandef \
 	  $(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef $(LANE_VIEWS)/tbims_lane_$(corner).lib) \
 	  $(HANDOFF)/
-	$(foreach mode,$(MODES),$(call handoff_sdc,tbims,$(mode),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane) && \
-	  $(call handoff_sdc,tbims_lane,$(mode),$(LANE_SRAM),) &&) true
+	$(foreach mode,$(MODES),$(call handoff_sdc,tbims,$(mode),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane,115) && \
+	  $(call handoff_sdc,tbims_lane,$(mode),$(LANE_SRAM),,115) &&) true
+	$(foreach mode,$(GRADE_MODES),$(call handoff_sdc,tbims,$(mode),$(TOP_SRAM),$(LANE_VIEWS)/tbims_lane,140) && \
+	  $(call handoff_sdc,tbims_lane,$(mode),$(LANE_SRAM),,140) &&) true
 	rm -f $(HANDOFF)/sdc/*.log
 	@printf 'file\tlevel\tkind\tcorner_or_mode\tdescription\n' > $(HANDOFF)/MANIFEST.tsv
 	@$(call handoff_row,tbims.def,tbims,layout,-,DEF of the final layout)
@@ -458,7 +504,9 @@ handoff-files:
 # and corner timed from the hand-off files alone against sign-off, and the top's port arcs against the
 # budgets. HANDOFF_COLLECT= checks a collection as it stands.
 HANDOFF_COLLECT ?= handoff-files
-HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_CHECK = $(BUILD)/handoff_check$(GRADE_NAME)
+# the hand-off SDC of a mode at the grade checked
+handoff_sdc_file = $(HANDOFF)/sdc/$(1)_$(2)$(if $(filter $(2),$(GRADE_MODES)),$(GRADE_NAME)).sdc
 HANDOFF_CORNERS = slow fast
 SDC_OUTSIDE = ^[[:space:]]*source[[:space:]]|/opt/|$(CURDIR)/|$(abspath $(BUILD))/|constraints/
 handoff_libs_tbims = $(call corner_libs,$(1),$(TOP_SRAM)) $(HANDOFF)/tbims_lane_$(1).lib
@@ -468,7 +516,7 @@ handoff_macros_tbims_lane = $(LANE_SRAM)
 handoff_blocks_tbims = tbims_lane
 
 # handoff_session: level, mode, corner
-handoff_session = NETLIST=$(HANDOFF)/$(1).v DESIGN=$(1) SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc \
+handoff_session = NETLIST=$(HANDOFF)/$(1).v DESIGN=$(1) SDC=$(call handoff_sdc_file,$(1),$(2)) \
 	SPEF=$(HANDOFF)/$(1)_$(3).spef LIBS="$(call handoff_libs_$(1),$(3))" MODE=$(2) CORNER=$(3) \
 	MACROS="$(handoff_macros_$(1))" BLOCKS="$(handoff_blocks_$(1))" \
 	PORT_SLACKS=$(if $(filter tbims_func,$(1)_$(2)),1,0) REPORT=$(HANDOFF_CHECK)/$(1)_$(2)_$(3).tsv \
@@ -484,7 +532,7 @@ check-handoff: $(HANDOFF_COLLECT)
 	done
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_session,$(level),$(mode),$(corner)) && grep -h '^handoff ' $(HANDOFF_CHECK)/$(level)_$(mode)_$(corner).log &&))) true
-	$(PYTHON) flow/handoff_compare.py $(HANDOFF_CHECK) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" \
+	$(PYTHON) flow/handoff_compare.py $(HANDOFF_CHECK) --signoff $(SIGNOFF_OUT) --levels "$(HANDOFF_LEVELS)" --grade "$(GRADE_NAME)" \
 	  --modes "$(MODES)" --corners "$(HANDOFF_CORNERS)" --table $(HANDOFF_CHECK)/timing.tsv
 	$(PYTHON) flow/check_port_arcs.py $(call port_arc_args,$(HANDOFF)/tbims_slow.lib) --table $(HANDOFF_CHECK)/port_arcs.tsv
 	$(call check_physical,tbims,$(HANDOFF)/tbims_physical.v)
@@ -498,7 +546,7 @@ check_physical = $(PYTHON) flow/check_physical_netlist.py $(2) $(BUILD)/$(1)/fin
 # port_arc_args: the top's slow view; the fast one and the rest are the hand-off's
 port_arc_args = --cell tbims $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(if $(filter slow,$(corner)),$(1),$(HANDOFF)/tbims_$(corner).lib) \
 	--cells $(corner)=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
-	--session $(corner)=$(HANDOFF_CHECK)/tbims_func_$(corner).tsv) $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/sdc/tbims_$(mode).sdc)
+	--session $(corner)=$(HANDOFF_CHECK)/tbims_func_$(corner).tsv) $(foreach mode,$(MODES),--sdc $(mode)=$(call handoff_sdc_file,tbims,$(mode)))
 
 # The bad cases must fail: an SDC that sources the helper, the slow view with the gate_out arcs 5 ns
 # longer, which must miss on gate_out alone, and the lane's physical netlist without its first spare flop.
@@ -525,30 +573,37 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top own-checks
+# The one layout is signed off at both clocks, each level at 115 MHz and then at 140 MHz.
+SIGNOFF_NAMES = tbims_lane tbims_lane_140 tbims tbims_140
+signoff_args_tbims = -D lane_views=$(LANE_VIEWS)
+signoff_args_tbims_140 = -D lane_views=$(LANE_VIEWS)
 signoff: lane-final lane-views top-final top-views
-	lane=0; top=0; own=0; \
-	$(call signoff_run,tbims_lane) || lane=$$?; tail -3 $(BUILD)/signoff-tbims_lane.log; \
-	$(call signoff_run,tbims,-D lane_views=$(LANE_VIEWS)) || top=$$?; tail -3 $(BUILD)/signoff-tbims.log; \
-	$(MAKE) --no-print-directory own-checks || own=$$?; \
-	[ $$lane = 0 ] && [ $$top = 0 ] && [ $$own = 0 ]
+	failed=0; \
+	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_run,$(name),$(signoff_args_$(name))) || failed=1; \
+	  tail -3 $(BUILD)/signoff-$(name).log;) \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed = 0 ]
 
-# Every own check runs, each with its log, and the target fails if one did. The supply check reads the
-# drop tables of both sign-off runs.
-OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck flat-timing clock-balance check-topmetal2 \
-	check-spares check-supply check-grid-current check-regions check-floorplan-final check-antenna-strict check-fill-timing check-handoff
+# Every own check runs, each with its log, and the target fails if one did. The checks that depend on the
+# clock run once at each of the layout's clocks; the supply checks read the drop tables of both levels'
+# sign-off runs at that clock.
+OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck check-topmetal2 check-spares check-regions \
+	check-floorplan-final check-antenna-strict
+GRADE_CHECKS = flat-timing clock-balance check-supply check-grid-current check-fill-timing check-handoff
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:
 	mkdir -p $(OWN_CHECKS_OUT)
-	failed=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_OUT)/$$check.log 2>&1; then verdict=PASS; \
-	  else verdict=FAIL; failed=1; fi; \
-	  echo "$$verdict $$check"; \
+	failed=0; for check in $(OWN_CHECKS) $(foreach grade,$(GRADES),$(addsuffix @$(grade),$(GRADE_CHECKS))); do \
+	  target=$${check%@*}; grade=$$(echo $$check | sed -n 's/.*@//p'); \
+	  if $(MAKE) --no-print-directory $$target $${grade:+GRADE=$$grade} > $(OWN_CHECKS_OUT)/$${check/@/_}.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict $$target$${grade:+ at $$grade MHz}"; \
 	done | tee $(OWN_CHECKS_OUT)/summary.txt; \
 	! grep -q '^FAIL' $(OWN_CHECKS_OUT)/summary.txt
 signoff-lane: lane-final lane-views
-	$(call signoff_run,tbims_lane) || (tail -40 $(BUILD)/signoff-tbims_lane.log; false)
+	$(call signoff_run,tbims_lane$(GRADE_NAME)) || (tail -40 $(BUILD)/signoff-tbims_lane$(GRADE_NAME).log; false)
 signoff-top: top-final
-	$(call signoff_run,tbims,-D lane_views=$(LANE_VIEWS)) || (tail -40 $(BUILD)/signoff-tbims.log; false)
+	$(call signoff_run,tbims$(GRADE_NAME),-D lane_views=$(LANE_VIEWS)) || (tail -40 $(BUILD)/signoff-tbims$(GRADE_NAME).log; false)
 
 # floorplan and scan targets held against the placed layouts
 # The bad case must fail: it has a bank turned the wrong way and a readout pin on the south edge.
@@ -585,19 +640,19 @@ check-topmetal2-bad: $(TOPMETAL2_CASES)
 # supply taps of the top and the drop of the top and a lane added up, on both sign-off runs' tables; the
 # bad case has a lane pin 1.7% down
 check-supply:
-	$(PYTHON) flow/check_supply.py --config signoff/tbims.toml --def $(TOP_FINAL)/tbims.def \
-	  --top-ir $(SIGNOFF_OUT)/tbims/ir --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
-	! $(PYTHON) flow/check_supply.py --config signoff/tbims.toml --def $(TOP_FINAL)/tbims.def \
-	  --top-ir tests/cases/supply_drop --lane-ir $(SIGNOFF_OUT)/tbims_lane/ir
+	$(PYTHON) flow/check_supply.py --config signoff/tbims$(GRADE_NAME).toml --def $(TOP_FINAL)/tbims.def \
+	  --top-ir $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/ir --lane-ir $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir
+	! $(PYTHON) flow/check_supply.py --config signoff/tbims$(GRADE_NAME).toml --def $(TOP_FINAL)/tbims.def \
+	  --top-ir tests/cases/supply_drop --lane-ir $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir
 
 # Current density of the supply grid at both levels, from the current tables of both sign-off runs at 1.25
 # times the workload's power. Each bad case is the lane's tables with one line of VDD changed, the Metal5 wire
 # of the highest current: at 4 mA, moved 3 um off its strap, or cut short. Each must fail on its own miss.
-GRID_CURRENT = $(OWN_CHECKS_OUT)/grid_current
+GRID_CURRENT = $(OWN_CHECKS_OUT)/grid_current$(GRADE_NAME)
 GRID_CURRENT_RUN = $(PIN) $(PYTHON) flow/grid_current.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 GRID_CURRENT_LANE = $(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef --def $(LANE_FINAL)/tbims_lane.def \
-	--signoff-report $(SIGNOFF_OUT)/tbims_lane/report.json
+	--signoff-report $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/report.json
 GRID_CURRENT_CASES = over off_grid cut_short
 GRID_CURRENT_EDIT_over = $$7 = "4.000e-03"
 GRID_CURRENT_EDIT_off_grid = $$3 = sprintf("%.4f", $$3 + 3); $$6 = sprintf("%.4f", $$6 + 3)
@@ -609,16 +664,16 @@ GRID_CURRENT_MISS_cut_short = lines not read, 1 in all
 check-grid-current:
 	rm -rf $(GRID_CURRENT)
 	mkdir -p $(GRID_CURRENT)
-	$(GRID_CURRENT_LANE) --ir $(SIGNOFF_OUT)/tbims_lane/ir --out $(GRID_CURRENT)/tbims_lane.txt
+	$(GRID_CURRENT_LANE) --ir $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir --out $(GRID_CURRENT)/tbims_lane.txt
 	$(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef --lef $(LANE_VIEWS)/tbims_lane.lef \
-	  --def $(TOP_FINAL)/tbims.def --config signoff/tbims.toml --signoff-report $(SIGNOFF_OUT)/tbims/report.json \
-	  --ir $(SIGNOFF_OUT)/tbims/ir --out $(GRID_CURRENT)/tbims.txt
+	  --def $(TOP_FINAL)/tbims.def --config signoff/tbims$(GRADE_NAME).toml --signoff-report $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/report.json \
+	  --ir $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/ir --out $(GRID_CURRENT)/tbims.txt
 	$(foreach case,$(GRID_CURRENT_CASES),mkdir -p $(GRID_CURRENT)/$(case) && \
-	  ln -s $(addprefix $(abspath $(SIGNOFF_OUT)/tbims_lane/ir)/,VDD.tcl VDD.log VSS.tcl VSS.log VSS.current.csv) \
+	  ln -s $(addprefix $(abspath $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir)/,VDD.tcl VDD.log VSS.tcl VSS.log VSS.current.csv) \
 	    $(GRID_CURRENT)/$(case) && \
 	  awk -F, -v OFS=, 'NR == FNR { if ($$1 == "Metal5" && $$4 == "Metal5" && $$7 + 0 > top) { top = $$7 + 0; row = FNR }; \
-	    next } FNR == row { $(GRID_CURRENT_EDIT_$(case)) } 1' $(SIGNOFF_OUT)/tbims_lane/ir/VDD.current.csv \
-	    $(SIGNOFF_OUT)/tbims_lane/ir/VDD.current.csv > $(GRID_CURRENT)/$(case)/VDD.current.csv && \
+	    next } FNR == row { $(GRID_CURRENT_EDIT_$(case)) } 1' $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir/VDD.current.csv \
+	    $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir/VDD.current.csv > $(GRID_CURRENT)/$(case)/VDD.current.csv && \
 	  ! $(GRID_CURRENT_LANE) --ir $(GRID_CURRENT)/$(case) --out $(GRID_CURRENT)/$(case).txt > /dev/null && \
 	  grep '^  miss: $(GRID_CURRENT_MISS_$(case))' $(GRID_CURRENT)/$(case).txt &&) true
 

@@ -101,6 +101,7 @@ def main():
     parser.add_argument("reports", help="folder of the session reports, LEVEL_MODE_CORNER.tsv")
     parser.add_argument("--signoff", required=True, help="sign-off's output folder, one subfolder a level")
     parser.add_argument("--levels", required=True)
+    parser.add_argument("--grade", default="", help="suffix of the speed grade's sign-off runs, such as _140")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--table", required=True, help="TSV written with both figures and the difference")
@@ -119,13 +120,13 @@ def main():
                      number(theirs), difference, mark, detail])
 
     for level in args.levels.split():
-        figures, endpoints = read_signoff(args.signoff, level)
-        report_path = os.path.join(args.signoff, level, "report.json")
+        figures, endpoints = read_signoff(args.signoff, level + args.grade)
+        report_path = os.path.join(args.signoff, level + args.grade, "report.json")
         for mode in args.modes.split():
             for corner in args.corners.split():
                 session = read_session(os.path.join(args.reports, f"{level}_{mode}_{corner}.tsv"))
                 full = corner_name(figures, mode, corner, report_path)
-                sinks, references = read_sinks(args.signoff, level, mode, full)
+                sinks, references = read_sinks(args.signoff, level + args.grade, mode, full)
                 periods = session["clock"]
 
                 for check in ("setup", "hold"):

@@ -43,7 +43,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_leaves.tcl
 export CLOCK_DELAY_TOLERANCE = 0.03
-export SRAM_CLOCK_LEAD = 0.4
 export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl

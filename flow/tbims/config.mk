@@ -22,10 +22,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
 
 # timing repair after the tree and at global route
-# Setup repair keeps 0.8 ns in hand on every path, not only on failing ones. Without it the 1 mm readout
-# nets of lanes 0 and 3 were left unbuffered, and sign-off's slow extraction together with a new tree took
-# those paths down to +0.54 ns.
-export SETUP_SLACK_MARGIN = 0.8
+# Setup repair keeps 0.5 ns in hand on every path, not only on failing ones. Without a margin the 1 mm
+# readout nets of lanes 0 and 3 were left unbuffered, and sign-off's slow extraction together with a new
+# tree took those paths down by over 0.3 ns.
+export SETUP_SLACK_MARGIN = 0.5
+
+# The working set is clocked ahead of the registers, which read its outputs directly at 140 MHz.
+export SRAM_CLOCK_LEAD = 0.7
 
 # sixteen scan chains through the top's flops and four segments of each lane, stitched by
 # place once the cells have one; the TAP holds the test controls, so its registers stay out of the chains

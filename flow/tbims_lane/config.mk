@@ -21,6 +21,9 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# The banks are clocked ahead of the registers, which read their outputs directly at 140 MHz.
+export SRAM_CLOCK_LEAD = 0.55
+
 # four scan segments, stitched by place once the cells have one
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/post_global_place.tcl
 export SCAN_SEGMENTS = 4

@@ -2,7 +2,7 @@
 # flat timing; included after flow/flow.mk
 
 NETLIST_CHECKS = $(BUILD)/netlist
-FLAT = $(BUILD)/flat
+FLAT = $(BUILD)/flat$(GRADE_NAME)
 
 # netlists and parasitics of the latest stage of each level
 # The final netlist is taken where the level has one, else a netlist is written from its latest database.
@@ -102,7 +102,7 @@ flat-timing: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	  LEFS="$(LAYOUT_LEFS)" LIBS="$(call corner_libs,$(corner),$(LANE_SRAM) $(TOP_SRAM))" \
 	  LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  LANE_SPEF=$(call flat_spef,LANE,$(corner)) TOP_SPEF=$(call flat_spef,TOP,$(corner)) \
-	  SDC=constraints/tbims/$(mode).sdc MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode)_$(corner).rpt \
+	  SDC=constraints/tbims/$(mode).sdc CORE_PERIOD=$(GRADE_PERIOD) MODE=$(mode) CORNER=$(corner) REPORT=$(FLAT)/$(mode)_$(corner).rpt \
 	  $(LAYOUT_RUN) tests/netlist/flat_timing.tcl > $(FLAT)/$(mode)_$(corner).log 2>&1 \
 	  || (tail -20 $(FLAT)/$(mode)_$(corner).log; false)$(newline)))
 	$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),grep -h '^flat ' $(FLAT)/$(mode)_$(corner).log \
