@@ -1,7 +1,8 @@
 # The top's groups are balanced against the lanes' registers at the clock tree, from a global route. On
 # the routed top, each lane whose registers see the core clock earlier than the top's registers by more
 # than CLOCK_BALANCE_TOLERANCE gets delay buffers at its clock pin as a trim, and one that sees it later
-# loses a delay cell ahead of its driver; only the nets that change are routed again.
+# loses a delay cell ahead of its driver. A lane still outside the tolerance has its driver and that delay
+# cell resized. Only the nets that change are routed again.
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
 source [file join [file dirname [info script]] corner_parasitics.tcl]
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 set touched {}
+set resized {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tbims_lane"} continue
   set pin [get_pins [$inst getName]/clk]
@@ -127,11 +129,59 @@ foreach inst [$block getInsts] {
       incr added -1
     }
   }
+
+  # The balance at the tree rests on a global route, and the routed wires can leave a lane off by more
+  # than the tolerance, in steps finer than a delay cell. The lane's driver and the delay cell ahead of it
+  # then take, one at a time, the size of their ladder that brings the lane nearest, and a cell that
+  # changes size is placed again beside its old place. A stronger cell is not always faster: a stronger
+  # driver loads the delay cell ahead of it.
+  set ladders {{sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+  set candidates [list $driver]
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_delay* [[$iterm getInst] getName]]} {
+      lappend candidates [$iterm getInst]
+    }
+  }
+  for {set step 0} {$step < 4 && abs($early) > $tolerance} {incr step} {
+    set best {}
+    foreach cell $candidates {
+      set master [[$cell getMaster] getName]
+      set ladder [lindex $ladders [expr {$cell eq $driver ? 0 : 1}]]
+      if {[lsearch $ladder $master] < 0} continue
+      $cell setDoNotTouch 0
+      foreach other $ladder {
+        if {$other eq $master} continue
+        $cell swapMaster [[ord::get_db] findMaster $other]
+        set now [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
+        if {abs($now) < abs($early) && ($best eq {} || abs($now) < abs([lindex $best 2]))} {
+          set best [list $cell $other $now]
+        }
+      }
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      $cell setDoNotTouch 1
+    }
+    if {$best eq {}} break
+    lassign $best cell master now
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $cell setDoNotTouch 1
+    set status [$cell getPlacementStatus]
+    if {$status ne "PLACED" || [lsearch -index 0 $resized $cell] < 0} {
+      lappend resized [list $cell [expr {$status eq "LOCKED" ? "PLACED" : $status}]]
+    }
+    $cell setPlacementStatus PLACED
+    lappend touched [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+    puts [format "clock balance: %s %s now %s, registers %+.3f ns from the top's" [$inst getName] [$cell getName] \
+      $master [expr {-$now}]]
+    set early $now
+  }
   puts [format "clock balance: %s %+d delay cells, registers %+.3f ns from the top's" [$inst getName] $added \
     [expr {-$early}]]
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach entry $resized { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 global_connect
 
 # the nets whose pins changed lose their wires and are routed again

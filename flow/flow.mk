@@ -81,9 +81,9 @@ ECO_HOLD_MARGIN_slow = 0.0
 ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/settings.mk)
 
 # At the top the routed tree is balanced once more against the lanes' registers at the slow corner, whose
-# mean latency behind the lane's clock pin is measured on the routed lane. A lane more than this early gets
-# delay buffers at its clock pin.
-CLOCK_BALANCE_TOLERANCE = 0.05
+# mean latency behind the lane's clock pin is measured on the routed lane. A lane more than this early or
+# late is trimmed.
+CLOCK_BALANCE_TOLERANCE = 0.03
 lane_latency = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=$(1) SDC=constraints/tbims_lane/func.sdc \
 	  LIBS="$(call corner_libs,$(1),$(LANE_SRAM))" PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,$(1)) \
 	  $(layout_run) flow/clock_latency.tcl | sed -n 's/^clock latency //p') && test -n "$$lane_latency"
@@ -206,6 +206,11 @@ lane-final: $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.def $(LANE_FIN
 	$(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef)
 lane-views: $(LANE_ROUTED_VIEWS)/tbims_lane.lef
 
+# The lane is synthesized for a shorter core period than its layout. At 7.143 ns the corrector's first
+# multiply came out of synthesis 1.07 ns short, and even after repair the grounded fill took it below zero.
+LANE_SYNTH_PERIOD = 6.5
+
+$(BUILD)/tbims_lane/synth/tbims_lane.v: export CORE_PERIOD = $(LANE_SYNTH_PERIOD)
 $(BUILD)/tbims_lane/synth/tbims_lane.v: $(LANE_FILES) tools/synth.tcl $(LANE_CONSTRAINTS)
 	$(call run_synthesis,tbims_lane,$(LANE_FILES),constraints/tbims_lane/flow.sdc,$(BUILD)/tbims_lane/synth,$(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,$(SRAM_DIR)/lef/$(LANE_SRAM).lef,)
 
@@ -573,14 +578,21 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top own-checks
-# The one layout is signed off at both clocks, each level at 115 MHz and then at 140 MHz.
-SIGNOFF_NAMES = tbims_lane tbims_lane_140 tbims tbims_140
+# The one layout is signed off at both clocks: the lane at 115 and 140 MHz side by side, then the top at
+# both, since the top reads the lane's run of the same clock. With SIGNOFF_FLAGS=--record the runs go one
+# at a time, as each writes the run record.
+SIGNOFF_PAIRS = tbims_lane,tbims_lane_140 tbims,tbims_140
 signoff_args_tbims = -D lane_views=$(LANE_VIEWS)
 signoff_args_tbims_140 = -D lane_views=$(LANE_VIEWS)
+comma = ,
+signoff_together = $(if $(filter --record,$(SIGNOFF_FLAGS)),;,&)
 signoff: lane-final lane-views top-final top-views
 	failed=0; \
-	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_run,$(name),$(signoff_args_$(name))) || failed=1; \
-	  tail -3 $(BUILD)/signoff-$(name).log;) \
+	$(foreach pair,$(SIGNOFF_PAIRS),$(foreach name,$(subst $(comma), ,$(pair)),\
+	  { $(call signoff_run,$(name),$(signoff_args_$(name))); echo $$? > $(BUILD)/signoff-$(name).status; } $(signoff_together)) \
+	  wait; \
+	  $(foreach name,$(subst $(comma), ,$(pair)),tail -3 $(BUILD)/signoff-$(name).log; \
+	    [ "$$(cat $(BUILD)/signoff-$(name).status)" = 0 ] || failed=1;)) \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	[ $$failed = 0 ]
 
@@ -707,13 +719,21 @@ check-floorplan-final:
 	LANE_LEF=$(LANE_VIEWS)/tbims_lane.lef $(PYTHON) flow/check_floorplan.py lane $(LANE_FINAL)/tbims_lane.def
 	LANE_LEF=$(LANE_VIEWS)/tbims_lane.lef $(PYTHON) flow/check_floorplan.py top $(TOP_FINAL)/tbims.def
 
-# the trees' insertion delay and skew across the hierarchy, from the flat timing runs; the bad case has
-# lane 2 clocked 0.28 ns after the top's registers, and must fail on that alone
+# The trees' insertion delay and skew across the hierarchy, from the flat timing runs. The bad cases must
+# each fail on their own misses alone: lane 2 clocked 0.28 ns after the top's registers, the lanes' pins
+# 0.15 ns apart, and a tree over every insertion and skew target.
+CLOCK_CASE_MISSES_late_lane = 1
+CLOCK_CASE_MISSES_wide_pins = 1
+CLOCK_CASE_MISSES_slow_tree = 4
+CLOCK_CASE_TEXT_late_lane = u_lane2 is +0.275 ns
+CLOCK_CASE_TEXT_wide_pins = the lanes' clock pins 0.150 ns apart
+CLOCK_CASE_TEXT_slow_tree = the top's registers 0.320 ns apart
 clock-balance:
 	$(PYTHON) tests/netlist/check_clocks.py $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLAT)/$(mode)_$(corner).rpt.clocks))
-	! $(PYTHON) tests/netlist/check_clocks.py tests/cases/clocks_late_lane.tsv > $(FLAT)/clocks_late_lane.log
-	test "$$(grep -c '  miss:' $(FLAT)/clocks_late_lane.log)" = 1
-	grep -q '  miss: clocks_late_lane: u_lane2 is +0.275 ns' $(FLAT)/clocks_late_lane.log
+	$(foreach case,late_lane wide_pins slow_tree,\
+	  ! $(PYTHON) tests/netlist/check_clocks.py tests/cases/clocks_$(case).tsv > $(FLAT)/clocks_$(case).log && \
+	  test "$$(grep -c '  miss:' $(FLAT)/clocks_$(case).log)" = $(CLOCK_CASE_MISSES_$(case)) && \
+	  grep -q "  miss: clocks_$(case): $(CLOCK_CASE_TEXT_$(case))" $(FLAT)/clocks_$(case).log &&) true
 
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes the nets that cross the
 # lanes' edge, which the router sees without antenna values. A stricter copy of the deck, made at run time,

@@ -21,6 +21,11 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# Setup repair after the tree and at global route keeps 0.5 ns in hand at 7.143 ns. Without a margin the
+# corrector's first multiply came out at -0.05 ns in the flow's extraction, and the density fill, timed as
+# grounded metal, takes up to 0.24 ns more from the multiplies.
+export SETUP_SLACK_MARGIN = 0.5
+
 # The banks are clocked ahead of the registers, which read their outputs directly at 140 MHz.
 export SRAM_CLOCK_LEAD = 0.55
 

@@ -10,6 +10,13 @@ import sys
 # A lane's registers must see the core clock within this of the top's registers, on average.
 BALANCE_NS = 0.10
 
+# the clock targets of the planned distribution, in every mode and corner
+PIN_MAX_NS = 1.5
+PIN_SPREAD_NS = 0.10
+LANE_TREE_NS = 1.2
+TOP_MEAN_NS = 3.0
+TOP_SKEW_NS = 0.30
+
 
 def read(path):
     groups = {}
@@ -42,11 +49,24 @@ def judge(name, groups):
     print(f"{name:16s} clk      all flops    {len(flops):5d} pins  skew {max(flops) - min(flops):.3f}")
     pins = {lane: core[f"{lane}_pin"][0] for lane in lanes if f"{lane}_pin" in core}
     if pins:
+        spread = max(pins.values()) - min(pins.values())
+        tree = statistics.mean(statistics.mean(core[lane]) - pins[lane] for lane in pins)
         print(f"{name:16s} clk      lane pins    mean {statistics.mean(pins.values()):.3f}  "
-              f"spread {max(pins.values()) - min(pins.values()):.3f}  "
-              f"own tree mean {statistics.mean(statistics.mean(core[lane]) - pins[lane] for lane in pins):.3f}")
+              f"spread {spread:.3f}  own tree mean {tree:.3f}")
+        if max(pins.values()) > PIN_MAX_NS:
+            misses.append(f"{name}: a lane's clock pin at {max(pins.values()):.3f} ns, over {PIN_MAX_NS}")
+        if spread > PIN_SPREAD_NS:
+            misses.append(f"{name}: the lanes' clock pins {spread:.3f} ns apart, over {PIN_SPREAD_NS}")
+        if tree > LANE_TREE_NS:
+            misses.append(f"{name}: the lanes' own tree {tree:.3f} ns, over {LANE_TREE_NS}")
     elif lanes:
         misses.append(f"{name}: no lane clock pin in the table")
+    top_mean = statistics.mean(top)
+    top_skew = max(top) - min(top)
+    if top_mean > TOP_MEAN_NS:
+        misses.append(f"{name}: the top's registers at {top_mean:.3f} ns, over {TOP_MEAN_NS}")
+    if top_skew > TOP_SKEW_NS:
+        misses.append(f"{name}: the top's registers {top_skew:.3f} ns apart, over {TOP_SKEW_NS}")
     for lane in sorted(lanes):
         offset = statistics.mean(core[lane]) - statistics.mean(top)
         verdict = "ok" if abs(offset) <= BALANCE_NS else "over"
