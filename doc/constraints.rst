@@ -58,6 +58,10 @@ Every clock has an uncertainty of 0.26 ns for setup and 0.05 ns for hold. Cells 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of the sign-off
 helper), so they hold after the clock tree as well as before it.
 
+The core period is a parameter of the ``func``, ``mbist`` and flow constraints: the environment variable
+``CORE_PERIOD`` sets it, and without it the files take the specification's 8.695 ns. Every bound and budget
+that is written as a share of the period follows it.
+
 Top budgets
 -----------
 
@@ -138,6 +142,51 @@ Exceptions
 There are no clock groups and no false paths but these.
 
 The hold check removed at the lanes' ``rst_n`` pins lies inside ``clk``, because the pins are driven by the top's synchronized core reset. It is false for this reason. The pin drives only the asynchronous clear of the lane's own two-stage reset synchronizer, whose first stage takes the release as an asynchronous event, so a release that misses the removal window is resolved by the second stage and delays the lane's release by at most one cycle. Nothing in the lanes depends on the cycle in which they leave reset: each lane clears its banks and raises ``lane_ready``, the top starts acquisition only when all four are ready, and every later command reaches the lanes through the broadcast registers. The top's assertion that all four lanes deliver the same bin in the same cycle checks the outcome in every bench run, including the reset runs from a random start state.
+
+Speed grade
+-----------
+
+The layout is built at the 140 MHz speed grade and signed off at both clocks. The layout flow sets
+``CORE_PERIOD`` to 7.143 ns, and the sign-off configurations name the period of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Level
+     - ``clk`` in ``func`` and ``mbist``
+     - Design description
+   * - ``tbims_lane``
+     - lane
+     - 8.695 ns
+     - ``designs/tbims_lane.json``
+   * - ``tbims_lane_140``
+     - lane
+     - 7.143 ns
+     - ``designs/tbims_lane_140.json``
+   * - ``tbims``
+     - top
+     - 8.695 ns
+     - ``designs/tbims.json``
+   * - ``tbims_140``
+     - top
+     - 7.143 ns
+     - ``designs/tbims_140.json``
+
+All four include the specification's limits of their level unchanged, and read the same layout. The
+``shift`` and ``capture`` modes keep the tester's 40 ns, and ``reg_clk`` and ``tck`` keep their clocks.
+The design descriptions of the grade differ only in the core clock, so the benches run at 7.143 ns there
+and the power workload is timed at the grade's clock. At 7.143 ns the scan ports, idle outside the test
+modes, get 0.4 of the period (2.857 ns) in ``func`` and ``mbist``, which the configurations of the grade
+state.
+
+The absolute budgets of the specification hold at both clocks, so at 7.143 ns the top keeps 2.98 ns
+inside, after the 0.26 ns uncertainty, for the event inputs (3.9 ns outside), 3.38 ns for the output
+stream and ``gate_out`` (3.5 ns outside), and the register port, TAP and scan ports keep 20 ns outside on
+their own clocks. The lanes' budgets are shares of
+the period: the top takes 4.29 ns outside every lane port at 7.143 ns (5.22 ns at 8.695 ns), and 2.14 ns
+after each segment's closing latch (2.61 ns). The crossings between ``clk`` and the other clocks are
+bounded by the core period, so they tighten with it.
 
 Flow constraints
 ----------------

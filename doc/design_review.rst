@@ -148,3 +148,54 @@ last finding was met at sign-off of the same layouts.
      - The nets are named after their buffer with ``_net`` added; the documents are written from the
        release run.
      - Sign-off checks ``gatesim``, ``equiv`` and ``parasitics``
+
+Speed grade at 140 MHz
+----------------------
+
+The plan of the 140 MHz speed grade (the floorplan document, section Speed grade at 140 MHz, and the
+constraints page, section Speed grade) had the same kind of review before any change of the RTL, on the
+requirements, the plan, its constraints and configurations and the first layout built to it (run 013,
+build a), with sign-off timing of that layout at both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The lane closed at 7.143 ns only in sign-off's extraction (+0.039 ns). The flow's own extraction,
+       which flat timing and the fill bound read, gave -0.046 ns on the corrector's first multiply, and
+       the fill, timed as grounded metal, takes up to 0.24 ns more from the multiplies. ``flat-timing`` and
+       ``check-fill-timing`` at 140 MHz would fail.
+     - serious
+     - The lane's setup repair keeps a margin at the tree and at global route (``SETUP_SLACK_MARGIN``).
+     - Own checks ``flat-timing`` and ``check-fill-timing`` at 140 MHz
+   * - S2
+     - The lanes' clock pins came out 0.133 ns apart against the 0.10 ns target, while every lane stayed
+       within 0.10 ns of the top's registers, so the own check passed: it printed the spread but judged
+       only the balance against the top. Lanes 2 and 3 had a delay cell of some 0.15 ns that the routed
+       trim could not take out without overshooting.
+     - serious
+     - The routed trim resizes a lane's driver and the delay cell ahead of it to the size that brings it
+       nearest, with a tolerance of 0.03 ns. ``clock-balance`` also fails on the pins' spread and on every
+       insertion and skew target of the clock plan, each with a bad case.
+     - Own check ``clock-balance`` at both clocks; the balance as built in each run record
+   * - S3
+     - The plan's SRAM lead left out the 5% derate on the two clock paths: the effective lead as built was
+       0.45 ns in the lane and 0.54 ns at the top against the 0.55 and 0.70 ns planned, so the needed lead of
+       0.34 ns did not follow from the table's data, and a read at the upper end of the Liberty's
+       clock-to-data range would miss.
+     - minor
+     - The budget is written with the derated latencies and the pessimism removed, and states the output
+       load that the reads rely on.
+     - Sign-off setup at 7.143 ns on the routed layouts
+   * - S4
+     - The constraints page and the class budgets left out the 0.26 ns setup uncertainty from the room
+       inside the absolute port budgets, and two rows of the budget table added up to more than the period.
+     - minor
+     - The figures are corrected so that each row adds up to 7.143 ns or less.
+     - Sign-off port timing at both clocks

@@ -493,17 +493,26 @@ slow corner, whose values are measured again in place after each step. A cell th
 group late by more than 0.03 ns is not taken, a group that comes out late has its last cell shortened or
 taken out, and a tap's or a lane's driver can step one drive size for the finest steps.
 
-The working-set SRAMs at the top and the banks in the lane are clocked 0.4 ns ahead of the registers
-(``SRAM_CLOCK_LEAD``), which their read paths take as useful skew: the clock-to-data time of the SRAMs
-is some 6.6 ns of the 8.695 ns period. In run 011 the working set sees the clock at 1.57 ns and the top's
-registers at 1.97 ns on average, and the banks at 0.71 ns after the lane's pin against the lane's
-registers at 1.11 ns.
+The working-set SRAMs at the top and the banks in the lane are clocked ahead of the registers
+(``SRAM_CLOCK_LEAD`` in each level's ``config.mk``), which their read paths take as useful skew: the
+clock-to-data time of the SRAMs is some 6.6 ns. The lead is 0.70 ns at the top and 0.55 ns in the lane,
+derived for the 140 MHz speed grade in section Speed grade at 140 MHz below. Releases 1.1 and 1.2 used
+0.4 ns at both levels.
 
 After detailed routing ``flow/clock_balance.tcl`` measures the balance as built with the extraction of
-each corner, and then trims it at the slow corner: a lane more than 0.05 ns ahead of the top's registers
-gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, a lane more than 0.05 ns
-behind them loses the delay cell ahead of its driver where that brings it nearer, and only the nets that
-change are routed again. The run record of each layout gives what the trim added.
+each corner, and then trims it at the slow corner: a lane more than 0.03 ns ahead of the top's registers
+gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, and a lane more than
+0.03 ns behind them loses the delay cell ahead of its driver where that brings it nearer. A lane still
+outside 0.03 ns then has its driver (``sg13g2_buf_4`` to ``sg13g2_buf_16``) and the delay cell ahead of it
+(``sg13g2_dlygate4sd3_1`` to ``sg13g2_buf_8``) moved one size at a time toward the target, each step kept
+only if it brings the lane nearest. Only the nets that change are routed again, and a resized cell is
+placed again beside its old place. The run record of each layout gives what the trim changed.
+
+The resizing steps were added for the 140 MHz layout. There the global route's estimate put the east
+lanes (2 and 3) some 0.03 to 0.04 ns earlier than routing did, against the west lanes, and the delay cell
+of about 0.15 ns that the tree gave lanes 2 and 3 was too coarse to take out: the lanes' pins came out
+0.133 ns apart in run 013's build a, over the 0.10 ns target, with every lane still within 0.10 ns of the
+top's registers.
 
 .. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 011, func (ns)
    :header-rows: 1
@@ -558,7 +567,8 @@ Routed hold repair
 
 After detailed routing, ``flow/eco_hold.tcl`` times each level once more with extracted parasitics, one
 mode at one corner a session, in the flow's constraints (which leave ``scan_en`` free) and in the shift
-and capture modes, and repairs hold wherever it lies under 0.05 ns. Placement estimates read some long
+and capture modes. Hold binds at the fast corner, where it is repaired wherever it lies under 0.05 ns;
+at the slow corner only a negative slack is repaired. Placement estimates read some long
 wires far slower than extraction does, and a session with both corners loaded takes the port budgets from
 another reference register than sign-off, which takes each corner on its own; both can leave hold that
 met before routing short after it. Every placed cell is locked, so that only the new buffers are placed,
@@ -582,6 +592,180 @@ rule in the merged layout while the checker at either level passes. Before globa
 lane drives, and a buffer is put on any port that still meets logic after scan stitching. After global
 routing, diodes are added wherever a net comes within a tenth of the antenna limit, since the router's
 check reads a little under the sign-off one.
+
+Speed grade at 140 MHz
+----------------------
+
+The layout of each level is built for a core clock of 7.143 ns (140 MHz) and signed off unchanged at that
+clock and at the specification's 8.695 ns (the constraints page, section Speed grade). The function and
+the cycle timing at every port are those of 115 MHz. The grade is reached with the RTL of release 1.2:
+the layout flow times and repairs at 7.143 ns, and the SRAMs are clocked further ahead of the registers
+that read them.
+
+SRAM reads
+~~~~~~~~~~
+
+Every read of a lane bank or of the working set, the MBIST compare included, goes from the macro's
+``DOUT`` pins straight into flops placed at those pins. Sign-off times the macro's clock late and the
+flop's early, each by 5%, so with the macro's clock at a latency ``Ls`` and the flop's at ``Lr`` the read
+closes at the slow corner when
+
+.. math::
+
+   0.95\,L_r - 1.05\,L_s + t_{CRPR} \ge 1.05\,t_{CQ} + t_{wire} + t_{setup} + 0.26\ \mathrm{ns} - T
+
+where ``t_CQ`` is the macro's clock-to-data time from its Liberty, ``t_CRPR`` the pessimism removed on
+the clock path that the two share, 0.26 ns the setup uncertainty and ``T`` the period. The left side is
+the effective lead. It falls short of the planned lead ``Lr - Ls`` (``SRAM_CLOCK_LEAD``) by 5% of the sum
+of the two latencies, some 0.1 ns in the lane and 0.16 ns at the top.
+
+.. list-table:: SRAM read budget at the slow corner (ns)
+   :header-rows: 1
+
+   * - Macro
+     - ``t_CQ`` over the Liberty table
+     - With 5% derate
+     - Effective lead needed at 7.143 ns
+     - Planned lead
+     - Effective lead as built, run 013 build a
+   * - Lane bank (two-port 512x32)
+     - 6.56 to 6.86
+     - 6.88 to 7.21
+     - 0.36 to 0.69
+     - 0.55
+     - 0.45
+   * - Working set (single-port 512x64)
+     - 6.42 to 6.73
+     - 6.74 to 7.06
+     - 0.18 to 0.50
+     - 0.70
+     - 0.54
+
+The needed lead counts the scan flop's setup time at the slow corner, 0.32 ns with the slew of a macro
+output, and no wire. The lower end of each range holds for the small loads on the macro outputs, about
+7 fF to a flop beside the pin: a lane read in build a took 6.917 ns with the derate and closed with
++0.100 ns. A macro output that drove more than one flop or a long wire would move toward the upper end
+and miss. At 8.695 ns every read closes without a lead.
+
+Release 1.2's layout, timed at 7.143 ns, missed the reads by 0.068 ns in the lane and by 0.235 ns at the
+top with the lead of 0.4 ns that it was built with, an effective lead of some 0.3 ns. The lead is
+therefore raised to 0.55 ns in the lane and 0.70 ns at the top. The lane's registers then see the clock
+at 1.05 ns behind its pin and the banks at 0.49 ns, inside the lane's insertion target of 1.2 ns. At the
+top the working set sees the clock at 1.20 ns against the registers' 1.90 ns. The paths into the macros'
+inputs lose what the lead gives the reads; their worst is the working set's memory enable at +1.27 ns at
+7.143 ns. Hold on the reads keeps some 2 ns at the fast corner, where the clock-to-data time is 2.35 ns or
+more. The lead is set at the clock tree from a global route, and the read slack is measured on the routed
+layout by sign-off.
+
+Worst paths by class
+~~~~~~~~~~~~~~~~~~~~
+
+``make lane-paths`` and ``make top-paths`` time the worst path of every endpoint in ``func`` at the slow
+corner and group them by class (``flow/worst_paths.tcl``, ``flow/path_classes.py``), with placement
+estimates or, with ``PATHS_STAGE=final``, on the routed database. The table gives the worst slack of each
+class at 7.143 ns on release 1.2's routed layout, on the layout placed at 7.143 ns with release 1.2's RTL
+(run 013, build a) and on the routed layout of release 1.3 (run 013, build d), with the fix taken. The
+placed figures have ideal clocks, so they leave out the SRAM lead.
+
+.. list-table:: Worst setup slack by class at 7.143 ns, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 layout
+     - Placed at 7.143 ns
+     - Release 1.3, routed
+     - Fix
+   * - SRAM reads, lane banks
+     - -0.068
+     - -0.364
+     - +0.089
+     - clock lead 0.55 ns
+   * - SRAM reads, working set
+     - -0.235
+     - -0.345
+     - +0.240
+     - clock lead 0.70 ns
+   * - MBIST compare, lane collar
+     - -0.069
+     - -0.358
+     - +0.087
+     - clock lead, as the bank reads; at the top the compare reads the working set's pin flops a cycle later
+   * - Event stage, broadcast to the late flag
+     - -0.490
+     - +0.389
+     - +0.826
+     - repair at 7.143 ns
+   * - Accumulator read-modify-write and same-bin forwarding
+     - +0.740
+     - +0.979
+     - over +1.5
+     - none needed
+   * - Corrector table and multiplies
+     - -0.611
+     - +0.017
+     - +0.352
+     - lane synthesized for 6.5 ns, setup repair margin 0.5 ns
+   * - Summer
+     - -0.443
+     - +0.307
+     - +0.642
+     - repair at 7.143 ns
+   * - Transform butterflies and permutations
+     - -0.491
+     - +0.131
+     - +0.394
+     - repair at 7.143 ns
+   * - Framer and output stage
+     - over +0.5
+     - +0.994
+     - +1.424
+     - none needed
+   * - Sequence generator and frame control
+     - -0.152
+     - +0.060
+     - +0.835
+     - repair at 7.143 ns
+   * - Register block and status counters
+     - -0.297
+     - +0.256
+     - +0.527
+     - repair at 7.143 ns
+   * - Lane-to-top interface
+     - +0.138
+     - -0.580
+     - +0.740
+     - none needed; the placed figure reads the lanes' scan outputs without the tree
+
+Every class closes at 7.143 ns with the RTL of release 1.2, which stands unchanged. The corrector's first
+multiply needed more than repair: the lane is synthesized for 6.5 ns, 9% under the layout's period, and
+its setup repair keeps 0.5 ns in hand, because the fill, timed as grounded metal, takes up to 0.24 ns from
+the multiplies (the design review document, finding S1). The routed figures are the flow's own timing
+with the sign-off parasitics. The SRAM reads bind both levels, and each level's fastest clock is its
+period less sign-off's worst slack at 7.143 ns (the README).
+
+.. list-table:: Budget of each class at 7.143 ns, slow corner (ns)
+   :header-rows: 1
+
+   * - Class
+     - Launch
+     - Logic and wire
+     - Capture
+   * - SRAM read
+     - clock-to-data 6.9 to 7.2, less the effective lead of 0.45 (lane) or 0.54 (top)
+     - under 0.05
+     - 0.26 uncertainty, 0.32 setup
+   * - Register to register
+     - 0.45 clock-to-output
+     - 6.13
+     - 0.26 uncertainty, 0.3 setup
+   * - Lane input or output (lane side)
+     - 4.29 outside (0.6 of the period)
+     - 2.29
+     - 0.26 uncertainty, 0.3 setup
+   * - Event input at the top (3.9 ns outside)
+     - 3.9 outside
+     - 2.68
+     - 0.26 uncertainty, 0.3 setup
 
 Scan
 ----

@@ -44,9 +44,8 @@ refusals.
 Physical netlist in the kit's LVS
 ---------------------------------
 
-The physical netlist takes its cells' circuits from the kit's standard-cell CDL as installed on this
-machine, which is the copy rebuilt by hand during release 1.1 (run 009). The check now records the digest
-of the file that it read and stops on any other::
+The physical netlist takes its cells' circuits from the kit's standard-cell CDL as installed. The check
+now records the digest of the file that it read and stops on any other::
 
    6f629dc6b0d21df83fba7deb462a11217dd4b0737e99cd18a0a05ab876667c9a  /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 
@@ -79,5 +78,8 @@ The kit's SRAM is held to the kit's GDS and given to the deck as pins, as in run
 What was not run
 ----------------
 
-The top was not run through the LVS deck. The cell CDL was not reinstalled from the kit's source, so the
-match rests on the hand-rebuilt copy whose digest is given above.
+The top was not run through the LVS deck.
+
+This record first said that the match rested on the copy of the cell CDL rebuilt by hand during release
+1.1 (run 009). The digest above is that of the kit's file as installed, so this run read the kit's own
+cell CDL, and the match rests on it.
