@@ -83,16 +83,16 @@ Chain  Input            Output            Lane  Segment  Top flops  Lane flops  
 0      ``scan_in[0]``   ``scan_out[0]``   0     0        166        319         485     3
 1      ``scan_in[1]``   ``scan_out[1]``   0     1        166        319         485     4
 2      ``scan_in[2]``   ``scan_out[2]``   0     2        166        318         484     5
-3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     4
-4      ``scan_in[4]``   ``scan_out[4]``   1     0        166        319         485     3
+3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     5
+4      ``scan_in[4]``   ``scan_out[4]``   1     0        166        319         485     2
 5      ``scan_in[5]``   ``scan_out[5]``   1     1        166        319         485     2
 6      ``scan_in[6]``   ``scan_out[6]``   1     2        166        318         484     3
-7      ``scan_in[7]``   ``scan_out[7]``   1     3        166        318         484     3
-8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     3
+7      ``scan_in[7]``   ``scan_out[7]``   1     3        166        318         484     2
+8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     2
 9      ``scan_in[9]``   ``scan_out[9]``   2     1        166        319         485     2
-10     ``scan_in[10]``  ``scan_out[10]``  2     2        166        318         484     3
-11     ``scan_in[11]``  ``scan_out[11]``  2     3        166        318         484     2
-12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     4
+10     ``scan_in[10]``  ``scan_out[10]``  2     2        166        318         484     5
+11     ``scan_in[11]``  ``scan_out[11]``  2     3        166        318         484     3
+12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     3
 13     ``scan_in[13]``  ``scan_out[13]``  3     1        166        319         485     4
 14     ``scan_in[14]``  ``scan_out[14]``  3     2        165        318         483     5
 15     ``scan_in[15]``  ``scan_out[15]``  3     3        165        318         483     4

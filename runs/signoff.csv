@@ -1,18 +1,32 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,321838
-tbims,core_area_um2,6.93585e+06
-tbims,die_area_um2,7.04289e+06
+tbims,cell_area_um2,320666
+tbims,core_area_um2,6.94494e+06
+tbims,die_area_um2,7.0521e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.097605
+tbims,hold_slack_ns,0.121244
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,70.3243
-tbims,setup_slack_ns,1.15057
-tbims,synth_cells,11585
+tbims,power_mw,70.0904
+tbims,setup_slack_ns,1.51269
+tbims,synth_cells,11098
 tbims,timed_endpoints,33816
-tbims,wire_length_um,2.30012e+06
+tbims,wire_length_um,2.30025e+06
+tbims_140,bench_deconv_cycles,2331
+tbims_140,cell_area_um2,320666
+tbims_140,core_area_um2,6.94494e+06
+tbims_140,die_area_um2,7.0521e+06
+tbims_140,excepted_endpoints,1052
+tbims_140,exceptions,40
+tbims_140,hold_slack_ns,0.121244
+tbims_140,max_delays_ns,61.429
+tbims_140,period_ns,7.143
+tbims_140,power_mw,85.0747
+tbims_140,setup_slack_ns,0.245286
+tbims_140,synth_cells,11098
+tbims_140,timed_endpoints,33816
+tbims_140,wire_length_um,2.30025e+06
 tbims_eco,bench_deconv_cycles,2331
 tbims_eco,cell_area_um2,321838
 tbims_eco,core_area_um2,6.93585e+06
@@ -29,20 +43,36 @@ tbims_eco,timed_endpoints,33816
 tbims_eco,wire_length_um,2.30062e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
-tbims_lane,cell_area_um2,205178
-tbims_lane,core_area_um2,897257
+tbims_lane,cell_area_um2,205136
+tbims_lane,core_area_um2,899144
 tbims_lane,correct_cycles_by_multipliers,1046
-tbims_lane,die_area_um2,926389
+tbims_lane,die_area_um2,928305
 tbims_lane,excepted_endpoints,16
 tbims_lane,exceptions,12
-tbims_lane,hold_slack_ns,0.058302
+tbims_lane,hold_slack_ns,0.083378
 tbims_lane,max_delays_ns,8.695
 tbims_lane,period_ns,8.695
-tbims_lane,power_mw,12.7036
-tbims_lane,setup_slack_ns,0.918797
-tbims_lane,synth_cells,12191
+tbims_lane,power_mw,12.6543
+tbims_lane,setup_slack_ns,0.929557
+tbims_lane,synth_cells,12290
 tbims_lane,timed_endpoints,12616
-tbims_lane,wire_length_um,662741
+tbims_lane,wire_length_um,670606
+tbims_lane_140,bench_corr_multipliers,2
+tbims_lane_140,bench_correct_cycles,523
+tbims_lane_140,cell_area_um2,205136
+tbims_lane_140,core_area_um2,899144
+tbims_lane_140,correct_cycles_by_multipliers,1046
+tbims_lane_140,die_area_um2,928305
+tbims_lane_140,excepted_endpoints,16
+tbims_lane_140,exceptions,12
+tbims_lane_140,hold_slack_ns,0.083378
+tbims_lane_140,max_delays_ns,7.143
+tbims_lane_140,period_ns,7.143
+tbims_lane_140,power_mw,15.3812
+tbims_lane_140,setup_slack_ns,0.082443
+tbims_lane_140,synth_cells,12290
+tbims_lane_140,timed_endpoints,12616
+tbims_lane_140,wire_length_um,670606
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
 tbims_lane_eco,cell_area_um2,205178
