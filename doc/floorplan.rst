@@ -257,8 +257,8 @@ rails alternate every 24 um, and their offset is taken from the lanes' position,
 bands that each lane leaves free of TopMetal2 fill (a strap centred 0.84 um above the lane's lower edge
 and every 24 um above it, ``TM2_STRAP_*`` in ``flow/settings.mk``). Supply enters at six taps per rail
 (``flow/supply_taps.tcl``): a 16 um length of the rail's strap nearest the middle of the strip (VDD at
-y = 619.56 um, VSS at y = 595.56 um), in the middle of each sixth of the length (x = 489.8, 1469.4,
-2449.0, 3428.6, 4408.2 and 5387.8 um). The taps are the block's only supply pins, and the sign-off
+y = 619.56 um, VSS at y = 595.56 um), in the middle of each sixth of the length (x = 490.44, 1471.32,
+2452.2, 3433.08, 4413.96 and 5394.84 um). The taps are the block's only supply pins, and the sign-off
 configuration feeds the drop analysis at the same points. A tap is no wider than its strap, since the
 lanes' TopMetal2 fill comes to 3 um from the straps.
 
