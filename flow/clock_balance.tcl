@@ -54,8 +54,13 @@ source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 set touched {}
 set resized {}
+
+# the lanes are listed first, since the trim may take out a delay cell
+set lanes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tbims_lane"} continue
+  if {[[$inst getMaster] getName] eq "tbims_lane"} { lappend lanes $inst }
+}
+foreach inst $lanes {
   set pin [get_pins [$inst getName]/clk]
   set early [expr {$top - $lane_latency - [get_property $pin arrival_max_rise]}]
   set added 0
@@ -116,6 +121,7 @@ foreach inst [$block getInsts] {
       $feed setDoNotTouch 0
       $cell setDoNotTouch 0
       $driver setDoNotTouch 0
+      set held [lsearch -all -inline -not -exact $held $cell]
       odb::dbInst_destroy $cell
       foreach iterm [$feed getITerms] {
         $iterm disconnect
