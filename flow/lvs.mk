@@ -1,4 +1,4 @@
-# LVS of the lane's final GDS, density fill included, against the physical netlist of the hand-off, in
+# LVS of each level's final GDS, density fill included, against the physical netlist of the hand-off, in
 # the kit's own KLayout deck
 
 PHYSICAL_LVS = $(BUILD)/physical_lvs
@@ -31,24 +31,40 @@ $(PHYSICAL_LVS)/bad/tbims_lane.cdl: $(LANE_FINAL)/tbims_lane_physical.v flow/phy
 # records the file's digest and stops on any other file than the one the release was checked with.
 CELL_CDL_SHA256 = 6f629dc6b0d21df83fba7deb462a11217dd4b0737e99cd18a0a05ab876667c9a
 
-# run_physical_lvs: netlist, run folder; run_lvs.py exits 0 on a mismatch, which the verdict reads
-run_physical_lvs = rm -rf $(2) && mkdir -p $(2) && status=0 && \
-	/usr/bin/time -v -o $(2)/time.txt $(PIN) timeout --kill-after=60 $(LVS_TIMEOUT) $(PYTHON) $(LVS_RUN) \
-	  --layout=$(abspath $(PHYSICAL_LVS)/tbims_lane.gds) --netlist=$(abspath $(1)) --topcell=tbims_lane --run_mode=deep \
-	  --run_dir=$(abspath $(2)) > $(2)/run_lvs.log 2>&1 || status=$$?; \
-	grep -E 'Elapsed|Maximum resident' $(2)/time.txt; \
-	if [ $$status = 124 ] || [ $$status = 137 ]; then echo "physical lvs: no result within $(LVS_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status != 0 ]; then tail -20 $(2)/run_lvs.log; echo "physical lvs: run_lvs.py exited with $$status"; exit 1; fi
+# The deck runs on one thread. Each run is held to a time limit and to LVS_MEMORY kB resident, and
+# stops at either.
+LVS_MEMORY = 20000000
 
-.PHONY: check-physical-lvs check-physical-lvs-pins check-physical-lvs-bad
-check-physical-lvs: $(PHYSICAL_LVS)/tbims_lane.gds $(PHYSICAL_LVS)/tbims_lane.cdl
+# run_physical_lvs: layout, netlist, run folder, time limit; run_lvs.py exits 0 on a mismatch, which the
+# verdict reads
+run_physical_lvs = rm -rf $(3) && mkdir -p $(3) && status=0 && \
+	/usr/bin/time -v -o $(3)/time.txt $(PIN) $(PYTHON) flow/physical_spice.py limit --seconds $(4) --memory $(LVS_MEMORY) \
+	  --log $(3)/run_lvs.log $(PYTHON) $(LVS_RUN) --layout=$(abspath $(1)) --netlist=$(abspath $(2)) \
+	  --topcell=$(basename $(notdir $(1))) --run_mode=deep --run_dir=$(abspath $(3)) || status=$$?; \
+	grep -E 'Elapsed|Maximum resident' $(3)/time.txt; \
+	if [ $$status = 124 ]; then echo "physical lvs: no result within $(4) s"; exit 1; fi; \
+	if [ $$status = 125 ]; then echo "physical lvs: stopped past $(LVS_MEMORY) kB of memory"; exit 1; fi; \
+	if [ $$status != 0 ]; then tail -20 $(3)/run_lvs.log; echo "physical lvs: run_lvs.py exited with $$status"; exit 1; fi
+
+.PHONY: check-physical-lvs check-physical-lvs-cdl check-physical-lvs-lane check-physical-lvs-pins check-physical-lvs-bad \
+	check-physical-lvs-top check-physical-lvs-top-bad
+check-physical-lvs: check-physical-lvs-lane check-physical-lvs-top check-physical-lvs-top-bad
+
+check-physical-lvs-cdl:
+	mkdir -p $(PHYSICAL_LVS)
 	sha256sum $(CELL_CDL) | tee $(PHYSICAL_LVS)/cell_cdl.sha256
 	test "$$(cut -d ' ' -f 1 $(PHYSICAL_LVS)/cell_cdl.sha256)" = $(CELL_CDL_SHA256) \
 	  || { echo "physical lvs: the cell CDL is not the file the release was checked with"; exit 1; }
-	$(call run_physical_lvs,$(PHYSICAL_LVS)/tbims_lane.cdl,$(PHYSICAL_LVS)/run)
+
+# Make passes no -o (--assume-old) down to a sub-make, which would then remake the final files that this
+# run took as they stood, the whole layout flow with them.
+lane_finals_as_made = -o $(LANE_FINAL)/tbims_lane.gds -o $(LANE_FINAL)/tbims_lane_physical.v
+
+check-physical-lvs-lane: $(PHYSICAL_LVS)/tbims_lane.gds $(PHYSICAL_LVS)/tbims_lane.cdl check-physical-lvs-cdl
+	$(call run_physical_lvs,$(PHYSICAL_LVS)/tbims_lane.gds,$(PHYSICAL_LVS)/tbims_lane.cdl,$(PHYSICAL_LVS)/run,$(LVS_TIMEOUT))
 	$(PYTHON) flow/physical_spice.py verdict $(PHYSICAL_LVS)/run --top tbims_lane --expect match
 	$(MAKE) --no-print-directory check-physical-lvs-pins
-	$(MAKE) --no-print-directory check-physical-lvs-bad
+	$(MAKE) --no-print-directory $(lane_finals_as_made) check-physical-lvs-bad
 
 # The deck purges circuits without devices, the macro among them, so the tie cells on the macro's pins
 # look all alike to it. The pin check follows each label of the macro through the deck's extraction to
@@ -68,5 +84,35 @@ check-physical-lvs-pins: $(PHYSICAL_LVS)/run/tbims_lane.lvsdb
 	test $$(grep -c ' on .*: the layout joins' $(PHYSICAL_LVS)/bad/pins.log) = 2
 
 check-physical-lvs-bad: $(PHYSICAL_LVS)/tbims_lane.gds $(PHYSICAL_LVS)/bad/tbims_lane.cdl
-	$(call run_physical_lvs,$(PHYSICAL_LVS)/bad/tbims_lane.cdl,$(PHYSICAL_LVS)/bad/run)
+	$(call run_physical_lvs,$(PHYSICAL_LVS)/tbims_lane.gds,$(PHYSICAL_LVS)/bad/tbims_lane.cdl,$(PHYSICAL_LVS)/bad/run,$(LVS_TIMEOUT))
 	$(PYTHON) flow/physical_spice.py verdict $(PHYSICAL_LVS)/bad/run --top tbims_lane --expect mismatch
+
+# The top keeps its lanes as cells of their own, which the netlist gives as the lane's physical netlist, so
+# the deck extracts and compares the lane once. Both macros are held to the kit's GDS and reduced to wiring.
+TOP_SRAM_CDL = $(SRAM_DIR)/cdl/$(TOP_SRAM).cdl
+TOP_SRAM_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+LVS_TOP_TIMEOUT = 21600
+
+$(PHYSICAL_LVS)/top/tbims.gds: $(TOP_FINAL)/tbims.gds $(LANE_SRAM_GDS) $(TOP_SRAM_GDS) flow/physical_spice.py
+	mkdir -p $(@D)
+	$(PIN) $(PYTHON) flow/physical_spice.py box $< --macro-gds $(LANE_SRAM_GDS) --macro-gds $(TOP_SRAM_GDS) --output $@
+
+top_physical_spice = $(PIN) $(PYTHON) flow/physical_spice.py spice $(TOP_FINAL)/tbims_physical.v --module tbims \
+	--cdl $(CELL_CDL) --cdl $(PHYSICAL_LVS)/tbims_lane.cdl --box-cdl $(TOP_SRAM_CDL)
+
+$(PHYSICAL_LVS)/top/tbims.cdl: $(TOP_FINAL)/tbims_physical.v $(PHYSICAL_LVS)/tbims_lane.cdl flow/physical_spice.py
+	mkdir -p $(@D)
+	$(top_physical_spice) --output $@
+
+# the bad case: two NAND outputs of the top's own swapped, as in the lane's
+$(PHYSICAL_LVS)/top/bad/tbims.cdl: $(TOP_FINAL)/tbims_physical.v $(PHYSICAL_LVS)/tbims_lane.cdl flow/physical_spice.py
+	mkdir -p $(@D)
+	$(top_physical_spice) --swap-outputs sg13g2_nand2_1 --output $@
+
+check-physical-lvs-top: $(PHYSICAL_LVS)/top/tbims.gds $(PHYSICAL_LVS)/top/tbims.cdl check-physical-lvs-cdl
+	$(call run_physical_lvs,$(PHYSICAL_LVS)/top/tbims.gds,$(PHYSICAL_LVS)/top/tbims.cdl,$(PHYSICAL_LVS)/top/run,$(LVS_TOP_TIMEOUT))
+	$(PYTHON) flow/physical_spice.py verdict $(PHYSICAL_LVS)/top/run --top tbims --expect match
+
+check-physical-lvs-top-bad: $(PHYSICAL_LVS)/top/tbims.gds $(PHYSICAL_LVS)/top/bad/tbims.cdl
+	$(call run_physical_lvs,$(PHYSICAL_LVS)/top/tbims.gds,$(PHYSICAL_LVS)/top/bad/tbims.cdl,$(PHYSICAL_LVS)/top/bad/run,$(LVS_TOP_TIMEOUT))
+	$(PYTHON) flow/physical_spice.py verdict $(PHYSICAL_LVS)/top/bad/run --top tbims --expect mismatch

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Physical netlist of a level in CDL for the kit's LVS deck, the layout with its macros as black boxes, and
-the checks on the deck's result."""
+"""Physical netlist of a level in CDL for the kit's LVS deck, the layout with its macros as black boxes, a run
+of the deck within limits of time and memory, and the checks on the deck's result."""
 
 import argparse
 import os
@@ -438,6 +438,7 @@ def black_box(layout_path, macro_paths, output):
 
     layout = db.Layout()
     layout.read(layout_path)
+    trees = []
     for path in macro_paths:
         kit = db.Layout()
         kit.read(path)
@@ -453,27 +454,32 @@ def black_box(layout_path, macro_paths, output):
                           "instance_in_a_only", "instance_in_b_only", "box_in_a_only", "box_in_b_only",
                           "path_in_a_only", "path_in_b_only"):
                 getattr(diff, "on_" + event)(lambda *args, event=event: differences.append(event))
+            # The kit's two macros have cells of the same names, which a layout holding both keeps once, with
+            # every shape twice. So cells are paired by name, and a shape drawn twice counts as one.
             ours = macro_tree(layout_path, name)
             theirs = macro_tree(path, name)
-            if not diff.compare(ours.cell(name), theirs.cell(name), db.LayoutDiff.SmartCellMapping):
+            if not diff.compare(ours.cell(name), theirs.cell(name), db.LayoutDiff.IgnoreDuplicates):
                 fail(f"macro {name} in {layout_path} differs from {path}: {', '.join(sorted(set(differences)))}")
+            trees.append((name, path, {cell.cell_index()} | set(cell.called_cells())))
 
-            tree = {cell.cell_index()} | set(cell.called_cells())
-            for index in tree - {cell.cell_index()}:
-                outside = set(layout.cell(index).each_parent_cell()) - tree
-                if outside:
-                    fail(f"cell {layout.cell(index).name} of macro {name} is also placed outside it")
-            cleared = 0
-            for layer in layout.layer_indexes():
-                info = layout.get_info(layer)
-                if (info.layer, info.datatype) in WIRING:
-                    continue
-                for index in tree:
-                    shapes = layout.cell(index).shapes(layer)
-                    cleared += shapes.size()
-                    shapes.clear()
-            print(f"black box {name}: same as {os.path.basename(path)}, {len(tree)} cells, "
-                  f"{cleared} shapes off the wiring layers removed")
+    inside = set().union(*(tree for _, _, tree in trees))
+    for name, path, tree in trees:
+        for index in tree - {layout.cell(name).cell_index()}:
+            outside = set(layout.cell(index).each_parent_cell()) - inside
+            if outside:
+                fail(f"cell {layout.cell(index).name} of macro {name} is also placed outside the macros")
+    for name, path, tree in trees:
+        cleared = 0
+        for layer in layout.layer_indexes():
+            info = layout.get_info(layer)
+            if (info.layer, info.datatype) in WIRING:
+                continue
+            for index in tree:
+                shapes = layout.cell(index).shapes(layer)
+                cleared += shapes.size()
+                shapes.clear()
+        print(f"black box {name}: same as {os.path.basename(path)}, {len(tree)} cells, "
+              f"{cleared} shapes off the wiring layers removed")
     layout.write(output)
 
 
@@ -568,6 +574,59 @@ def macro_pins(lvsdb, layout_path, def_path, netlist, module_name, cdl_paths, ma
     print(f"macro pins: {checked} labels on {', '.join(sorted(macros))}, each on its net of the netlist")
 
 
+# exit statuses of a run stopped at its limits, read by the make recipe
+OUT_OF_TIME = 124
+OUT_OF_MEMORY = 125
+
+
+def resident_memory(session):
+    total = 0
+    page = os.sysconf("SC_PAGE_SIZE") // 1024
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as stat:
+                fields = stat.read().rsplit(")", 1)[1].split()
+            if int(fields[3]) != session:
+                continue
+            with open(f"/proc/{entry}/statm") as statm:
+                total += int(statm.read().split()[1]) * page
+        except (OSError, IndexError, ValueError):
+            continue
+    return total
+
+
+def run_within(command, seconds, kilobytes, log):
+    import signal
+    import subprocess
+    import time
+
+    # The deck runs in a session of its own, so that a stop takes KLayout as well as run_lvs.py, and the
+    # memory counted is that of all its processes. A limit on address space instead leaves KLayout hung
+    # on a failed allocation in a worker thread.
+    with open(log, "w") as out:
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
+    start = time.monotonic()
+    while True:
+        if process.poll() is not None:
+            status = process.returncode if process.returncode >= 0 else 128 - process.returncode
+            break
+        if resident_memory(process.pid) > kilobytes:
+            status = OUT_OF_MEMORY
+            break
+        if time.monotonic() - start > seconds:
+            status = OUT_OF_TIME
+            break
+        time.sleep(5)
+    try:
+        os.killpg(process.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+    process.wait()
+    sys.exit(status)
+
+
 def report(lvsdb, limit):
     import klayout.db as db
 
@@ -652,6 +711,11 @@ def main():
     pins.add_argument("--cdl", action="append", required=True)
     pins.add_argument("--macro", action="append", required=True)
     pins.add_argument("--limit", type=int, default=10)
+    limit = commands.add_parser("limit", help="run a command within limits of time and memory")
+    limit.add_argument("--seconds", type=int, required=True)
+    limit.add_argument("--memory", type=int, required=True, help="kB resident, all processes together")
+    limit.add_argument("--log", required=True, help="file for the command's output")
+    limit.add_argument("command_line", nargs=argparse.REMAINDER, metavar="command")
     check = commands.add_parser("verdict", help="read the result of one LVS run")
     check.add_argument("run")
     check.add_argument("--top", required=True)
@@ -666,6 +730,8 @@ def main():
         macro_pins(args.lvsdb, args.layout, args.def_file, args.netlist, args.module, args.cdl, set(args.macro),
                    args.limit)
         return
+    if args.command == "limit":
+        run_within(args.command_line, args.seconds, args.memory, args.log)
     if args.command == "verdict":
         verdict(args.run, args.top, args.expect, args.limit)
         return
