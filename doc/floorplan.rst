@@ -514,7 +514,7 @@ of about 0.15 ns that the tree gave lanes 2 and 3 was too coarse to take out: th
 0.133 ns apart in run 013's build a, over the 0.10 ns target, with every lane still within 0.10 ns of the
 top's registers.
 
-.. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 011, func (ns)
+.. list-table:: Late insertion delay of ``clk`` across the hierarchy, with the 5% derate, flat timing of run 014, func (ns)
    :header-rows: 1
 
    * - Clock pins
@@ -523,34 +523,36 @@ top's registers.
      - Fast, mean
      - Fast, skew
    * - Top's registers (2,605)
-     - 1.985
-     - 0.277
-     - 0.840
-     - 0.171
-   * - Each lane's registers (1,279)
-     - 1.916 to 1.971
-     - 0.097 to 0.141
-     - 0.847 to 0.867
-     - 0.044 to 0.062
+     - 1.919
+     - 0.258
+     - 0.818
+     - 0.141
+   * - Each lane's registers and latches (1,279)
+     - 1.854 to 1.941
+     - 0.097 to 0.143
+     - 0.829 to 0.855
+     - 0.067 to 0.080
    * - Lanes' clock pins
-     - 0.844 to 0.883
+     - 0.846 to 0.933
      - 
-     - 0.368 to 0.389
+     - 0.379 to 0.405
      - 
    * - Working-set SRAMs
-     - 1.545
-     - 0.002
-     - 0.634
-     - 0.020
+     - 1.243
+     - 0.015
+     - 0.536
+     - 0.007
    * - Lane banks
-     - 1.513 to 1.569
-     - 0.002
-     - 0.653 to 0.674
-     - 0.002
+     - 1.340 to 1.428
+     - 0.001
+     - 0.612 to 0.638
+     - 0.001
 
-Each lane's registers see the clock from 0.070 ns before to 0.014 ns before the top's at the slow corner
-on average, and from 0.007 to 0.028 ns after at the fast one; the modes give the same arrivals. The own
-check ``clock-balance`` holds every lane within 0.10 ns in every mode and corner.
+Each lane's registers see the clock from 0.065 ns before to 0.022 ns after the top's at the slow corner
+on average, and from 0.011 to 0.037 ns after at the fast one; the modes and the two clocks give the same
+arrivals. The own check ``clock-balance`` holds every lane within 0.10 ns in every mode and corner, the
+lanes' pins within 0.10 ns of each other, and the insertion and skew targets of the plan. Release 1.2's
+figures are in run 011's record.
 
 The trees of ``reg_clk`` and ``tck`` serve only the west column. In scan shift and capture ``reg_clk``
 comes from the same tester edge as ``clk``, so the root of the ``reg_clk`` tree holds a chain of buffers

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are setup and hold worst slack at the slow and fast corner in ``func``, in ns. Overflow counts global-route edges, DRC counts router markers.
+One row for each run that decided something. Times are setup and hold worst slack at the slow and fast corner in ``func``, in ns, at 8.695 ns up to run 012 and at 7.143 ns from run 013 on. Overflow counts global-route edges, DRC counts router markers.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +236,63 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,147
      - 321,838 cells, 7,042,893 die
+   * - 013
+     - lane
+     - build a: release 1.2's RTL placed and routed at 7.143 ns, SRAM lead 0.55 ns; sign-off slack at 7.143 ns (+0.918 at 8.695 ns)
+     - +0.039
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 
+     - 207,020 cells
+   * - 013
+     - top
+     - build a: as the lane, SRAM lead 0.70 ns; the lanes' pins 0.133 ns apart (+1.402 at 8.695 ns)
+     - +0.300
+     - 0
+     - +0.118
+     - 
+     - 
+     - 
+     - 
+   * - 013
+     - lane
+     - build d: lane synthesized for 6.5 ns, setup repair margin 0.5 ns, SIGNOFF PASS at both clocks with the figures recorded (+0.930 at 8.695 ns)
+     - +0.082
+     - 0
+     - +0.083
+     - 1 edge
+     - 0
+     - 14,560
+     - 205,136 cells, 928,305 die
+   * - 013
+     - top
+     - build d: routed clock trim by resizing, the lanes' pins 0.087 ns apart, figures recorded (+1.513 at 8.695 ns)
+     - +0.245
+     - 0
+     - +0.121
+     - 0
+     - 
+     - 17,793
+     - 320,666 cells, 7,052,096 die
+   * - 014
+     - lane
+     - release 1.3 from a clean checkout, SIGNOFF PASS with the release bars at 7.143 ns (shown) and 8.695 ns (+0.930)
+     - +0.082
+     - 0
+     - +0.083
+     - 1 edge
+     - 0
+     - 14,560
+     - 205,136 cells, 928,305 die
+   * - 014
+     - top
+     - release 1.3 from a clean checkout, SIGNOFF PASS with the release bars at 7.143 ns (shown) and 8.695 ns (+1.513)
+     - +0.245
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 17,793
+     - 320,666 cells, 7,052,096 die
