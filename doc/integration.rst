@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, 5,877.6 x 1,198.26 um, with
+Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, 5,885.3 x 1,198.26 um, with
 the four lanes inside it as a hardened block of their own (``tbims_lane``). The block sits in its strip
 with the TDC array to the south and the readout link to the north. Figures on this page come from the
 release run named in the README unless a row names another run.
@@ -48,8 +48,11 @@ with ``MANIFEST.tsv`` (each file with its level, kind and corner or mode) and ``
      - The top's final layout.
    * - ``sdc/tbims_MODE.sdc``, ``sdc/tbims_lane_MODE.sdc``
      - func, mbist, shift, capture
-     - Constraints of each mode, written by the timing tool from the routed level with the port budgets
-       resolved against the routed clock tree. Each file stands alone.
+     - Constraints of each mode at 115 MHz, written by the timing tool from the routed level with the port
+       budgets resolved against the routed clock tree. Each file stands alone.
+   * - ``sdc/tbims_MODE_140.sdc``, ``sdc/tbims_lane_MODE_140.sdc``
+     - func, mbist
+     - The same at the 140 MHz speed grade, with ``clk`` at 7.143 ns.
    * - ``tbims.scandef``, ``tbims_lane.scandef``
      - shift, capture
      - Scan chain definitions, described in the test-mode document.
@@ -58,8 +61,9 @@ The own check ``check-handoff`` holds the collection to its checksums and checks
 another file, and that each physical netlist holds exactly the placed cells of its level's final DEF that
 have devices, each with both supply pins joined. It then times each level in each mode at the slow and fast corners in a fresh session from
 the hand-off netlist, SPEF, Liberty and SDC alone, and compares the worst setup and hold slack with
-sign-off's. The run record of the release gives the comparison, within 1.3% of the clock period
-everywhere.
+sign-off's, once with the SDCs at 115 MHz against the sign-off runs at 8.695 ns and once with those of
+140 MHz against the runs at 7.143 ns. The run record of the release gives the comparison, within 0.95% of
+the clock period everywhere.
 
 The corners are the kit's: slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C (the
 SRAMs' fast view is characterized at -55 C).
@@ -135,54 +139,72 @@ Supply enters at six taps per rail. Each tap is a 16 um length of a 4 um TopMeta
 are the block's only supply pins. The chip's supply network must land on each of them. The currents are
 those of the sign-off drop analysis scaled to 1.25 times the workload's power.
 
-.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um
+.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA)
    :header-rows: 1
 
    * - Tap
      - x (um)
-     - VDD current (mA)
-     - VSS current (mA)
+     - VDD, 115 MHz
+     - VSS, 115 MHz
+     - VDD, 140 MHz
+     - VSS, 140 MHz
    * - 1
-     - 481.8 to 497.8
-     - 13.20
-     - 13.71
+     - 482.44 to 498.44
+     - 13.15
+     - 13.60
+     - 15.96
+     - 16.50
    * - 2
-     - 1,461.4 to 1,477.4
-     - 12.97
+     - 1,463.32 to 1,479.32
+     - 13.03
      - 12.82
+     - 15.81
+     - 15.56
    * - 3
-     - 2,441.0 to 2,457.0
-     - 10.46
-     - 10.08
+     - 2,444.20 to 2,460.20
+     - 10.36
+     - 10.07
+     - 12.57
+     - 12.23
    * - 4
-     - 3,420.6 to 3,436.6
-     - 10.46
-     - 10.14
+     - 3,425.08 to 3,441.08
+     - 10.30
+     - 10.08
+     - 12.50
+     - 12.23
    * - 5
-     - 4,400.2 to 4,416.2
-     - 12.81
-     - 13.12
+     - 4,405.96 to 4,421.96
+     - 12.70
+     - 13.07
+     - 15.42
+     - 15.88
    * - 6
-     - 5,379.8 to 5,395.8
-     - 13.24
-     - 13.26
+     - 5,386.84 to 5,402.84
+     - 13.37
+     - 13.25
+     - 16.24
+     - 16.10
    * - Sum
      -
-     - 73.14
-     - 73.14
+     - 72.89
+     - 72.90
+     - 88.50
+     - 88.50
 
-Each rail carries 73.3 mA at 1.25 times the workload's 70.3 mW. The four taps over the lanes take more
-than the two over the centre region, since the lanes draw 50.8 of the 70.3 mW. Inside the block every
-supply layer stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15
-Maximum Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
-``check-grid-current``). The highest ratio is 0.50, on the Metal1 pin finger of a delay cell of the
-clock tree. The taps' TopMetal2 carries 1.9 mA/um against 8.0, and TopVia2 1.6 mA a cut against 5.0. The
-chip's connection to each tap must carry 13.7 mA.
+Each rail carries 73.0 mA at 1.25 times the workload's 70.1 mW at 115 MHz, and 88.6 mA at 1.25 times
+85.1 mW at 140 MHz. The four taps over the lanes take more than the two over the centre region, since the
+lanes draw most of the power. Inside the block every supply layer stays within the kit's DC
+current-density limits (SG13G2 Process Specification, section 2.15 Maximum Current Densities), which are
+rated for 11 years at 105 C and are halved here for 125 C (own check ``check-grid-current``). The highest
+ratio is 0.34 at 115 MHz and 0.42 at 140 MHz, on a Metal1 wire of the top. At 140 MHz the taps' TopMetal2
+carries 2.5 mA/um against 8.0, and TopVia2 1.9 mA a cut against 5.0. The chip's connection to each tap
+must carry 13.6 mA at 115 MHz and 16.5 mA at 140 MHz.
 
-The static drop inside the block, fed at these taps, is 0.48% (VDD) and 0.36% (VSS) of 1.2 V at the
-workload's power of 70.3 mW, and 0.32% (VDD) and 0.32% (VSS) at the lanes' supply pins with the lanes'
-own drop added. At 1.25 times that power, where the limit of 2% applies, the block's worst drop is 0.60%,
-so the chip's network up to the taps may drop the remaining 1.40%.
+The static drop inside the block, fed at these taps, is 0.40% (VDD) and 0.35% (VSS) of 1.2 V at the
+workload's power at 115 MHz, and 0.48% and 0.43% at 140 MHz. At the lanes' supply pins, with the lanes'
+own drop added, it is 0.34% (VDD) and 0.33% (VSS) at 115 MHz and 0.41% and 0.40% at 140 MHz. At 1.25 times
+the power at 140 MHz, where the limit of 2% applies, the block's worst drop is 0.61%, so the chip's network
+up to the taps may drop the remaining 1.39%.
 
 Clocks
 ------
@@ -192,7 +214,7 @@ insertion delay is the arrival at the clock pins of the registers and SRAMs of t
 lanes, from the block's clock pin, as the hand-off check reads it with the hand-off netlist, SPEF and SDC
 of each mode:
 
-.. list-table:: Insertion delay from the block's clock pins (ns, minimum / mean / maximum), the same in every mode
+.. list-table:: Insertion delay from the block's clock pins (ns, minimum / mean / maximum), the same in every mode and at both clocks
    :header-rows: 1
 
    * - Clock
@@ -201,35 +223,35 @@ of each mode:
      - Fast corner
    * - ``clk``
      - 2,605 registers of the top
-     - 1.77 / 1.89 / 2.03
-     - 0.73 / 0.80 / 0.89
+     - 1.74 / 1.83 / 1.99
+     - 0.74 / 0.78 / 0.87
    * - ``clk``
-     - 5,116 registers of the four lanes, through the lanes' pins
-     - 1.80 / 1.88 / 1.93
-     - 0.80 / 0.83 / 0.86
+     - 5,096 registers of the four lanes, through the lanes' pins
+     - 1.76 / 1.84 / 1.93
+     - 0.78 / 0.81 / 0.87
    * - ``clk``
      - clock pins of the four lanes
-     - 0.81 / 0.83 / 0.84
-     - 0.35 / 0.36 / 0.37
+     - 0.81 / 0.84 / 0.89
+     - 0.36 / 0.37 / 0.39
    * - ``clk``
      - clock pins of the four working-set SRAMs
-     - 1.47 / 1.47 / 1.47
-     - 0.59 / 0.60 / 0.61
+     - 1.18 / 1.18 / 1.19
+     - 0.51 / 0.51 / 0.51
    * - ``reg_clk``
      - 83 registers of the register port front end
-     - 1.42 / 1.69 / 1.70
-     - 0.62 / 0.72 / 0.73
+     - 1.49 / 1.73 / 1.74
+     - 0.64 / 0.73 / 0.73
    * - ``tck``
      - 78 registers of the TAP
-     - 0.66 / 0.68 / 0.69
-     - 0.27 / 0.28 / 0.28
+     - 0.50 / 0.51 / 0.51
+     - 0.22 / 0.22 / 0.22
 
 The modes differ only in the period of ``clk`` and ``reg_clk`` and in the case analysis of ``test_mode``
 and ``scan_en``, which sets no clock path, so each mode gives the same arrivals. The lanes' registers are
-the lane pin's arrival plus the lane's own tree (1.00 / 1.06 / 1.09 ns slow, 0.44 / 0.47 / 0.49 ns fast),
+the lane pin's arrival plus the lane's own tree (0.95 / 1.00 / 1.04 ns slow, 0.42 / 0.44 / 0.48 ns fast),
 with the tree's minimum added to the earliest lane pin, its mean to the mean of the four pins and its
 maximum to the latest pin. Each figure is the mean of the early and late arrival, so it leaves out the
-constraints' 5% derate, which takes the late arrival of the top's registers to 1.99 ns at the slow corner.
+constraints' 5% derate, which takes the late arrival of the top's registers to 1.92 ns at the slow corner.
 Sign-off's own extraction reads the top's arrivals up to 0.02 ns earlier than the hand-off SPEF.
 
 The timing views carry these latencies. The chip's tree must deliver ``clk`` to the block's pin ahead of
@@ -247,7 +269,7 @@ the time before the next arrival that the outside keeps for itself. Hold budgets
 The block's timing views give the same requirements as arcs from the block's clock pin; the hand-off
 check holds each arc to its budget:
 
-.. list-table:: Port budgets and the timing views' arcs (ns)
+.. list-table:: Port budgets and the timing views' arcs (ns), with the least margins at 115 and 140 MHz
    :header-rows: 1
 
    * - Ports
@@ -255,79 +277,95 @@ check holds each arc to its budget:
      - Budget outside
      - Arcs, slow
      - Arcs, fast
-     - Least margin, slow and fast
+     - Least margin at 115 MHz, slow and fast
+     - Least margin at 140 MHz, slow and fast
    * - ``evN_time``, ``evN_valid``
      - ``clk``
      - input 3.9
-     - setup -1.11 to -0.81, hold 0.91 to 1.23
-     - setup -0.50 to -0.39, hold 0.43 to 0.55
-     - setup 3.47, 4.14; hold 0.59, 0.19
+     - setup -0.99 to -0.70, hold 0.81 to 1.12
+     - setup -0.44 to -0.35, hold 0.38 to 0.49
+     - setup 3.43, 4.11; hold 0.63, 0.23
+     - setup 1.88, 2.56; hold 0.63, 0.23
    * - ``out_ready``
      - ``clk``
      - input 3.5
-     - setup 1.00, hold 1.15
-     - setup 0.34, hold 0.48
-     - setup 2.07, 3.81; hold 0.67, 0.25
+     - setup 0.43, hold 1.19
+     - setup 0.11, hold 0.52
+     - setup 2.70, 4.06; hold 0.57, 0.19
+     - setup 1.15, 2.51; hold 0.57, 0.19
    * - ``out_data``, ``out_valid``
      - ``clk``
      - output 3.5
-     - 2.62 to 2.92
-     - 1.07 to 1.15
-     - setup 3.88, 4.57; hold 0.70, 0.23
+     - 2.50 to 2.78
+     - 1.04 to 1.13
+     - setup 3.96, 4.57; hold 0.62, 0.21
+     - setup 2.40, 3.02; hold 0.62, 0.21
    * - ``gate_out``
      - ``clk``
      - output 3.5
-     - 2.60 to 2.63
-     - 1.10 to 1.11
-     - setup 4.17, 4.62; hold 0.69, 0.26
+     - 2.60
+     - 1.10
+     - setup 4.14, 4.60; hold 0.71, 0.27
+     - setup 2.59, 3.05; hold 0.71, 0.27
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 20
-     - setup -0.93 to -0.65, hold 0.82 to 1.07
-     - setup -0.42 to -0.34, hold 0.40 to 0.47
-     - setup 18.71, 19.37; hold 0.55, 0.19
+     - setup -0.98 to -0.68, hold 0.85 to 1.13
+     - setup -0.43 to -0.34, hold 0.41 to 0.48
+     - setup 18.70, 19.36; hold 0.54, 0.19
+     - setup 18.70, 19.36; hold 0.54, 0.19
    * - ``reg_rdata``, ``reg_ack``
      - ``reg_clk``
      - output 20
-     - 2.24 to 2.69
-     - 0.94 to 1.09
-     - setup 18.72, 19.37; hold 0.52, 0.17
+     - 2.35 to 2.70
+     - 0.97 to 1.09
+     - setup 18.75, 19.38; hold 0.56, 0.19
+     - setup 18.75, 19.38; hold 0.56, 0.19
    * - ``tms``, ``tdi``, ``trst_n``
      - ``tck``
      - input 20
-     - setup 0.06 to 0.99, hold -0.19 to -0.02
-     - setup 0.02 to 0.35, hold -0.04 to 0.00
-     - setup 28.14, 29.14; hold 0.59, 0.21
+     - setup 0.85 to 1.15, hold -0.43 to -0.41
+     - setup 0.27 to 0.39, hold -0.12
+     - setup 28.15, 29.15; hold 0.81, 0.26
+     - setup 28.15, 29.15; hold 0.81, 0.26
    * - ``tdo``
      - ``tck``, falling edge
      - output 20
-     - 1.02
-     - 0.43
-     - setup 4.34, 4.57
+     - 0.89
+     - 0.38
+     - setup 4.30, 4.56
+     - setup 4.30, 4.56
    * - ``scan_in``
      - ``clk``
      - input 0.4 of the period in functional modes, 20 in the scan modes
-     - setup -0.98 to 1.18, hold -0.98 to 1.14
-     - setup -0.46 to 0.29, hold -0.22 to 0.52
-     - setup 1.91, 3.88; hold 0.68, 0.22
+     - setup -0.90 to 0.70, hold -0.54 to 1.08
+     - setup -0.41 to 0.15, hold -0.09 to 0.48
+     - setup 2.45, 4.04; hold 0.68, 0.24
+     - setup 1.52, 3.11; hold 0.68, 0.24
    * - ``scan_out``
      - ``clk``
      - output as ``scan_in``
-     - 2.76 to 2.81
-     - 1.19 to 1.20
-     - setup 4.02, 4.55; hold 0.84, 0.35
+     - 2.71 to 2.74
+     - 1.16 to 1.17
+     - setup 4.02, 4.55; hold 0.83, 0.34
+     - setup 3.09, 3.62; hold 0.83, 0.34
 
 An input's setup arc is the time before the clock edge at the block's clock pin by which the input must
 have settled, and its hold arc the time after that edge for which it must stay. A negative setup arc
 means that the input may settle after the edge at the pin, because the edge reaches the registers some
-1.9 ns later. An output's arc is its delay from the edge at the clock pin. The margin is what is left when
+1.8 ns later. An output's arc is its delay from the edge at the clock pin. The margin is what is left when
 the neighbour uses its whole budget, counted from the mean register arrival above, with the constraints'
-uncertainty. The views carry no on-chip variation derate, so the margins lie above sign-off's port slacks
-(for example 0.59 ns against 0.40 ns for the events' hold at the slow corner). The resets have arcs as
+uncertainty. The views carry no on-chip variation derate, so the margins lie above sign-off's port slacks. The resets have arcs as
 inputs of ``clk``, ``reg_clk`` and ``tck``, which the budgets of the scan modes cover; ``scan_en`` and
 ``test_mode`` have none, since every mode holds them constant.
 
-The neighbours must meet these budgets:
+At 140 MHz the chip keeps the same absolute budgets outside the block, and the block's timing views are
+the same, since they hold no period. The setup margins of the ports on ``clk`` are 1.55 ns smaller, the
+period's loss, and ``scan_in`` has 0.4 of the shorter period in the functional modes (2.857 ns). Hold
+margins, and every margin on ``reg_clk`` and ``tck``, are the same at both clocks. The hand-off carries
+the constraints of ``func`` and ``mbist`` at 140 MHz beside those at 115 MHz (``sdc/LEVEL_MODE_140.sdc``).
+
+The neighbours must meet these budgets at either clock:
 
 - The TDC array drives ``evN_time`` and ``evN_valid`` from registers on ``clk``. Launched at a clock edge,
   each must reach the block's pins no later than 3.9 ns after that edge reaches the block's registers,
