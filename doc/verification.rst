@@ -444,52 +444,68 @@ fail.
      - an SDC that sources the sign-off helper, the slow view with the ``gate_out`` arcs 5 ns longer,
        which must miss on ``gate_out`` alone, and the lane's physical netlist without a spare flop
 
-Results of run 011
+Results of run 014
 ~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.2 ran every check above on the release layouts.
+The release run of release 1.3 ran every check above on the release layouts. The checks that depend on
+the core clock ran once at 115 MHz and once at 140 MHz (``GRADE=115``, ``GRADE=140``): ``flat-timing``,
+``clock-balance``, ``check-supply``, ``check-grid-current``, ``check-fill-timing`` and ``check-handoff``.
+The others read no period: the scan and MBIST simulations shift at the tester's 40 ns and run without
+timing, and the layout checks read the drawn shapes.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
+   * - ``flat-timing``
+     - func setup +1.520 ns at 115 MHz and +0.087 ns at 140 MHz (slow), hold +0.113 ns (fast) at both;
+       shift and capture setup +3.114 ns
+   * - ``clock-balance``
+     - each lane from 0.065 ns before to 0.037 ns after the top's registers on average, every mode and
+       corner, at both clocks; the lanes' pins 0.087 ns apart (slow), the lane's own tree 1.013 ns, the top's
+       registers 1.919 ns with 0.258 ns of skew; the three bad cases fail on their own misses
    * - ``check-supply``
-     - VDD 0.278% at the lane pins and 0.046% in the lane, 0.324% added up; VSS 0.319%
+     - VDD 0.277% at the lane pins and 0.059% in the lane, 0.336% added up at 115 MHz, 0.336% and 0.072%,
+       0.408% at 140 MHz; VSS 0.327% and 0.398%; the bad case fails
    * - ``check-grid-current``
-     - taps 10.5 to 13.2 mA, 73.14 mA a rail against 73.26 mA from the power; worst ratio 0.50 at the
-       top (a Metal1 pin of a delay cell, 0.26 um); each bad case fails on its own miss
+     - taps 10.1 to 13.6 mA at 115 MHz, 12.2 to 16.5 mA at 140 MHz, 72.9 and 88.5 mA a rail against 73.0 and
+       88.6 mA from the power; worst ratio 0.34 and 0.42, a Metal1 wire of the top; each bad case fails on
+       its own miss
    * - ``check-topmetal2``
-     - 21,992 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
+     - 21,866 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
        as listed
    * - ``check-antenna-strict``
      - no violation on the top's filled GDS; the plate and the Metal3 diode fail
    * - ``check-regions``
-     - lane 52.0% at synthesis, 56.4% routed; top: west column 19%, south channel 10%
+     - lane 52.0% at synthesis, 56.3% routed; top: west column 19%, south channel 9%
    * - ``check-floorplan-final``
      - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops, the top 2,638 scan flops
    * - ``check-spares``
-     - lane 20 clusters, 280 cells, farthest standard cell 139.1 um from a cluster's centre; top 107
-       clusters, 1,498 cells, 139.7 um; both bad cases fail on their own miss
-   * - ``clock-balance``
-     - each lane from 0.070 ns before to 0.028 ns after the top's registers on average, every mode and
-       corner; the lanes' pins 0.039 ns apart at the slow corner; the bad case fails on lane 2 alone
-   * - ``scan-check``
-     - 16 chains of 483 to 485 flops with 54 lockup latches, the lane's 4 of 318 and 319 with 5; the
-       unbalanced chain fails, and so does the lane's definition with a closing latch on ``reg_clk``
+     - lane 20 clusters, 280 cells, farthest standard cell 139.7 um from a cluster's centre; top 101
+       clusters, 1,414 cells, 139.1 um; both bad cases fail on their own miss
+   * - ``scan-check``, ``scan-sim``
+     - 16 chains of 483 to 485 flops with 54 lockup latches, the lane's 4 of 318 and 319 with 5; shift
+       passes on the final netlists (4,106 bits of the top, 1,026 of the lane); the unbalanced chain fails,
+       and so does the lane's definition with a closing latch on ``reg_clk``
+   * - ``netlist-mbist``, ``netlist-xcheck``
+     - MBIST passes through the TAP on all 12 macros and shows exactly the injected fail bit; the faulty
+       macro held to the clean result fails; no control output unknown after reset, each reset left out
+       shows
    * - ``check-fill-timing``
-     - with the fill grounded, worst setup at the slow corner from +1.061 to +0.954 ns at the top; worst
-       hold rises in every mode; both bad cases fail
+     - with the fill grounded, worst setup at the slow corner from +0.240 to +0.208 ns at the top and from
+       +0.087 to +0.090 ns in the lane at 140 MHz, from +1.516 to +1.418 ns and +0.845 to +0.839 ns at 115
+       MHz; worst hold rises in every mode; both bad cases fail
    * - ``check-handoff``
-     - 16 sessions from the hand-off files, 252 figures, no negative slack and no unconstrained endpoint;
-       none differs from sign-off by over 2% of the period; every port group of the top's views meets its
-       budget; both physical netlists equal their DEFs' placed cells with devices (37,706 and 160,010
-       instances); every bad case fails
+     - 16 sessions from the hand-off files at each clock, 252 figures each, no negative slack and no
+       unconstrained endpoint; none differs from sign-off by over 2% of the period (0.95% at most);
+       every port group of the top's views meets its budget at both clocks; both physical netlists equal
+       their DEFs' placed cells with devices (37,904 and 160,072 instances); every bad case fails
 
 ``check-handoff`` lets a clock's mean register arrival lie 5 ps outside the tree of its view, since the
 view reads its tree at one slew of the clock pin and the session at the SDC's driving cell; the TAP's tree,
-21 ps wide, read 2 ps under it at the fast corner. A copy of the fast view with the TAP clock's arcs 0.1 ns
-longer fails. Run 008's results are in its run record.
+21 ps wide, read 2 ps under it at the fast corner in release 1.2. A copy of the fast view with the TAP
+clock's arcs 0.1 ns longer fails. The results of runs 008 and 011 are in their run records.
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -537,25 +553,34 @@ The run record gives the spares, the rerouted nets, the layers and the slack bef
 netlist MBIST bench still expects the release's IDCODE and was not run on the top's ECO. To repeat the
 drill from a clean checkout: ``make eco-drill THREADS=8``, which builds the release layouts first.
 
+From release 1.3 the ECO configurations sign off at the 140 MHz speed grade. Run 015 ran the drill on a
+layout equal to release 1.3's: the lane's change took a spare flop and four gates and gave SIGNOFF PASS (30 checks, ``frozen`` among
+them) with its worst setup slack at 7.143 ns unchanged, +0.082 ns; the top's took five gates, and its
+sign-off run had passed every check it had reached, ``frozen``, ``lvs``, ``equiv``, ``routing`` and the
+setup and hold slack of every mode and corner among them, when the session closed, so the top's drill is not signed off at 140 MHz.
+
 Physical netlist in LVS
 -----------------------
 
-``make check-physical-lvs`` runs the kit's own LVS deck on the lane's filled GDS against the lane's
-physical netlist from the hand-off, converted to a CDL netlist by ``flow/physical_spice.py``. The deck
-cannot match the kit's SRAM against the kit's CDL, even with the macro alone: the CDL draws the macro's
-metal resistors as ``lvsres``, which the deck extracts as ``res_metal1`` to ``res_metal3``, and the
-CDL's hierarchy differs from the GDS. The check therefore holds the lane's copy of the macro to the
-kit's GDS, reduces it to its wiring and gives it as pins. The deck removes circuits without devices,
-the macro among them, so a check of the project's own follows each label of the macro's pins through
-the deck's extraction to the cells on its net and holds them to the netlist. The bad cases swap the
-outputs of two NAND gates in the netlist, which the deck must report as a mismatch, and two nets on the
-macro's first bus, which the pin check must report.
+``make check-physical-lvs`` runs the kit's own LVS deck on each level's filled GDS against its physical
+netlist from the hand-off, converted to a CDL netlist by ``flow/physical_spice.py``. The deck cannot match
+the kit's SRAMs against the kit's CDL, even with a macro alone: the CDL draws the macro's metal resistors
+as ``lvsres``, which the deck extracts as ``res_metal1`` to ``res_metal3``, and the CDL's hierarchy
+differs from the GDS. The check therefore holds each copy of a macro to the kit's GDS, cell by cell, reduces
+it to its wiring and gives it as pins. The top keeps its lanes as cells of their own, and its netlist takes
+the lane's physical netlist as a subcircuit, so the deck extracts and compares the lane once. The deck
+removes circuits without devices, the macros among them, so a check of the project's own follows each
+label of the lane macro's pins through the deck's extraction to the cells on its net and holds them to the
+netlist. The bad cases swap the outputs of two NAND gates in each level's netlist, which the deck must
+report as a mismatch, and two nets on the lane macro's first bus, which the pin check must report. Each
+run of the deck is held to a time limit (40 minutes for the lane, 6 hours for the top) and to 20 GB of
+memory, and fails at either.
 
-Run 009 ran ``make check-physical-lvs`` on the release run's own build. The deck matched the lane's GDS
-against its physical netlist (``Congratulations! Netlists match.``, 57 of 57 circuits) in 31 minutes and
-0.98 GB; the pin check found all 976 labels of the macro's pins on their nets. The netlist with two NAND
-outputs swapped gave ``Netlists don't match`` with exactly the two cells named (``_11137_`` and
-``_11166_``), and the swapped bus bits gave two misses in the pin check. The top's physical netlist was
-not run through the deck: it holds the lanes as cells, and the check covers the lane alone. The macro's
-insides are held to the kit's GDS, not to a schematic. This check is not one of ``make signoff``'s own
-checks, because of its run time.
+Run 015 ran ``make -j3 check-physical-lvs`` on run 013's build d, whose final DEFs equal the release's.
+The deck matched the lane's GDS against its physical netlist in 21 minutes and 0.99 GB, and the top's,
+with its four lanes and the working set, in 82 minutes and 2.49 GB (63 of 63 circuits); the pin check
+found every label of the lane macro's pins on its net. Each bad case gave ``Netlists don't match``, the
+lane's naming exactly the two swapped cells. The pin check does not cover the working set's pins at the top, since the deck removes the
+four macros as cells without devices and the first two nets of the first macro's bus there are one net.
+The macros' insides are held to the kit's GDS, not to a schematic. This check is not one of ``make
+signoff``'s own checks, because of its run time.

@@ -6,7 +6,7 @@ placed beside the project's lock, built both levels from the RTL to GDS at 7.143
 command with the release bars (``--release``) on each level at both clocks, the lane's two runs side by
 side and then the top's, ran every own check, those that depend on the clock at both clocks, and collected
 the hand-off. It took 82 minutes. The final DEFs of both levels are byte for byte those of run 013's build d, in which the record figures
-were taken (``runs/signoff.csv``), at the same thread count.
+were taken (``runs/signoff.csv``); build d's lane ran at 6 threads and its top at 8.
 
 Sign-off
 --------

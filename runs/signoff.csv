@@ -28,19 +28,19 @@ tbims_140,synth_cells,11098
 tbims_140,timed_endpoints,33816
 tbims_140,wire_length_um,2.30025e+06
 tbims_eco,bench_deconv_cycles,2331
-tbims_eco,cell_area_um2,321838
-tbims_eco,core_area_um2,6.93585e+06
-tbims_eco,die_area_um2,7.04289e+06
+tbims_eco,cell_area_um2,320666
+tbims_eco,core_area_um2,6.94494e+06
+tbims_eco,die_area_um2,7.0521e+06
 tbims_eco,excepted_endpoints,1052
 tbims_eco,exceptions,40
-tbims_eco,hold_slack_ns,0.097605
-tbims_eco,max_delays_ns,66.085
-tbims_eco,period_ns,8.695
-tbims_eco,power_mw,70.3244
-tbims_eco,setup_slack_ns,1.15057
-tbims_eco,synth_cells,11112
+tbims_eco,hold_slack_ns,0.121702
+tbims_eco,max_delays_ns,61.429
+tbims_eco,period_ns,7.143
+tbims_eco,power_mw,85.0747
+tbims_eco,setup_slack_ns,0.245286
+tbims_eco,synth_cells,11143
 tbims_eco,timed_endpoints,33816
-tbims_eco,wire_length_um,2.30062e+06
+tbims_eco,wire_length_um,2.30053e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,205136
