@@ -27,12 +27,11 @@ ECO drill
      - five gates (two NOR, an AND-OR, two inverters)
      - 12
      - +0.240, +0.240
-     - every check it reached passed (``frozen``, ``lvs``, ``equiv``, ``rtl``, ``bench``, ``routing`` and ``slack`` among them); DRC with the kit's extra rules had not finished when the session closed
+     - SIGNOFF PASS (31 checks, ``frozen`` among them); setup +0.245 ns, hold +0.122 ns; DRC with the kit's extra rules took 55 minutes
 
 In release 1.2 the lane's change cost 0.09 ns of setup at 8.695 ns through its spares; at 140 MHz it left
-the lane's worst path, a bank read, where it was. The drill therefore holds at 140 MHz in the lane. At the top the change took five gates and left the flow's slack where it was, but the sign-off run was not complete, so the top's drill is not signed off at 140 MHz in this run. ``make eco-drill SIGNOFF_FLAGS=--record``
-renewed the lane's ECO rows of ``runs/signoff.csv``, since the period and the layout changed; the top's
-ECO rows are still release 1.2's, since its run did not end.
+the lane's worst path, a bank read, where it was. The drill therefore holds at 140 MHz at both levels. ``make eco-drill SIGNOFF_FLAGS=--record``
+renewed the ECO rows of ``runs/signoff.csv`` of both levels, since the period and the layouts changed.
 
 Physical LVS
 ------------

@@ -308,11 +308,11 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 205,136 cells, 928,305 die
    * - 015
      - top
-     - metal-only ECO on the release 1.3 layout (five gates); sign-off not ended, every check reached passed
+     - metal-only ECO on the release 1.3 layout (five gates), SIGNOFF PASS at 7.143 ns with the base layers frozen
+     - +0.245
+     - 0
+     - +0.122
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
      - 17,793
-     - 
+     - 320,666 cells, 7,052,096 die
