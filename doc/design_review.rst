@@ -199,3 +199,31 @@ build a), with sign-off timing of that layout at both clocks.
      - minor
      - The figures are corrected so that each row adds up to 7.143 ns or less.
      - Sign-off port timing at both clocks
+
+The release run of release 1.3 (run 014) leaves these weaknesses of the speed grade, with no fault shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Weakness
+     - Where it shows
+   * - W1
+     - The SRAM reads bind both levels at 7.143 ns (+0.082 ns in the lane, +0.245 ns at the top). They rely
+       on one flop beside each output pin and on the lead that the tree sets from a global route.
+     - Sign-off setup at 7.143 ns; the floorplan document, section SRAM reads
+   * - W2
+     - The lanes' clock pins lie 0.087 ns apart at the slow corner, within the 0.10 ns target but with less
+       room than release 1.2's 0.039 ns, since the global route reads the east lanes some 0.04 ns early and
+       the routed trim steps by a cell's size.
+     - Own check ``clock-balance``
+   * - W3
+     - The corrector's multiplies keep their margin with the fill grounded only because the lane is
+       synthesized for 6.5 ns and repaired with 0.5 ns in hand; the floating fill's real effect is not
+       measured.
+     - Own check ``check-fill-timing`` at 140 MHz
+   * - W4
+     - The physical LVS follows no net to the working set's pins at the top, since the deck removes the
+       macros and the first two nets of their first bus are one net.
+     - ``make check-physical-lvs``
