@@ -57,3 +57,15 @@ sim4_timed = --threads $(THREADS) $(addprefix -sdf max:,$(1))
 # the timing-check summary of a timed run, and that summary when nothing was violated
 SIM4_CHECK_COUNT = [0-9]* violation(s) on [0-9]* instance(s)
 SIM4_CHECK_CLEAN = : 0 violation(s) on 0 instance(s)
+
+# Stuck-at pattern generation: quaigh from crates.io at a pinned version, built into the build folder.
+# 0.0.5 is the newest release that builds here: 0.0.6's SAT solver crate clones its C sources from a git
+# host while it builds.
+QUAIGH_VERSION = 0.0.5
+BUILD ?= build
+QUAIGH_ROOT = $(BUILD)/tools/quaigh-$(QUAIGH_VERSION)
+QUAIGH = $(QUAIGH_ROOT)/bin/quaigh
+$(QUAIGH):
+	mkdir -p $(dir $(QUAIGH_ROOT))
+	cargo install quaigh --version $(QUAIGH_VERSION) --locked --root $(QUAIGH_ROOT) > $(QUAIGH_ROOT).log 2>&1 \
+	  || (tail -20 $(QUAIGH_ROOT).log; false)
