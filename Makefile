@@ -17,6 +17,8 @@ designs:
 -include flow/flow.mk
 -include flow/lvs.mk
 -include flow/scan.mk
+-include dft/atpg.mk
+-include tests/atpg/atpg.mk
 -include flow/eco.mk
 -include tests/netlist/netlist.mk
 -include tools/equiv.mk

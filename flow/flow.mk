@@ -442,7 +442,7 @@ fill-timing-bad: $(LANE_FINAL_DATABASE) $(LANE_FILLED_GDS)
 # handoff-files reads only the final files, so it runs alone without make remaking the layout.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = tbims tbims_lane
-HANDOFF_FILES = tbims.def $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level)_physical.v \
+HANDOFF_FILES = tbims.def tbims.stil tbims_atpg.txt $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level)_physical.v \
 	$(level).scandef \
 	$(foreach corner,$(CORNERS_ALL),$(level)_$(corner).lib $(level)_$(corner).spef) \
 	$(foreach mode,$(MODES),sdc/$(level)_$(mode).sdc) $(foreach mode,$(GRADE_MODES),sdc/$(level)_$(mode)_140.sdc))
@@ -453,6 +453,7 @@ GRADE_MODES = func mbist
 # chosen when the makefile is read, before a clean checkout has any.
 handoff: lane-final lane-views top-final top-views
 	$(MAKE) --no-print-directory scan-def
+	$(MAKE) --no-print-directory atpg-views
 	$(MAKE) --no-print-directory handoff-files
 
 # handoff_sdc: level, mode, macro names, hardened block views, grade
@@ -490,6 +491,8 @@ handoff-files:
 	rm -f $(HANDOFF)/sdc/* $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/SHA256SUMS
 	cp $(TOP_FINAL)/tbims.gds $(TOP_FINAL)/tbims.v $(TOP_FINAL)/tbims_physical.v $(TOP_FINAL)/tbims.def $(TOP_VIEWS)/tbims.lef \
 	  $(foreach corner,$(CORNERS_ALL),$(TOP_FINAL)/tbims_$(corner).spef $(TOP_VIEWS)/tbims_$(corner).lib) $(HANDOFF)/
+	cp $(ATPG)/tbims.stil $(HANDOFF)/tbims.stil
+	cp $(ATPG)/coverage.txt $(HANDOFF)/tbims_atpg.txt
 	cp $(LANE_FINAL)/tbims_lane.gds $(LANE_FINAL)/tbims_lane.v $(LANE_FINAL)/tbims_lane_physical.v $(LANE_VIEWS)/tbims_lane.lef \
 	  $(SCAN)/tbims_lane.scandef \
 	  $(foreach corner,$(CORNERS_ALL),$(LANE_FINAL)/tbims_lane_$(corner).spef $(LANE_VIEWS)/tbims_lane_$(corner).lib) \
@@ -501,6 +504,8 @@ handoff-files:
 	rm -f $(HANDOFF)/sdc/*.log
 	@printf 'file\tlevel\tkind\tcorner_or_mode\tdescription\n' > $(HANDOFF)/MANIFEST.tsv
 	@$(call handoff_row,tbims.def,tbims,layout,-,DEF of the final layout)
+	@$(call handoff_row,tbims.stil,tbims,test patterns,capture,STIL of the stuck-at patterns through the 16 chains)
+	@$(call handoff_row,tbims_atpg.txt,tbims,test coverage,capture,stuck-at coverage of the patterns by level and class)
 	@$(foreach level,$(HANDOFF_LEVELS),$(call level_rows,$(level)))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) MANIFEST.tsv > SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
@@ -599,8 +604,8 @@ signoff: lane-final lane-views top-final top-views
 # Every own check runs, each with its log, and the target fails if one did. The checks that depend on the
 # clock run once at each of the layout's clocks; the supply checks read the drop tables of both levels'
 # sign-off runs at that clock.
-OWN_CHECKS = scan-check scan-sim netlist-mbist netlist-xcheck check-topmetal2 check-spares check-regions \
-	check-floorplan-final check-antenna-strict
+OWN_CHECKS = scan-check scan-sim atpg atpg-bad atpg-sim netlist-mbist netlist-xcheck check-topmetal2 check-spares \
+	check-regions check-floorplan-final check-antenna-strict
 GRADE_CHECKS = flat-timing clock-balance check-supply check-grid-current check-fill-timing check-handoff
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:

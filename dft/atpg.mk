@@ -1,0 +1,45 @@
+# stuck-at patterns of the block on its final netlists: coverage, STIL and the patterns' simulation
+
+ATPG = $(BUILD)/atpg
+ATPG_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib
+ATPG_INPUTS = --top $(TOP_NETLIST) --lane $(LANE_NETLIST) --liberty $(ATPG_LIBERTY) --scandef $(HANDOFF)/tbims.scandef \
+	--threads $(THREADS) --quaigh $(abspath $(QUAIGH))
+ATPG_SIM = $(ATPG)/sim
+
+.PHONY: atpg atpg-sim atpg-views atpg-bad
+# Patterns with the functional ports set and strobed, then the coverage of a run in which the chip gives
+# the block's functional ports no access. The STIL is written either way; the target fails under the
+# coverage targets (exit status 2 of the pattern run) or on any other error.
+atpg: scan-def $(QUAIGH)
+	mkdir -p $(ATPG)
+	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) > $(ATPG)/atpg.log 2>&1; status=$$?; \
+	  echo $$status > $(ATPG)/atpg.status; [ $$status = 0 ] || [ $$status = 2 ] || { tail -20 $(ATPG)/atpg.log; false; }
+	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --no-access --out $(ATPG)/no_access --target 0 --level-target 0 \
+	  > $(ATPG)/no_access.log 2>&1 || { tail -20 $(ATPG)/no_access.log; false; }
+	$(PYTHON) dft/stil.py $(ATPG)/patterns.json.gz $(ATPG)/tbims.stil
+	sed -n '/^level/,/^$$/p' $(ATPG)/coverage.txt
+	sed -n '/^level/,/^$$/p' $(ATPG)/no_access/coverage.txt
+	grep -h '^patterns\|^test time\|^ATPG' $(ATPG)/coverage.txt $(ATPG)/atpg.log
+	test "$$(cat $(ATPG)/atpg.status)" = 0
+
+atpg-views: $(ATPG)/tbims.stil
+$(ATPG)/tbims.stil:
+	$(MAKE) --no-print-directory atpg
+
+# The model check must fail on a definition with two flops of one chain swapped.
+atpg-bad: scan-def
+	mkdir -p $(ATPG)/bad_definition
+	$(PYTHON) dft/swap_chain.py $(HANDOFF)/tbims.scandef $(ATPG)/bad_definition/tbims.scandef --chain 3 --bits 10 11
+	! $(PYTHON) dft/atpg.py $(subst $(HANDOFF)/tbims.scandef,$(ATPG)/bad_definition/tbims.scandef,$(ATPG_INPUTS)) \
+	  --out $(ATPG)/bad_definition --check-only > $(ATPG)/bad_definition/atpg.log 2>&1
+	grep 'chain model:' $(ATPG)/bad_definition/atpg.log
+
+# Every pattern through the chains of the final netlists, in 16 slices side by side; then one stuck pin of
+# the top that the patterns detect must make the run fail, and only at patterns that detect it.
+atpg-sim: $(ATPG)/tbims.stil
+	$(PYTHON) dft/sim_slices.py $(ATPG)/patterns.json.gz $(ATPG_SIM) --slices 16
+	$(call atpg_slices,$(ATPG_SIM),$(LANE_NETLIST),$(TOP_NETLIST),$(ATPG_SIM_RUN))
+	$(PYTHON) dft/bad_case.py pick --atpg $(ATPG) --atpg-arguments "$(ATPG_INPUTS)" --netlist $(TOP_NETLIST) \
+	  --out $(ATPG)/bad
+	$(call atpg_must_fail,$(ATPG_SIM),$(LANE_NETLIST),$(ATPG)/bad/tbims.v,$(ATPG)/bad/sim-run)
+	$(PYTHON) dft/bad_case.py check --atpg $(ATPG) --out $(ATPG)/bad --logs $(ATPG)/bad/sim-run
