@@ -12,7 +12,8 @@ ATPG_SIM = $(ATPG)/sim
 # coverage targets (exit status 2 of the pattern run) or on any other error.
 atpg: scan-def $(QUAIGH)
 	mkdir -p $(ATPG)
-	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) > $(ATPG)/atpg.log 2>&1; status=$$?; \
+	/usr/bin/time -v -o $(ATPG)/atpg.time $(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) > $(ATPG)/atpg.log 2>&1; \
+	  status=$$?; \
 	  echo $$status > $(ATPG)/atpg.status; [ $$status = 0 ] || [ $$status = 2 ] || { tail -20 $(ATPG)/atpg.log; false; }
 	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --no-access --out $(ATPG)/no_access --target 0 --level-target 0 \
 	  > $(ATPG)/no_access.log 2>&1 || { tail -20 $(ATPG)/no_access.log; false; }
@@ -20,6 +21,7 @@ atpg: scan-def $(QUAIGH)
 	sed -n '/^level/,/^$$/p' $(ATPG)/coverage.txt
 	sed -n '/^level/,/^$$/p' $(ATPG)/no_access/coverage.txt
 	grep -h '^patterns\|^test time\|^ATPG' $(ATPG)/coverage.txt $(ATPG)/atpg.log
+	grep -h 'Elapsed\|Maximum resident' $(ATPG)/atpg.time
 	test "$$(cat $(ATPG)/atpg.status)" = 0
 
 atpg-views: $(ATPG)/tbims.stil
@@ -38,7 +40,9 @@ atpg-bad: scan-def
 # the top that the patterns detect must make the run fail, and only at patterns that detect it.
 atpg-sim: $(ATPG)/tbims.stil
 	$(PYTHON) dft/sim_slices.py $(ATPG)/patterns.json.gz $(ATPG_SIM) --slices 16
-	$(call atpg_slices,$(ATPG_SIM),$(LANE_NETLIST),$(TOP_NETLIST),$(ATPG_SIM_RUN))
+	start=$$(date +%s); $(call atpg_slices,$(ATPG_SIM),$(LANE_NETLIST),$(TOP_NETLIST),$(ATPG_SIM_RUN)) \
+	  && echo "atpg-sim: $$(( $$(date +%s) - start )) s at $(THREADS) slices at once"
+	sort -t: -k2 -n $(ATPG_SIM_RUN)/time.txt | tail -1
 	$(PYTHON) dft/bad_case.py pick --atpg $(ATPG) --atpg-arguments "$(ATPG_INPUTS)" --netlist $(TOP_NETLIST) \
 	  --out $(ATPG)/bad
 	$(call atpg_must_fail,$(ATPG_SIM),$(LANE_NETLIST),$(ATPG)/bad/tbims.v,$(ATPG)/bad/sim-run)

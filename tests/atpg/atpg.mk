@@ -11,7 +11,7 @@ ATPG_SIM_OPTIONS = $(let THREADS,1,$(SIM4_GATE_LEVEL))
 
 # one slice: pattern folder, log folder; the shell gives the slice, its first pattern and its count
 atpg_slice = log=$(2)/slice_$$1.log; \
-	timeout $(ATPG_SLICE_TIMEOUT) $(SIM4) -f $(2)/files.f --top atpg_pattern_tb --timescale 1ns/1ps $(ATPG_SIM_OPTIONS) \
+	/usr/bin/time -a -o $(2)/time.txt -f "slice $$1: %e s, %M kB" timeout $(ATPG_SLICE_TIMEOUT) $(SIM4) -f $(2)/files.f --top atpg_pattern_tb --timescale 1ns/1ps $(ATPG_SIM_OPTIONS) \
 	  +shift=$(1)/slice_$$1.shift.mem +capture=$(1)/slice_$$1.capture.mem +first=$$2 +count=$$3 > $$log 2>&1; \
 	status=$$?; verdict=$$(grep -h -m1 "ATPG \(PASS\|FAIL\)" $$log || tail -1 $$log); \
 	[ $$status = 124 ] && verdict="stopped after $(ATPG_SLICE_TIMEOUT) s"; \
@@ -20,7 +20,7 @@ atpg_slice = log=$(2)/slice_$$1.log; \
 
 # atpg_slices: pattern folder, lane netlist, top netlist, log folder, slice numbers (none: every slice)
 # Passes only when every slice's run exits 0 and prints ATPG PASS.
-atpg_slices = mkdir -p $(4) && rm -f $(4)/slice_*.log; \
+atpg_slices = mkdir -p $(4) && rm -f $(4)/slice_*.log $(4)/time.txt; \
 	printf '%s\n' $(SCAN_MODELS) $(2) $(3) $(ATPG_BENCH) > $(4)/files.f; \
 	awk -v only="$(5)" 'BEGIN { n = split(only, list, " "); for (i = 1; i <= n; i++) keep[list[i]] = 1 } \
 	  NF == 3 && $$1 ~ /^[0-9]+$$/ && (n == 0 || $$1 in keep)' $(1)/slices.txt > $(4)/slices.txt; \
