@@ -62,7 +62,7 @@ TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef
 
-LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/scan_swap.tcl flow/spares.tcl flow/spare_sites.py flow/rows.tcl flow/tracks.tcl \
+LAYOUT_SCRIPTS = flow/settings.mk flow/floorplan.py flow/keep_observe.tcl flow/scan_swap.tcl flow/spares.tcl flow/spare_sites.py flow/rows.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/release_guides.tcl flow/clock_plan.tcl flow/clock_trunk.tcl flow/clock_taps.tcl \
 	flow/post_global_place.tcl
 

@@ -4,6 +4,11 @@ set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# the mark of flow/keep_observe.tcl ends here, since the twins replace the flops
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match *observe* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 # scan twins (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1 and so on), SCE on scan_en
 # Until the chains are stitched, SCD takes the net of D, so the flop captures the same data in both
 # modes and the placer sees no new connection.

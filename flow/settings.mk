@@ -24,6 +24,7 @@ FLOORPLAN_DIR = $(LAYOUT_BUILD)/$(DESIGN_NAME)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/keep_observe.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/rows.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/tracks.tcl

@@ -1,5 +1,6 @@
 module tbims_bank_sram (
   input  logic        clk,
+  input  logic        test_mode,
 
   input  logic        read_enable,
   input  logic [8:0]  read_address,
@@ -62,5 +63,29 @@ module tbims_bank_sram (
     .B_BIST_DIN  (b_bist_din),
     .B_BIST_BM   (b_bist_bm)
   );
+
+  // Test-mode observation of the macro's functional inputs. The BIST pins are the same nets in both banks
+  // and are left out, so that the lane keeps its outline.
+  localparam int OBSERVED = 52;
+  localparam int OBSERVE_FLOPS = 4;
+
+  logic [OBSERVED-1:0]      observed;
+  logic [OBSERVE_FLOPS-1:0] parity;
+  (* keep *) logic [OBSERVE_FLOPS-1:0] observe;
+
+  assign observed = {read_enable, read_address, write_enable, write_address, write_data};
+
+  always_comb begin
+    parity = '0;
+    for (int index = 0; index < OBSERVED; index++)
+      parity[index % OBSERVE_FLOPS] ^= observed[index];
+  end
+
+  // Held outside test mode, so the functional modes see only the extra load on the macro's input nets.
+  // Only the scan chains read these flops, so synthesis must be told to keep them.
+  always_ff @(posedge clk) begin
+    if (test_mode)
+      observe <= parity;
+  end
 
 endmodule

@@ -278,6 +278,7 @@ module tbims_lane
 
   tbims_bank_sram u_bank0 (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_data     (read_port_data[0]),
@@ -303,6 +304,7 @@ module tbims_lane
 
   tbims_bank_sram u_bank1 (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
     .read_data     (read_port_data[1]),

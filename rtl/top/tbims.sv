@@ -533,6 +533,7 @@ module tbims (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .ro_valid      (ro_valid_q),
     .ro_bin        (ro_bin_q),
     .ro_data       (ro_data_q),

@@ -2,6 +2,7 @@ module tbims_datapath (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic [3:0]        ro_valid,
   input  logic [8:0]        ro_bin,
   input  logic [3:0][39:0]  ro_data,
@@ -220,6 +221,7 @@ module tbims_datapath (
 
     tbims_ws_sram u_sram (
       .clk       (clk),
+      .test_mode (test_mode),
       .men       (men[sram]),
       .wen       (wen[sram]),
       .ren       (ren[sram]),

@@ -1,5 +1,6 @@
 module tbims_ws_sram (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -34,5 +35,29 @@ module tbims_ws_sram (
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({64{1'b1}})
   );
+
+  // Test-mode observation of the inputs that the macro alone would see. The BIST data bit is taken once
+  // because the collar repeats it over the word.
+  localparam int OBSERVED = 90;
+  localparam int OBSERVE_FLOPS = 12;
+
+  logic [OBSERVED-1:0]      observed;
+  logic [OBSERVE_FLOPS-1:0] parity;
+  (* keep *) logic [OBSERVE_FLOPS-1:0] observe;
+
+  assign observed = {men, wen, ren, addr, din, bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_din[0]};
+
+  always_comb begin
+    parity = '0;
+    for (int index = 0; index < OBSERVED; index++)
+      parity[index % OBSERVE_FLOPS] ^= observed[index];
+  end
+
+  // Held outside test mode, so the functional modes see only the extra load on the macro's input nets.
+  // Only the scan chains read these flops, so synthesis must be told to keep them.
+  always_ff @(posedge clk) begin
+    if (test_mode)
+      observe <= parity;
+  end
 
 endmodule
