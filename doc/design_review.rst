@@ -227,3 +227,42 @@ The release run of release 1.3 (run 014) leaves these weaknesses of the speed gr
      - The physical LVS follows no net to the working set's pins at the top, since the deck removes the
        macros and the first two nets of their first bus are one net.
      - ``make check-physical-lvs``
+
+A review of the plan for the stuck-at coverage (the test-mode note, section Observation of the SRAM inputs)
+read it against the requirements and the test-mode note before the change was built, and found these
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The observation flops drove nothing, so synthesis removed them and their XOR trees: both netlists
+       were byte for byte those of release 1.3 and the coverage stayed at run 016's.
+     - serious
+     - The wrappers mark the flops to be kept.
+     - The scan chain definition counts them (8 a lane, 48 at the top); the stuck-at run on the final
+       netlists
+   * - T2
+     - With 9 flops a bank and the BIST pins observed, the lane synthesized to a die of 935,187 um2, over
+       the outline's 935,000 um2.
+     - serious
+     - 4 flops a bank over the 52 functional pins, without the BIST pins (shared by both banks): 933,745
+       um2. The lane is one row taller, so every layout is built again.
+     - Sign-off of both levels at both clocks (die area, timing)
+   * - T3
+     - Synthesis taps some trees ahead of the inverter that drives the macro pin, so those inverters stay
+       seen only through the macro: 576 pin faults in the lanes and 748 at the top on a trial synthesis.
+     - minor
+     - None while the targets hold; the coverage report counts them as ATPG-untestable.
+     - Stuck-at run, class AU by unit
+   * - T4
+     - The expected coverage did not follow from the plan's own figures.
+     - minor
+     - The derivation is stated and the figures are marked as estimates until the stuck-at run gives them.
+     - Stuck-at run on the final netlists

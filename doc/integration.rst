@@ -56,6 +56,14 @@ with ``MANIFEST.tsv`` (each file with its level, kind and corner or mode) and ``
    * - ``tbims.scandef``, ``tbims_lane.scandef``
      - shift, capture
      - Scan chain definitions, described in the test-mode document.
+   * - ``tbims.stil``
+     - shift, capture
+     - Stuck-at patterns through the 16 chains (STIL, IEEE 1450) on the test-mode waveform, written from the
+       final netlists by ``make atpg``.
+   * - ``tbims_atpg.txt``
+     - capture
+     - Their coverage report: faults by level and class, uncollapsed and collapsed, the reasons for each
+       class, the largest groups left, the pattern count and the test time.
 
 The own check ``check-handoff`` holds the collection to its checksums and checks that no SDC sources
 another file, and that each physical netlist holds exactly the placed cells of its level's final DEF that
@@ -454,3 +462,16 @@ free spares, routes only the touched nets again, and signs the result off with t
 outline of the release frozen (the floorplan document, section Metal-only ECO). The hand-off holds the
 release's views. A metal-only fix changes no pin, outline or Liberty arc of a level beyond the paths
 through the changed logic, and the views must then be written again from the changed level.
+
+Test access
+-----------
+
+The stuck-at patterns set the block's functional inputs and strobe its functional outputs in every capture,
+as the test-mode document describes, so their coverage holds only where the chip gives the tester those
+pins while the block is in test mode: the event inputs, ``out_ready``, the register port, ``tms`` and
+``tdi``, and ``out_data``, ``out_valid``, ``gate_out``, ``reg_rdata``, ``reg_ack`` and ``tdo``. A chip
+that gives them no access, with its neighbours' scan chains, pads or test muxes, must hold the inputs at 0
+and leave the outputs unstrobed. The coverage for that case is in the coverage report of the run made
+without port access (``build/atpg/no_access``) and in the README. Both cases need ``scan_in``,
+``scan_out``, ``scan_en``, ``test_mode``, ``trst_n``, ``rst_n``, ``reg_rst_n``, ``clk`` and ``reg_clk``
+from the tester, and ``tck`` held low.

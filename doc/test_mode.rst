@@ -125,11 +125,13 @@ Resets in test mode
 -------------------
 
 With ``test_mode`` high every asynchronous reset is taken from its pin directly, around its synchronizer.
-Asserting ``rst_n`` clears at once every register of the ``clk`` domain, in the top and in the lanes,
-``reg_rst_n`` clears the register-port front end, and ``trst_n`` the TAP. The lockup latches and the port
-flops are not reset. SRAM contents are not changed. A reset pulse before the first load gives a known
-state. ``rst_n`` and ``reg_rst_n`` must stay high while a pattern is shifted and captured, or the chains
-lose their contents.
+Asserting ``rst_n`` clears at once every register of the ``clk`` domain that has a reset, in the top and
+in the lanes, ``reg_rst_n`` clears the register-port front end, and ``trst_n`` the TAP. The datapath
+registers that have no reset (their reset pin is tied high), the SRAM observation flops, the lockup latches
+and the port flops keep their values. SRAM contents are not changed. A reset pulse before the first load
+gives a known state in the registers that have a reset. ``rst_n`` and ``reg_rst_n`` must stay high while a
+pattern is shifted and during a capture pulse, or the chains lose their contents. The reset patterns
+(section Stuck-at patterns) pulse them low between load and unload, with the clocks stopped.
 
 Shift and capture timing
 ------------------------
@@ -393,15 +395,150 @@ use the kit's SRAM models with a stuck-at fault injected where a run names one.
      - As ``lane2_bank1``, expecting no fail bit
      - Fails, as required
 
+Stuck-at patterns
+-----------------
+
+``make atpg`` writes stuck-at patterns for the 16 chains from the final netlists of the top and the lane,
+with the lane's netlist placed four times, and reports their fault coverage. ``make atpg-sim`` then
+simulates every pattern on the same netlists. The patterns are handed over as STIL (``tbims.stil``) with
+the coverage report (``tbims_atpg.txt``). The program ``dft/atpg.py`` builds the test model and grades
+patterns with the project's own fault simulator (``dft/faultsim.c``). Patterns for the faults that random
+patterns leave come from quaigh, run on the fan-in cones of those faults (see ``tools/README.rst``).
+
+Test model
+~~~~~~~~~~
+
+The model is the block as the tester sees it in one capture, with ``scan_en`` low, ``test_mode`` high and
+``trst_n`` low. Each cell takes its function from the kit's Liberty.
+
+- Every flop of the chains, the port flops included, is a pseudo input (the value loaded) and a pseudo
+  output (the value captured). A flop whose clock gate is closed keeps its value. The gate opens on its
+  enable or its test input, as the kit's gate cell latches them while the clock is low.
+- A lockup latch is transparent. It only passes a flop's value to the next scan input, which capture does
+  not select.
+- The macros' outputs are unknown in capture. The 768 flops at the macro outputs are loaded but never
+  compared, the macros' inputs are not observed, and no fault counts as detected through a macro.
+- The functional inputs are set by the pattern and the functional outputs are strobed before the capture
+  pulse. ``scan_in`` carries the last bit of the load, the value of each chain's first flop.
+- The TAP's flops are held in reset by ``trst_n``, and the spare cells' flops drive nothing.
+- A reset pattern pulses ``rst_n`` and ``reg_rst_n`` low with the clocks stopped, so that the flops that
+  take a reset are seen to clear. Its outputs are not strobed.
+- The chain test shifts a load that alternates along each chain, then a random load that unloads the
+  first. It is simulated cycle by cycle in shift mode from an all-0 and an all-1 start, for the faults that
+  only shifting can show.
+
+The fault universe is stuck-at 0 and 1 at every pin of every cell of the final netlists: 511,082 pin faults
+(the lanes 394,616, the top 116,466), 368,451 after collapsing equivalent faults (a net with a single reader,
+and the controlling value of a gate). Faults are classed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - DT
+     - Detected by a capture or reset pattern, by simulation of the pattern on the model
+   * - DC
+     - Detected by the chain test: simulated in shift mode, or a clock pin or clock buffer below which a
+       chain flop stops shifting, or a lockup latch held closed
+   * - UT
+     - Untestable: stuck at the value that a tie cell gives the pin
+   * - UU
+     - Untestable: unused (a spare cell, an unconnected pin, logic that reaches no observed point)
+   * - UB
+     - Untestable: blocked or held by a constant of the test mode (``test_mode``, ``scan_en``,
+       ``trst_n``), such as the TAP held in reset and the functional side of the reset bypass muxes
+   * - UR
+     - Untestable: proven redundant, where quaigh ran to its end on the fan-in cone of every observed point
+       that the fault can reach and no pattern of its own detects the fault
+   * - AU
+     - ATPG-untestable: seen only through a macro, a lockup latch held open (no logic effect), or the clock
+       of a macro alone
+   * - ND
+     - Not detected
+
+Test coverage is (DT + DC) / (all - UT - UU - UB - UR), with the ATPG-untestable faults in the denominator.
+Fault coverage is (DT + DC) / all.
+
+Observation of the SRAM inputs
+------------------------------
+
+The stuck-at coverage of the release 1.3 netlists (run 016) was 96.4% of the testable pin faults of the
+whole block, 97.2% in the lanes and 93.3% at the top, against the targets of 98%, 97% and 97%. The faults
+that held it down were ATPG-untestable: 17,473 pin faults, of which 10,950 collapsed faults are seen only at
+the inputs of the SRAMs, which no pattern observes. Their cones are the address and data logic of the banks
+(write data and addresses from the accumulator, read addresses from the sequencer) and of the working-set
+SRAMs (the arbiter's address and data muxes), and the BIST address and strobes.
+
+.. list-table:: ATPG-untestable pin faults seen only at SRAM inputs, by the pins that they reach (run 016)
+   :header-rows: 1
+
+   * - Pins reached
+     - Lanes (four)
+     - Top
+   * - ``A_DIN``, ``B_DIN`` (functional data)
+     - 3,104
+     - 3,648
+   * - ``A_ADDR``, ``B_ADDR`` (functional address)
+     - 2,952
+     - 1,058
+   * - functional strobes, or several of the above
+     - 544
+     - 136
+   * - ``*_BIST_ADDR``, ``*_BIST_DIN``, BIST strobes
+     - 1,344
+     - 600
+   * - ``*_BM``, ``*_BIST_BM`` (tie cells)
+     - 1,024
+     - 512
+   * - D pin of a flop at a macro output
+     - 1,024
+     - 512
+
+Each SRAM wrapper therefore observes its macro's driven inputs in test mode. The bank wrapper XORs the
+52 functional inputs of its macro (both strobes, both addresses and the 32 write data bits) into 4
+observation flops, input k into flop k mod 4, so that adjacent bits of a bus fall into different flops.
+The working-set wrapper XORs 90 inputs (strobes, address, 64 data bits, and the BIST enable, strobes,
+address and one data bit) into 12 flops. The collar repeats one BIST data bit over the word, so that bit
+is taken once: an XOR of a net with itself would remove it. The banks' BIST pins are left out: they are
+the same nets in both banks and at both ports, and with them the lane outgrew its outline (below).
+
+The flops load only while ``test_mode`` is high and hold otherwise, so the functional modes see only the
+extra load on the macro's input nets. They are clocked by ``clk`` beside the macro, have no reset, and drive
+nothing but the scan chain, which the flow stitches them into like any other flop. Synthesis removes
+registers that nothing reads, so the wrappers mark them to be kept. ``test_mode`` is held at 0 by case
+analysis in the functional and MBIST constraints, so the XOR trees are timed only in the scan modes, at
+40 ns. The design adds 8 flops to each lane (32 in all) and 12 to each working-set SRAM (48 at the top).
+
+Nothing is placed on a macro's output path, whose reads bind both levels at 7.143 ns. The D pins of the
+768 flops at the macro outputs (1,536 pin faults), the tie cells at the constant macro pins, the banks'
+BIST pins and the clock buffers that drive only macros stay ATPG-untestable. Synthesis may also tap a tree
+ahead of the last inverter or buffer into a macro pin, which then stays seen only through the macro.
+
+Before the change was built, a review of this plan found the faults below, now settled as stated.
+
+- The first draft's flops drove nothing and synthesis removed them with their trees: the wrappers now
+  keep them.
+- With the banks' BIST pins and 9 flops a bank, the lane synthesized to 169,755 um2 of cells and a die of
+  935,187 um2, over its outline of 935,000 um2. With 4 flops a bank and no BIST pins it is 168,814 um2 and
+  933,745 um2 (932.16 x 1,001.70 um, one row taller than release 1.3).
+- Of the functional pins, 576 pin faults in the lanes and 748 at the top were found behind an inverter that
+  synthesis put after the tree's tap, so they stay seen only through a macro.
+- The expected coverage is an estimate from the run 016 classes: the run 016 detected faults plus those of
+  the observed pins' rows above, less the faults behind such inverters, over the same testable faults. For
+  the observed rows this gives about 98.6% for the whole block, 98.8% in the lanes and 97.8% at the top,
+  before the new cells' own faults are counted. The stuck-at run on the final netlists gives the figures.
+
 Not provided
 ------------
 
-This release gives the chains, their definition and the simulations above, but no test patterns:
+This release gives the chains, their definition, stuck-at patterns with their coverage and the simulations
+above. It does not give the following:
 
-- No ATPG patterns and no stuck-at or transition fault coverage figure. The flow has no ATPG step, and
-  the scan shift simulation shows only that every chain shifts.
+- No transition or path-delay fault patterns and no coverage figure for them. The patterns cover stuck-at
+  faults only.
 - No at-speed test. Capture runs at the 40 ns shift period, and no launch-on-capture or
-  launch-on-shift timing is signed off at 115 MHz.
+  launch-on-shift timing is signed off at 115 or 140 MHz.
 - No boundary scan. The TAP holds IDCODE, BYPASS and the two MBIST instructions only, without a
   boundary register, SAMPLE/PRELOAD or EXTEST, and no BSDL file is written. These belong to the chip's
   TAP.
