@@ -500,7 +500,13 @@ derived for the 140 MHz speed grade in section Speed grade at 140 MHz below. Rel
 0.4 ns at both levels.
 
 After detailed routing ``flow/clock_balance.tcl`` measures the balance as built with the extraction of
-each corner, and then trims it at the slow corner: a lane more than 0.03 ns ahead of the top's registers
+each corner, and then trims it at the slow corner. The top's taps come first: a tap whose registers are more
+than 0.06 ns (``TAP_BALANCE_TOLERANCE``) ahead of the top's mean gets up to two delay cells ahead of it,
+each the one (``sg13g2_buf_2`` to ``sg13g2_dlygate4sd3_1``) whose delay comes nearest its lag, and a tap
+more than 0.06 ns behind is made one size stronger while that brings it nearer. Release 1.4's layout,
+one row taller in each lane, came out of routing with tap ``north_1`` 0.18 ns and ``north_0`` 0.09 ns
+ahead of the mean, for a skew of 0.405 ns over the top's registers and latches, while the global route at
+the tree had put them within 0.06 ns; the tap trim was added for it. Then a lane more than 0.03 ns ahead of the top's registers
 gets an ``sg13g2_buf_2`` at its clock pin, kept only if it brings the lane nearer, and a lane more than
 0.03 ns behind them loses the delay cell ahead of its driver where that brings it nearer. A lane still
 outside 0.03 ns then has its driver (``sg13g2_buf_4`` to ``sg13g2_buf_16``) and the delay cell ahead of it

@@ -55,6 +55,99 @@ global_route -start_incremental
 set touched {}
 set resized {}
 
+# The top's taps are balanced at the tree from a global route too, and the routed wires can leave a tap's
+# registers early or late by more than TAP_BALANCE_TOLERANCE against the top's mean. An early tap gets up to
+# two delay cells ahead of it, each the one whose delay at the tree comes nearest its lag if that brings it
+# nearer, and a late one is made stronger while that helps. The top's mean is then taken again for the lanes.
+proc clock_sinks {net} {
+  set pins {}
+  set work [list $net]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {buf|inv|lgcp|dlygate} $master] && ![string match *df* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
+        }
+        continue
+      }
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc tap_offset {pins top} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / [llength $pins] - $top}
+}
+
+set tap_tolerance $::env(TAP_BALANCE_TOLERANCE)
+set tap_delays {sg13g2_buf_2 0.15 sg13g2_dlygate4sd1_1 0.28 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd3_1 0.66}
+set tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach tap [$block getInsts] {
+  set name [$tap getName]
+  if {![string match clk_tap_* $name] || $name eq "clk_tap_sram"} continue
+  set pins [clock_sinks [[$tap findITerm X] getNet]]
+  if {![llength $pins]} continue
+  set offset [tap_offset $pins $top]
+  puts [format "clock balance: %s %d pins %+.3f ns from the top's registers as built" $name [llength $pins] $offset]
+  for {set added 0} {$offset < -$tap_tolerance && $added < 2} {incr added} {
+    set choice ""
+    set nearest [expr {abs($offset)}]
+    dict for {cell delay} $tap_delays {
+      if {abs($offset + $delay) < $nearest} {
+        set choice $cell
+        set nearest [expr {abs($offset + $delay)}]
+      }
+    }
+    if {$choice ne ""} {
+      set feed [[$tap findITerm A] getNet]
+      $tap setDoNotTouch 0
+      $feed setDoNotTouch 0
+      lassign [$tap getLocation] x y
+      set cell [insert_buffer -buffer_cell $choice -load_pins [list $name/A] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]] \
+        -buffer_name ${name}_trim$added -net_name ${name}_trimmed$added]
+      set cell [$block findInst [get_name $cell]]
+      $cell setDoNotTouch 1
+      $tap setDoNotTouch 1
+      $feed setDoNotTouch 1
+      lappend touched [$feed getName] [[[$cell findITerm X] getNet] getName]
+      set offset [tap_offset $pins $top]
+      puts [format "clock balance: %s gets %s, registers %+.3f ns from the top's" $name $choice $offset]
+    }
+    if {$choice eq ""} break
+  }
+  while {$offset > $tap_tolerance} {
+    set master [[$tap getMaster] getName]
+    set index [lsearch $tap_sizes $master]
+    if {$index < 0 || $index == [llength $tap_sizes] - 1} break
+    $tap setDoNotTouch 0
+    $tap swapMaster [[ord::get_db] findMaster [lindex $tap_sizes [expr {$index + 1}]]]
+    set now [tap_offset $pins $top]
+    if {abs($now) >= abs($offset)} {
+      $tap swapMaster [[ord::get_db] findMaster $master]
+      $tap setDoNotTouch 1
+      break
+    }
+    $tap setDoNotTouch 1
+    $tap setPlacementStatus PLACED
+    lappend resized [list $tap PLACED]
+    lappend touched [[[$tap findITerm A] getNet] getName] [[[$tap findITerm X] getNet] getName]
+    set offset $now
+    puts [format "clock balance: %s now %s, registers %+.3f ns from the top's" $name [[$tap getMaster] getName] $offset]
+  }
+}
+set top [mean_latency clk]
+puts [format "clock balance: top registers %.3f ns after the taps' trim" $top]
+
 # the lanes are listed first, since the trim may take out a delay cell
 set lanes {}
 foreach inst [$block getInsts] {

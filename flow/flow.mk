@@ -84,6 +84,7 @@ ROUTING_LAYERS = $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) = \(.*\)/
 # mean latency behind the lane's clock pin is measured on the routed lane. A lane more than this early or
 # late is trimmed.
 CLOCK_BALANCE_TOLERANCE = 0.03
+TAP_BALANCE_TOLERANCE = 0.06
 lane_latency = lane_latency=$$(DATABASE=$(LANE_RESULTS)/6_final.odb CORNER=$(1) SDC=constraints/tbims_lane/func.sdc \
 	  LIBS="$(call corner_libs,$(1),$(LANE_SRAM))" PLATFORM_DIR=$(PLATFORM_DIR) $(call corner_parasitics,$(1)) \
 	  $(layout_run) flow/clock_latency.tcl | sed -n 's/^clock latency //p') && test -n "$$lane_latency"
@@ -95,6 +96,7 @@ clock_balance = $(call lane_latency,fast) && \
 	  $(call corner_parasitics,fast) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance_fast.log 2>&1 && \
 	$(call lane_latency,slow) && \
 	DATABASE=$(1)/5_2_route.odb LANE_LATENCY=$$lane_latency CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
+	  TAP_BALANCE_TOLERANCE=$(TAP_BALANCE_TOLERANCE) \
 	  SDC=constraints/tbims/func.sdc LIBS="$(call corner_libs,slow,$(2)) $(3)_slow.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance.log 2>&1 && \
 	grep -h '^clock balance' $(1)/5_2_clock_balance_fast.log $(1)/5_2_clock_balance.log
