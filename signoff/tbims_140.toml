@@ -136,5 +136,5 @@ reason = "addresses are decoded on bits 15:2 and no writable register field is w
 # the six supply taps of each rail, where flow/supply_taps.tcl puts them: the middle of each sixth of the
 # strip, on the rail's TopMetal2 strap nearest its middle
 [power]
-sources.VDD = [["TopMetal2", 490.44, 619.56], ["TopMetal2", 1471.32, 619.56], ["TopMetal2", 2452.2, 619.56], ["TopMetal2", 3433.08, 619.56], ["TopMetal2", 4413.96, 619.56], ["TopMetal2", 5394.84, 619.56]]
-sources.VSS = [["TopMetal2", 490.44, 595.56], ["TopMetal2", 1471.32, 595.56], ["TopMetal2", 2452.2, 595.56], ["TopMetal2", 3433.08, 595.56], ["TopMetal2", 4413.96, 595.56], ["TopMetal2", 5394.84, 595.56]]
+sources.VDD = [["TopMetal2", 491.08, 619.56], ["TopMetal2", 1473.24, 619.56], ["TopMetal2", 2455.4, 619.56], ["TopMetal2", 3437.56, 619.56], ["TopMetal2", 4419.72, 619.56], ["TopMetal2", 5401.88, 619.56]]
+sources.VSS = [["TopMetal2", 491.08, 595.56], ["TopMetal2", 1473.24, 595.56], ["TopMetal2", 2455.4, 595.56], ["TopMetal2", 3437.56, 595.56], ["TopMetal2", 4419.72, 595.56], ["TopMetal2", 5401.88, 595.56]]
