@@ -5,18 +5,22 @@ ATPG_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib
 ATPG_INPUTS = --top $(TOP_NETLIST) --lane $(LANE_NETLIST) --liberty $(ATPG_LIBERTY) --scandef $(HANDOFF)/tbims.scandef \
 	--threads $(THREADS) --quaigh $(abspath $(QUAIGH))
 ATPG_SIM = $(ATPG)/sim
+# the run without port access goes beside the main one, on a share of the threads
+ATPG_NO_ACCESS_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: atpg atpg-sim atpg-views atpg-bad
 # Patterns with the functional ports set and strobed, then the coverage of a run in which the chip gives
 # the block's functional ports no access. The STIL is written either way; the target fails under the
 # coverage targets (exit status 2 of the pattern run) or on any other error.
 atpg: scan-def $(QUAIGH)
-	mkdir -p $(ATPG)
+	mkdir -p $(ATPG)/no_access
+	( $(PYTHON) dft/atpg.py $(subst --threads $(THREADS),--threads $(ATPG_NO_ACCESS_THREADS),$(ATPG_INPUTS)) \
+	  --no-access --out $(ATPG)/no_access --target 0 --level-target 0 > $(ATPG)/no_access.log 2>&1; \
+	  echo $$? > $(ATPG)/no_access.status ) & \
 	/usr/bin/time -v -o $(ATPG)/atpg.time $(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) > $(ATPG)/atpg.log 2>&1; \
-	  status=$$?; \
-	  echo $$status > $(ATPG)/atpg.status; [ $$status = 0 ] || [ $$status = 2 ] || { tail -20 $(ATPG)/atpg.log; false; }
-	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --no-access --out $(ATPG)/no_access --target 0 --level-target 0 \
-	  > $(ATPG)/no_access.log 2>&1 || { tail -20 $(ATPG)/no_access.log; false; }
+	  status=$$?; wait; echo $$status > $(ATPG)/atpg.status; \
+	[ $$status = 0 ] || [ $$status = 2 ] || { tail -20 $(ATPG)/atpg.log; false; }
+	test "$$(cat $(ATPG)/no_access.status)" = 0 || { tail -20 $(ATPG)/no_access.log; false; }
 	$(PYTHON) dft/stil.py $(ATPG)/patterns.json.gz $(ATPG)/tbims.stil
 	sed -n '/^level/,/^$$/p' $(ATPG)/coverage.txt
 	sed -n '/^level/,/^$$/p' $(ATPG)/no_access/coverage.txt

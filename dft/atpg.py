@@ -367,12 +367,18 @@ def chain_test(run, status, targets):
         result = run.engine.evaluate(values)
         seen.append([int(result[node]) & 1 for node in run.scan_out])
         state = result[run.nexts]
+        if cycle == run.shift_length - 1:
+            loaded = (state & np.uint64(1)).astype(np.uint8)
+            misplaced = int((loaded != holds[0]).sum())
+            if misplaced:
+                raise SystemExit('chain model: %d flops hold another bit than the chain definition loads there'
+                                 % misplaced)
     expected, compare = run.unload_bits(holds[0], np.ones(len(run.holds), dtype=np.uint8))
     observed = np.array(seen[run.shift_length:], dtype=np.uint8)
     wrong = int(((observed != expected) & (compare == 1)).sum())
     if wrong:
         raise SystemExit('chain model: %d unload bits of the chain test differ from the scan chain definition' % wrong)
-    log('chain test: good machine unloads as the chain definition says (%d bits)' % int(compare.sum()))
+    log('chain test: good machine loads and unloads as the chain definition says (%d bits)' % int(compare.sum()))
     if targets is None:
         return 0
     sites = [(run.universe.faults[index]['site'][0], run.universe.faults[index]['site'][1],
@@ -772,6 +778,7 @@ def main():
     chain_only = [index for index in chain_targets if index not in found]
     detected_in_chain = chain_test(run, status, chain_only)
     log('chain test: %d of %d detected' % (detected_in_chain, len(chain_only)))
+    generated = len(run.patterns)
     for number in range(4):
         before = len(run.patterns)
         pattern_of, missed = compact(run, set(found), reverse=number % 2 == 0)
@@ -779,7 +786,7 @@ def main():
             raise SystemExit('compaction lost %d faults' % len(missed))
         if len(run.patterns) == before:
             break
-    log('compaction: %d patterns kept' % len(run.patterns))
+    log('compaction: %d patterns kept of %d' % (len(run.patterns), generated))
     final = {}
     for index, (klass, why) in status.items():
         if index in pattern_of:
@@ -799,9 +806,9 @@ def main():
     write_faults(run, final, pattern_of, os.path.join(arguments.out, 'faults.tsv.gz'))
     count = len(run.patterns)
     cycles = count * (run.shift_length + 3) + run.shift_length
-    extra = ['patterns: %d (%d chain test, %d capture, %d reset), kept by reverse-order fault simulation' % (
+    extra = ['patterns: %d (%d chain test, %d capture, %d reset), kept of %d by reverse-order fault simulation' % (
         count, sum(p['kind'] == CHAIN_TEST for p in run.patterns), sum(p['kind'] == CAPTURE for p in run.patterns),
-        sum(p['kind'] == RESET for p in run.patterns)),
+        sum(p['kind'] == RESET for p in run.patterns), generated),
         'test time at 25 MHz: %d cycles, %.3f ms' % (cycles, cycles * 40e-6),
         'quaigh jobs: %d, ended %d, timed out %d' % (
             len(quaigh_jobs), sum(job[2] == 0 for job in quaigh_jobs), sum(job[2] == 'timeout' for job in quaigh_jobs)),

@@ -72,6 +72,8 @@ def main():
         index.append('%d %d %d' % (slice_number, part[0], len(part)))
         if part != list(range(part[0], part[0] + len(part))):
             raise SystemExit('a slice must hold consecutive patterns')
+    with open(os.path.join(arguments.out, 'shifts.txt'), 'w') as handle:
+        handle.write('%d\n' % document['shift_length'])
     with open(os.path.join(arguments.out, 'slices.txt'), 'w') as handle:
         handle.write('\n'.join(index) + '\n')
     print('%s: %d patterns in %d slices' % (arguments.out, count, len(index)))

@@ -12,7 +12,7 @@ ATPG_SIM_OPTIONS = $(let THREADS,1,$(SIM4_GATE_LEVEL))
 # one slice: pattern folder, log folder; the shell gives the slice, its first pattern and its count
 atpg_slice = log=$(2)/slice_$$1.log; \
 	/usr/bin/time -a -o $(2)/time.txt -f "slice $$1: %e s, %M kB" timeout $(ATPG_SLICE_TIMEOUT) $(SIM4) -f $(2)/files.f --top atpg_pattern_tb --timescale 1ns/1ps $(ATPG_SIM_OPTIONS) \
-	  +shift=$(1)/slice_$$1.shift.mem +capture=$(1)/slice_$$1.capture.mem +first=$$2 +count=$$3 > $$log 2>&1; \
+	  +shift=$(1)/slice_$$1.shift.mem +capture=$(1)/slice_$$1.capture.mem +first=$$2 +count=$$3 +shifts=$$(cat $(1)/shifts.txt) > $$log 2>&1; \
 	status=$$?; verdict=$$(grep -h -m1 "ATPG \(PASS\|FAIL\)" $$log || tail -1 $$log); \
 	[ $$status = 124 ] && verdict="stopped after $(ATPG_SLICE_TIMEOUT) s"; \
 	printf "slice %-4s patterns %6s to %-6s %s\n" $$1 $$2 $$(($$2 + $$3 - 1)) "$$verdict"; \

@@ -1,8 +1,7 @@
 module atpg_pattern_tb;
 
   localparam int CHAINS = 16;
-  localparam int SHIFTS = 485;
-  localparam int PATTERN_PERIODS = SHIFTS + 3;
+  int shifts;
   localparam int INPUTS = 153;
   localparam int OUTPUTS = 100;
   localparam int REPORTED = 50;
@@ -101,7 +100,7 @@ module atpg_pattern_tb;
   // load and unload, one line a cycle
   task automatic shift(int base, int checked_pattern, bit check);
     logic [47:0] line;
-    for (int cycle = 0; cycle < SHIFTS; cycle++) begin
+    for (int cycle = 0; cycle < shifts; cycle++) begin
       line = shift_lines[base + cycle];
       #(PERIOD / 2.0);
       scan_in = line[47:32];
@@ -173,10 +172,11 @@ module atpg_pattern_tb;
     if (!$value$plusargs("capture=%s", capture_file)) $fatal(1, "no +capture=FILE");
     if (!$value$plusargs("first=%d", first)) $fatal(1, "no +first=INDEX");
     if (!$value$plusargs("count=%d", count)) $fatal(1, "no +count=PATTERNS");
+    if (!$value$plusargs("shifts=%d", shifts)) $fatal(1, "no +shifts=CYCLES");
     if (count < 1) $fatal(1, "+count=%0d: a slice holds at least one pattern", count);
 
     // One line more than expected is read and must stay unknown, so that a longer file is caught too.
-    lines = (count + 1) * SHIFTS;
+    lines = (count + 1) * shifts;
     shift_lines = new[lines + 1];
     capture_lines = new[count + 1];
     $readmemb(shift_file, shift_lines);
@@ -204,14 +204,14 @@ module atpg_pattern_tb;
     $display("ATPG slice: patterns %0d to %0d, %s, %s", first, first + count - 1, shift_file, capture_file);
 
     // Nothing was captured ahead of the first load in this run, so its unload is not compared.
-    for (int cycle = 0; cycle < SHIFTS; cycle++) skipped += $countones(shift_lines[cycle][15:0]);
+    for (int cycle = 0; cycle < shifts; cycle++) skipped += $countones(shift_lines[cycle][15:0]);
     if (skipped > 0) $display("note: %0d compare bits of the first load are left out", skipped);
     for (int pattern = 0; pattern < count; pattern++) begin
       pattern_now = first + pattern;
-      shift(pattern * SHIFTS, first + pattern - 1, pattern > 0);
+      shift(pattern * shifts, first + pattern - 1, pattern > 0);
       capture(first + pattern, capture_lines[pattern]);
     end
-    shift(count * SHIFTS, first + count - 1, 1'b1);
+    shift(count * shifts, first + count - 1, 1'b1);
 
     if (mismatches == 0) begin
       $display("ATPG PASS: %0d patterns, %0d bits compared", count, compared);
@@ -223,8 +223,8 @@ module atpg_pattern_tb;
 
   // watchdog: the slice has a fixed length, so any overrun is a fault of the bench or the simulator
   initial begin
-    wait (count > 0);
-    #((count * PATTERN_PERIODS + SHIFTS + 2) * PERIOD);
+    wait (count > 0 && shifts > 0);
+    #((count * (shifts + 3) + shifts + 2) * PERIOD);
     $fatal(1, "ATPG FAIL: watchdog at %t, last pattern applied %0d", $time, pattern_now);
   end
 
