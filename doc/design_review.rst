@@ -266,3 +266,34 @@ faults.
      - minor
      - The derivation is stated and the figures are marked as estimates until the stuck-at run gives them.
      - Stuck-at run on the final netlists
+
+The stuck-at work of release 1.4 (runs 016 and 017) leaves these weaknesses, with no fault shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Weakness
+     - Where it shows
+   * - W5
+     - The top's test coverage clears its 97% by about 20 pin faults (97.02%), and without port access it is
+       96.98%. A change that adds logic seen only through a macro at the top can take it under.
+     - ``make atpg``, the coverage report by level
+   * - W6
+     - 838 collapsed faults are classed proven redundant on quaigh's word: its run on the fan-in cone of
+       every observed point that they reach ended without a pattern for them. No second prover checks them.
+     - The coverage report, class UR
+   * - W7
+     - Stuck clock pins and clock buffers are counted detected by the chain test from the tree's structure
+       (a chain flop below stops shifting), not by simulation; the chain test's other faults are simulated
+       from all-0 and all-1 start states only.
+     - The coverage report, class DC
+   * - W8
+     - Inverters and buffers that synthesis or placement put between a tree's tap and a macro pin stay seen
+       only through the macro (T3), and the banks' BIST pins are not observed.
+     - The coverage report, class AU by unit
+   * - W9
+     - The routed tap trim picks its delay cell by the delay measured right after inserting it, before the
+       new nets are routed; only ``clock-balance`` on the routed result checks where it lands.
+     - Own check ``clock-balance``

@@ -63,7 +63,8 @@ Scan chains
 
 Chain 4i + j runs from ``scan_in[4i+j]`` through its share of the top's registers, through segment j of
 lane i (``u_lane0`` to ``u_lane3``, west to east) and through a flop beside its ``scan_out`` pin. The
-top holds 2,638 scan flops, cut into 16 shares of 164 or 165. The shares are cut from the flops taken
+top holds 2,686 scan flops, the 48 observation flops of the working-set SRAMs among them, cut into 16
+shares of 167 or 168. The shares are cut from the flops taken
 clock branch by clock branch, the branches from west to east by their mean place and the flops from west
 to east within a branch, and handed to the chains from west to east by their mean place, so each chain's
 share lies near the way to its lane. The core clock's branches are its taps, one for each stretch of the
@@ -71,8 +72,8 @@ strip (the floorplan document, section Clock trees), and its clock gates. Within
 ordered by branch, the core clock's branches first and largest first, then the register port's, and
 within a branch each flop is followed by the nearest flop not yet taken, starting from the ``scan_in``
 pin. A chain therefore never begins on the register port's flops, whose input would be a
-crossing from the core clock in the functional modes. The lane, hardened once, holds 1,274 scan flops
-in four segments of 318 or 319, ordered the same way from its ``scan_in`` pins. The chains are stitched
+crossing from the core clock in the functional modes. The lane, hardened once, holds 1,284 scan flops,
+its 8 observation flops among them, in four segments of 321, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 
 The chains of the final layouts, as the scan chain definition of the release run gives them:
@@ -80,25 +81,25 @@ The chains of the final layouts, as the scan chain definition of the release run
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 Chain  Input            Output            Lane  Segment  Top flops  Lane flops  Length  Lockup latches
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
-0      ``scan_in[0]``   ``scan_out[0]``   0     0        166        319         485     3
-1      ``scan_in[1]``   ``scan_out[1]``   0     1        166        319         485     4
-2      ``scan_in[2]``   ``scan_out[2]``   0     2        166        318         484     5
-3      ``scan_in[3]``   ``scan_out[3]``   0     3        166        318         484     5
-4      ``scan_in[4]``   ``scan_out[4]``   1     0        166        319         485     2
-5      ``scan_in[5]``   ``scan_out[5]``   1     1        166        319         485     2
-6      ``scan_in[6]``   ``scan_out[6]``   1     2        166        318         484     3
-7      ``scan_in[7]``   ``scan_out[7]``   1     3        166        318         484     2
-8      ``scan_in[8]``   ``scan_out[8]``   2     0        166        319         485     2
-9      ``scan_in[9]``   ``scan_out[9]``   2     1        166        319         485     2
-10     ``scan_in[10]``  ``scan_out[10]``  2     2        166        318         484     5
-11     ``scan_in[11]``  ``scan_out[11]``  2     3        166        318         484     3
-12     ``scan_in[12]``  ``scan_out[12]``  3     0        166        319         485     3
-13     ``scan_in[13]``  ``scan_out[13]``  3     1        166        319         485     4
-14     ``scan_in[14]``  ``scan_out[14]``  3     2        165        318         483     5
-15     ``scan_in[15]``  ``scan_out[15]``  3     3        165        318         483     4
+0      ``scan_in[0]``   ``scan_out[0]``   0     0        169        321         490     3
+1      ``scan_in[1]``   ``scan_out[1]``   0     1        169        321         490     4
+2      ``scan_in[2]``   ``scan_out[2]``   0     2        169        321         490     5
+3      ``scan_in[3]``   ``scan_out[3]``   0     3        169        321         490     5
+4      ``scan_in[4]``   ``scan_out[4]``   1     0        169        321         490     4
+5      ``scan_in[5]``   ``scan_out[5]``   1     1        169        321         490     2
+6      ``scan_in[6]``   ``scan_out[6]``   1     2        169        321         490     3
+7      ``scan_in[7]``   ``scan_out[7]``   1     3        169        321         490     2
+8      ``scan_in[8]``   ``scan_out[8]``   2     0        169        321         490     2
+9      ``scan_in[9]``   ``scan_out[9]``   2     1        169        321         490     2
+10     ``scan_in[10]``  ``scan_out[10]``  2     2        169        321         490     3
+11     ``scan_in[11]``  ``scan_out[11]``  2     3        169        321         490     3
+12     ``scan_in[12]``  ``scan_out[12]``  3     0        169        321         490     2
+13     ``scan_in[13]``  ``scan_out[13]``  3     1        169        321         490     5
+14     ``scan_in[14]``  ``scan_out[14]``  3     2        168        321         489     5
+15     ``scan_in[15]``  ``scan_out[15]``  3     3        168        321         489     4
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 
-The top flops include the flop at the ``scan_out`` pin. The lengths lie between 483 and 485 flops, 0.4%
+The top flops include the flop at the ``scan_out`` pin. The lengths lie between 489 and 490 flops, 0.2%
 apart, against the 3% allowed. The scan chain definition lists every chain in full and is the reference
 for the current layout.
 
@@ -166,7 +167,7 @@ A pattern runs as follows, the unload of each pattern overlapping the load of th
    * - Step
      - ``scan_en``
      - Clock periods
-   * - Load the pattern and unload the previous response, 485 shift edges (the longest chain)
+   * - Load the pattern and unload the previous response, 490 shift edges (the longest chain)
      - 1
      - 485
    * - Stop the clocks, lower ``scan_en``
@@ -179,8 +180,8 @@ A pattern runs as follows, the unload of each pattern overlapping the load of th
      - 0 to 1
      - 1
 
-Each pattern therefore takes 488 periods, 19.52 us at 25 MHz, and the unload of the last one another
-485 periods (19.4 us). Chains shorter than 485 flops are padded at their ``scan_in`` end. Both scan modes
+Each pattern therefore takes 493 periods, 19.72 us at 25 MHz, and the unload of the last one another
+490 periods (19.6 us). Chains shorter than 490 flops are padded at their ``scan_in`` end. Both scan modes
 are timed at the slow and fast corners with their own constraints, so capture is a slow-speed test of
 the functional paths at the 40 ns period and not an at-speed test.
 
@@ -459,6 +460,195 @@ and the controlling value of a gate). Faults are classed as follows.
 
 Test coverage is (DT + DC) / (all - UT - UU - UB - UR), with the ATPG-untestable faults in the denominator.
 Fault coverage is (DT + DC) / all.
+
+Coverage
+~~~~~~~~
+
+The release's final netlists, with the SRAM inputs observed (below), give these figures. The lanes count
+their four instances together and the top its own cells.
+
+.. list-table:: Stuck-at coverage of the final netlists, functional ports set and strobed
+   :header-rows: 1
+
+   * - Level
+     - Universe
+     - Faults
+     - DT
+     - DC
+     - UT
+     - UU
+     - UB
+     - UR
+     - AU
+     - ND
+     - Test coverage
+     - Fault coverage
+   * - Whole block
+     - pins
+     - 520,532
+     - 435,361
+     - 50,491
+     - 8,420
+     - 13,366
+     - 2,613
+     - 870
+     - 9,301
+     - 110
+     - 98.10%
+     - 93.34%
+   * - Whole block
+     - collapsed
+     - 374,391
+     - 296,315
+     - 47,801
+     - 8,275
+     - 13,080
+     - 1,674
+     - 838
+     - 6,298
+     - 110
+     - 98.17%
+     - 91.91%
+   * - Lanes
+     - pins
+     - 399,072
+     - 347,318
+     - 32,119
+     - 6,340
+     - 6,336
+     - 148
+     - 674
+     - 6,060
+     - 77
+     - 98.41%
+     - 95.08%
+   * - Lanes
+     - collapsed
+     - 288,220
+     - 239,746
+     - 31,043
+     - 6,256
+     - 6,112
+     - 120
+     - 670
+     - 4,196
+     - 77
+     - 98.45%
+     - 93.95%
+   * - Top
+     - pins
+     - 121,460
+     - 88,043
+     - 18,372
+     - 2,080
+     - 7,030
+     - 2,465
+     - 196
+     - 3,241
+     - 33
+     - 97.02%
+     - 87.61%
+   * - Top
+     - collapsed
+     - 86,171
+     - 56,569
+     - 16,758
+     - 2,019
+     - 6,968
+     - 1,554
+     - 168
+     - 2,102
+     - 33
+     - 97.17%
+     - 85.09%
+
+.. list-table:: Stuck-at coverage without port access (functional inputs held at 0, outputs not strobed)
+   :header-rows: 1
+
+   * - Level
+     - Universe
+     - Test coverage
+     - Fault coverage
+     - Untestable (UT, UU, UB, UR)
+     - ATPG-untestable
+   * - Whole block
+     - pins
+     - 98.09%
+     - 93.08%
+     - 26,592
+     - 9,301
+   * - Whole block
+     - collapsed
+     - 98.17%
+     - 91.80%
+     - 24,295
+     - 6,298
+   * - Lanes
+     - pins
+     - 98.41%
+     - 95.08%
+     - 13,496
+     - 6,060
+   * - Top
+     - pins
+     - 96.98%
+     - 86.52%
+     - 13,096
+     - 3,241
+
+Without port access the block loses little, since its functional ports meet flops at once: the logic
+between the inputs and their pin flops is held by the constant inputs (UB), and what the outputs show is
+mostly also captured in flops. The top misses 97% there, by 0.02%.
+
+What stays uncovered, in collapsed faults: 6,143 seen only through a macro (the D pins and scan enables of
+the 768 flops at the macro outputs, the tie cells at the constant macro pins, the banks' BIST pins, and
+the last inverters or buffers into macro pins that synthesis or placement put after a tree's tap), 110
+clock buffers that drive only macros, 45 lockup latch clocks stuck with the latch open, which changes no
+logic, and 110 faults left undetected, most in the accumulators and the BIST collars. The untestable
+classes hold the spare cells (UU), the tie cells at their tied value (UT), the TAP and its clock, held in
+reset by ``trst_n`` (UB), the functional side of the reset bypass and other logic held by ``test_mode``
+(UB), and 838 faults that quaigh proved redundant (UR), most of them scan enables of flops whose data
+input equals their scan input. The top's test coverage clears its 97% by about 20 pin faults (97.02%), so
+a change that adds untestable logic at the top can take it under; the report lists the groups that hold it.
+
+Patterns
+~~~~~~~~
+
+The set holds 2,866 patterns: the chain test's two loads, 2,852 capture patterns and 12 reset patterns,
+kept from 40,458 generated by reverse-order fault simulation in four passes of alternate order. Each pattern takes
+493 periods and the last unload another 490, so the set takes 1,413,428 periods, 56.5 ms at 25 MHz. The
+STIL file (``tbims.stil``) declares the 16 chains as scan structures, the waveform table of the 40 ns
+cycle (inputs change at 0 ns, outputs are strobed at 15 ns, ``clk`` and ``reg_clk`` rise at 20 ns and
+fall at the start of the next cycle), and the procedures ``load_unload``, ``capture``,
+``capture_reset`` and ``no_capture``. Every pattern calls ``load_unload`` with its load and the previous
+pattern's expected unload (``X`` where a bit is not compared), then one of the others. A ``test_setup``
+macro sets the held pins first.
+
+Proof by simulation
+~~~~~~~~~~~~~~~~~~~
+
+``make atpg-sim`` runs every pattern through the 16 chains of the final netlists, the top with four lanes,
+in the gate-level simulator without delays (``tests/atpg/atpg_pattern_tb.sv``), 16 slices of consecutive
+patterns as separate runs side by side. A slice shifts its patterns in, captures, shifts them out and
+compares every bit that the patterns do not mask. The first load of a slice is not compared, since the
+state before it is unknown, but its patterns' responses are. A netlist of the top with one input pin of a
+gate stuck (``tests/atpg/stuck_pin.py``), chosen among the detected faults of the coverage run, must
+then fail, and only at patterns that the fault simulation of the set names for that fault
+(``dft/bad_case.py``).
+
+.. list-table:: Simulation of the patterns on the final netlists (``make atpg-sim``, 16 slices, 4 at once)
+   :header-rows: 1
+
+   * - Run
+     - Netlists
+     - Result
+   * - Every pattern
+     - Top with four lanes
+     - 16 of 16 slices pass, 2,866 patterns, 20,547,820 bits compared; 353 s, the longest slice 141 s at
+       0.5 GB
+   * - Stuck pin
+     - Top with pin B of ``_14759_`` (an OR4) stuck at 1, which 59 patterns detect, the first 75
+     - Fails at 23 patterns shown (first 75), each among the 59; the slices without one of them pass
 
 Observation of the SRAM inputs
 ------------------------------

@@ -362,6 +362,18 @@ Misses and weaknesses
 - The flow's final netlists leave out the antenna and edge diodes that the SPEFs name (about 1.1 fF each). Their pin loads are missing from the flat run, which warns about each.
 - The port budgets are counted from the mean clock arrival of all registers, the lanes' included, while the top's own run counts only its own.
 
+Stuck-at patterns on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make atpg-sim`` applies every stored stuck-at pattern to the final netlists of both levels through the 16
+chains, as the tester would, and compares every unmasked bit of every unload and output strobe
+(``tests/atpg/atpg_pattern_tb.sv``; the test-mode note, section Stuck-at patterns). The bench was written
+from the test-mode note and the pattern file format, apart from the pattern program, and was checked first on
+loads whose responses it predicts by itself from the chain definition (chain test, captures of flops fed
+by inputs or other flops, reset patterns) and on broken pattern files. Its runs agree with the fault
+simulator of ``dft/atpg.py`` on every bit, and a stuck pin of the top that the patterns detect fails the
+run at patterns that the fault simulation names for it, and nowhere else.
+
 Layout checks
 -------------
 
