@@ -3,7 +3,8 @@ Run 016: stuck-at patterns and coverage of the release 1.3 netlists
 
 ``dft/atpg.py`` ran on the final netlists of release 1.3 (run 014's hand-off) with the scan chain definition
 of the same layouts, before any design change, to find what holds the coverage down. The figures below
-are the run at 6 threads; a second run at 4 threads gave the same table and measured time and memory.
+are the run at 6 threads (14 minutes); a second run at 4 threads, with other runs on the machine, gave the
+same table in 20 minutes 15 seconds at a peak of 4.36 GB.
 
 quaigh on the whole model
 -------------------------
@@ -130,7 +131,7 @@ strobes, the tie cells at the constant macro pins and the D pins of the flops at
 test-mode note, section Observation of the SRAM inputs, breaks them down by pin and plans the fix.
 
 The 2,789 patterns passed the gate-level pattern bench on the same netlists (16 slices, 6 at a time, 2
-minutes 37 seconds): 19,750,498 bits compared. With pin A of ``_14177_`` (a NAND2 of the top) stuck at 0,
+minutes 37 seconds, the slices' memory not recorded then): 19,750,498 bits compared. With pin A of ``_14177_`` (a NAND2 of the top) stuck at 0,
 which 107 of the patterns detect, the run failed at 97 patterns, the first 41, every one of them among the
 107.
 
@@ -141,4 +142,5 @@ A first run of the same model drove the UU class with the TAP's gates that feed 
 are held in reset; they are now UB. One reverse-order pass kept 4,213 patterns; four passes in alternate
 order keep 2,789. The event-driven fault simulation agreed with a full faulty evaluation of the model on
 3,000 random faults of one batch of 64 patterns, and the chain test's good machine unloads exactly as the
-scan chain definition says, which ``make atpg-bad`` holds with two flops of chain 3 swapped.
+scan chain definition says. That unload alone did not catch two flops swapped in the definition; run 017
+added the comparison of the loaded flops that ``make atpg-bad`` now holds.
