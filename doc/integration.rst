@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, 5,885.3 x 1,198.26 um, with
+Thunderbird-IMS is handed to chip assembly as one hardened block, ``tbims``, 5,892.96 x 1,202.04 um, with
 the four lanes inside it as a hardened block of their own (``tbims_lane``). The block sits in its strip
 with the TDC array to the south and the readout link to the north. Figures on this page come from the
 release run named in the README unless a row names another run.
@@ -70,8 +70,7 @@ another file, and that each physical netlist holds exactly the placed cells of i
 have devices, each with both supply pins joined. It then times each level in each mode at the slow and fast corners in a fresh session from
 the hand-off netlist, SPEF, Liberty and SDC alone, and compares the worst setup and hold slack with
 sign-off's, once with the SDCs at 115 MHz against the sign-off runs at 8.695 ns and once with those of
-140 MHz against the runs at 7.143 ns. The run record of the release gives the comparison, within 0.95% of
-the clock period everywhere.
+140 MHz against the runs at 7.143 ns. Run 017 gives the comparison, within 1.04% of the clock period everywhere.
 
 The corners are the kit's: slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C (the
 SRAMs' fast view is characterized at -55 C).
@@ -157,56 +156,56 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - VDD, 140 MHz
      - VSS, 140 MHz
    * - 1
-     - 482.44 to 498.44
-     - 13.15
-     - 13.60
-     - 15.96
-     - 16.50
+     - 483.08 to 499.08
+     - 13.28
+     - 13.86
+     - 16.11
+     - 16.81
    * - 2
-     - 1,463.32 to 1,479.32
-     - 13.03
-     - 12.82
-     - 15.81
-     - 15.56
+     - 1,465.24 to 1,481.24
+     - 13.17
+     - 13.02
+     - 15.99
+     - 15.80
    * - 3
-     - 2,444.20 to 2,460.20
-     - 10.36
-     - 10.07
-     - 12.57
-     - 12.23
+     - 2,447.40 to 2,463.40
+     - 10.48
+     - 10.21
+     - 12.72
+     - 12.40
    * - 4
-     - 3,425.08 to 3,441.08
-     - 10.30
-     - 10.08
-     - 12.50
-     - 12.23
+     - 3,429.56 to 3,445.56
+     - 10.44
+     - 10.26
+     - 12.67
+     - 12.46
    * - 5
-     - 4,405.96 to 4,421.96
-     - 12.70
-     - 13.07
-     - 15.42
-     - 15.88
+     - 4,411.72 to 4,427.72
+     - 12.94
+     - 13.28
+     - 15.71
+     - 16.13
    * - 6
-     - 5,386.84 to 5,402.84
-     - 13.37
-     - 13.25
-     - 16.24
-     - 16.10
+     - 5,393.88 to 5,409.88
+     - 13.55
+     - 13.23
+     - 16.47
+     - 16.08
    * - Sum
      -
-     - 72.89
-     - 72.90
-     - 88.50
-     - 88.50
+     - 73.86
+     - 73.86
+     - 89.68
+     - 89.68
 
-Each rail carries 73.0 mA at 1.25 times the workload's 70.1 mW at 115 MHz, and 88.6 mA at 1.25 times
-85.1 mW at 140 MHz. The four taps over the lanes take more than the two over the centre region, since the
+Each rail carries 73.9 mA at 1.25 times the workload's 71.0 mW at 115 MHz, and 89.7 mA at 1.25 times
+86.2 mW at 140 MHz. The four taps over the lanes take more than the two over the centre region, since the
 lanes draw most of the power. Inside the block every supply layer stays within the kit's DC
 current-density limits (SG13G2 Process Specification, section 2.15 Maximum Current Densities), which are
 rated for 11 years at 105 C and are halved here for 125 C (own check ``check-grid-current``). The highest
-ratio is 0.34 at 115 MHz and 0.42 at 140 MHz, on a Metal1 wire of the top. At 140 MHz the taps' TopMetal2
-carries 2.5 mA/um against 8.0, and TopVia2 1.9 mA a cut against 5.0. The chip's connection to each tap
-must carry 13.6 mA at 115 MHz and 16.5 mA at 140 MHz.
+ratio is 0.46 at 115 MHz and 0.56 at 140 MHz, on a Metal1 wire of the top. At 140 MHz the taps'
+TopMetal2 carries 2.5 mA/um against 8.0, and TopVia2 2.0 mA a cut against 5.0. The chip's connection to
+each tap must carry 13.9 mA at 115 MHz and 16.8 mA at 140 MHz.
 
 The static drop inside the block, fed at these taps, is 0.40% (VDD) and 0.35% (VSS) of 1.2 V at the
 workload's power at 115 MHz, and 0.48% and 0.43% at 140 MHz. At the lanes' supply pins, with the lanes'
@@ -230,36 +229,36 @@ of each mode:
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 2,605 registers of the top
-     - 1.74 / 1.83 / 1.99
-     - 0.74 / 0.78 / 0.87
+     - 2,653 registers of the top
+     - 1.82 / 1.89 / 2.03
+     - 0.76 / 0.81 / 0.89
    * - ``clk``
-     - 5,096 registers of the four lanes, through the lanes' pins
-     - 1.76 / 1.84 / 1.93
-     - 0.78 / 0.81 / 0.87
+     - 5,156 registers of the four lanes, through the lanes' pins
+     - 1.86 / 1.93 / 2.02
+     - 0.82 / 0.85 / 0.90
    * - ``clk``
      - clock pins of the four lanes
-     - 0.81 / 0.84 / 0.89
-     - 0.36 / 0.37 / 0.39
+     - 0.90 / 0.93 / 0.95
+     - 0.39 / 0.41 / 0.42
    * - ``clk``
      - clock pins of the four working-set SRAMs
-     - 1.18 / 1.18 / 1.19
+     - 1.21 / 1.21 / 1.21
      - 0.51 / 0.51 / 0.51
    * - ``reg_clk``
      - 83 registers of the register port front end
-     - 1.49 / 1.73 / 1.74
-     - 0.64 / 0.73 / 0.73
+     - 1.38 / 1.64 / 1.64
+     - 0.59 / 0.68 / 0.69
    * - ``tck``
      - 78 registers of the TAP
-     - 0.50 / 0.51 / 0.51
-     - 0.22 / 0.22 / 0.22
+     - 0.48 / 0.48 / 0.49
+     - 0.22 / 0.22 / 0.23
 
 The modes differ only in the period of ``clk`` and ``reg_clk`` and in the case analysis of ``test_mode``
 and ``scan_en``, which sets no clock path, so each mode gives the same arrivals. The lanes' registers are
-the lane pin's arrival plus the lane's own tree (0.95 / 1.00 / 1.04 ns slow, 0.42 / 0.44 / 0.48 ns fast),
+the lane pin's arrival plus the lane's own tree (0.96 / 1.00 / 1.08 ns slow, 0.42 / 0.44 / 0.48 ns fast),
 with the tree's minimum added to the earliest lane pin, its mean to the mean of the four pins and its
 maximum to the latest pin. Each figure is the mean of the early and late arrival, so it leaves out the
-constraints' 5% derate, which takes the late arrival of the top's registers to 1.92 ns at the slow corner.
+constraints' 5% derate, which takes the late arrival of the top's registers to 1.98 ns at the slow corner.
 Sign-off's own extraction reads the top's arrivals up to 0.02 ns earlier than the hand-off SPEF.
 
 The timing views carry these latencies. The chip's tree must deliver ``clk`` to the block's pin ahead of
@@ -290,73 +289,73 @@ check holds each arc to its budget:
    * - ``evN_time``, ``evN_valid``
      - ``clk``
      - input 3.9
-     - setup -0.99 to -0.70, hold 0.81 to 1.12
-     - setup -0.44 to -0.35, hold 0.38 to 0.49
-     - setup 3.43, 4.11; hold 0.63, 0.23
-     - setup 1.88, 2.56; hold 0.63, 0.23
+     - setup -1.14 to -0.73, hold 0.84 to 1.26
+     - setup -0.54 to -0.35, hold 0.39 to 0.58
+     - setup 3.41, 4.10; hold 0.56, 0.16
+     - setup 1.85, 2.54; hold 0.56, 0.16
    * - ``out_ready``
      - ``clk``
      - input 3.5
-     - setup 0.43, hold 1.19
-     - setup 0.11, hold 0.52
-     - setup 2.70, 4.06; hold 0.57, 0.19
-     - setup 1.15, 2.51; hold 0.57, 0.19
+     - setup 0.36, hold 1.23
+     - setup 0.08, hold 0.54
+     - setup 2.71, 4.07; hold 0.58, 0.21
+     - setup 1.16, 2.51; hold 0.58, 0.21
    * - ``out_data``, ``out_valid``
      - ``clk``
      - output 3.5
-     - 2.50 to 2.78
-     - 1.04 to 1.13
-     - setup 3.96, 4.57; hold 0.62, 0.21
-     - setup 2.40, 3.02; hold 0.62, 0.21
+     - 2.54 to 2.97
+     - 1.06 to 1.18
+     - setup 3.82, 4.54; hold 0.60, 0.20
+     - setup 2.27, 2.99; hold 0.60, 0.20
    * - ``gate_out``
      - ``clk``
      - output 3.5
-     - 2.60
-     - 1.10
-     - setup 4.14, 4.60; hold 0.71, 0.27
-     - setup 2.59, 3.05; hold 0.71, 0.27
+     - 2.62
+     - 1.11
+     - setup 4.17, 4.61; hold 0.68, 0.26
+     - setup 2.62, 3.06; hold 0.68, 0.26
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 20
-     - setup -0.98 to -0.68, hold 0.85 to 1.13
-     - setup -0.43 to -0.34, hold 0.41 to 0.48
-     - setup 18.70, 19.36; hold 0.54, 0.19
-     - setup 18.70, 19.36; hold 0.54, 0.19
+     - setup -0.90 to 1.34, hold -0.92 to 1.02
+     - setup -0.40 to 0.37, hold -0.23 to 0.44
+     - setup 16.78, 18.69; hold 0.55, 0.19
+     - setup 16.78, 18.69; hold 0.55, 0.19
    * - ``reg_rdata``, ``reg_ack``
      - ``reg_clk``
      - output 20
-     - 2.35 to 2.70
-     - 0.97 to 1.09
-     - setup 18.75, 19.38; hold 0.56, 0.19
-     - setup 18.75, 19.38; hold 0.56, 0.19
+     - 2.25 to 4.82
+     - 0.92 to 1.79
+     - setup 16.54, 18.62; hold 0.56, 0.19
+     - setup 16.54, 18.62; hold 0.56, 0.19
    * - ``tms``, ``tdi``, ``trst_n``
      - ``tck``
      - input 20
-     - setup 0.85 to 1.15, hold -0.43 to -0.41
-     - setup 0.27 to 0.39, hold -0.12
-     - setup 28.15, 29.15; hold 0.81, 0.26
-     - setup 28.15, 29.15; hold 0.81, 0.26
+     - setup 0.55 to 0.81, hold -0.20
+     - setup 0.16 to 0.28, hold -0.04 to -0.03
+     - setup 28.48, 29.26; hold 0.53, 0.18
+     - setup 28.48, 29.26; hold 0.53, 0.18
    * - ``tdo``
      - ``tck``, falling edge
      - output 20
-     - 0.89
+     - 0.87
      - 0.38
-     - setup 4.30, 4.56
-     - setup 4.30, 4.56
+     - setup 4.32, 4.56
+     - setup 4.32, 4.56
    * - ``scan_in``
      - ``clk``
      - input 0.4 of the period in functional modes, 20 in the scan modes
-     - setup -0.90 to 0.70, hold -0.54 to 1.08
-     - setup -0.41 to 0.15, hold -0.09 to 0.48
-     - setup 2.45, 4.04; hold 0.68, 0.24
-     - setup 1.52, 3.11; hold 0.68, 0.24
+     - setup -1.10 to 0.75, hold -0.65 to 1.25
+     - setup -0.50 to 0.12, hold -0.08 to 0.56
+     - setup 2.34, 4.04; hold 0.56, 0.18
+     - setup 1.41, 3.11; hold 0.56, 0.18
    * - ``scan_out``
      - ``clk``
      - output as ``scan_in``
-     - 2.71 to 2.74
-     - 1.16 to 1.17
-     - setup 4.02, 4.55; hold 0.83, 0.34
-     - setup 3.09, 3.62; hold 0.83, 0.34
+     - 2.75 to 2.78
+     - 1.17 to 1.19
+     - setup 4.04, 4.56; hold 0.81, 0.33
+     - setup 3.11, 3.63; hold 0.81, 0.33
 
 An input's setup arc is the time before the clock edge at the block's clock pin by which the input must
 have settled, and its hold arc the time after that edge for which it must stay. A negative setup arc

@@ -76,7 +76,7 @@ crossing from the core clock in the functional modes. The lane, hardened once, h
 its 8 observation flops among them, in four segments of 321, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 
-The chains of the final layouts, as the scan chain definition of the release run gives them:
+The chains of the final layouts, as the scan chain definition of run 017 gives them:
 
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 Chain  Input            Output            Lane  Segment  Top flops  Lane flops  Length  Lockup latches
@@ -333,7 +333,7 @@ corner, which the SDF must carry, because the SRAM models hold every input to a 
 them. A copy of the top's netlist with one scan input of chain 5 tied low must fail, and so must a fast
 run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
 
-.. list-table:: Shift simulation of the final databases of both levels in the release run
+.. list-table:: Shift simulation of the final databases of both levels (run 017)
    :header-rows: 1
 
    * - Run
@@ -343,11 +343,11 @@ run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
    * - ``lane``
      - Lane
      - None
-     - 4 chains pass, 1,026 bits compared
+     - 4 chains pass, 1,024 bits compared
    * - ``top``
      - Top with four lanes
      - None
-     - 16 chains pass, 4,106 bits compared
+     - 16 chains pass, 4,098 bits compared
    * - ``top_slow``
      - Top with four lanes
      - Slow corner, extracted
@@ -359,7 +359,7 @@ run in which the clock of ``u_datapath.g_ws[0]``'s SRAM arrives 1 ns late.
    * - ``late``
      - Top with four lanes
      - Fast corner, the clock of ``u_datapath.g_ws[0]``'s SRAM 1 ns later
-     - 16 chains pass, fails on 1,182 hold violations at that SRAM, as required
+     - 16 chains pass, fails on 1,267 hold violations at that SRAM, as required
    * - ``broken``
      - Top, chain 5 bit 80 tied low
      - None
@@ -377,7 +377,7 @@ where timing analysis, with its uncertainty and early delays, gave the SRAM inpu
 ``clk`` cycles until DONE, and then checks the fail bits and ``MBIST_RESULT``. The runs without delays
 use the kit's SRAM models with a stuck-at fault injected where a run names one.
 
-.. list-table:: MBIST on the final netlists of the release run
+.. list-table:: MBIST on the final netlists (run 017)
    :header-rows: 1
 
    * - Run

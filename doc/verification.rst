@@ -456,14 +456,15 @@ fail.
      - an SDC that sources the sign-off helper, the slow view with the ``gate_out`` arcs 5 ns longer,
        which must miss on ``gate_out`` alone, and the lane's physical netlist without a spare flop
 
-Results of run 014
+Results of run 017
 ~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.3 ran every check above on the release layouts. The checks that depend on
-the core clock ran once at 115 MHz and once at 140 MHz (``GRADE=115``, ``GRADE=140``): ``flat-timing``,
-``clock-balance``, ``check-supply``, ``check-grid-current``, ``check-fill-timing`` and ``check-handoff``.
-The others read no period: the scan and MBIST simulations shift at the tester's 40 ns and run without
-timing, and the layout checks read the drawn shapes.
+Run 017 ran every check above on the layouts of release 1.4, each on its own target after the layouts'
+sign-off runs. The checks that depend on the core clock ran once at 115 MHz and once at 140 MHz
+(``GRADE=115``, ``GRADE=140``): ``flat-timing``, ``clock-balance``, ``check-supply``,
+``check-grid-current``, ``check-fill-timing`` and ``check-handoff``. The others read no period: the scan,
+pattern and MBIST simulations shift at the tester's 40 ns and run without timing, and the layout checks
+read the drawn shapes.
 
 .. list-table::
    :header-rows: 1
@@ -471,53 +472,56 @@ timing, and the layout checks read the drawn shapes.
    * - Check
      - Result
    * - ``flat-timing``
-     - func setup +1.520 ns at 115 MHz and +0.087 ns at 140 MHz (slow), hold +0.113 ns (fast) at both;
-       shift and capture setup +3.114 ns
+     - func setup +1.477 ns at 115 MHz and +0.102 ns at 140 MHz (slow), hold +0.091 ns (fast) at both;
+       shift and capture setup +3.432 ns
    * - ``clock-balance``
-     - each lane from 0.065 ns before to 0.037 ns after the top's registers on average, every mode and
-       corner, at both clocks; the lanes' pins 0.087 ns apart (slow), the lane's own tree 1.013 ns, the top's
-       registers 1.919 ns with 0.258 ns of skew; the three bad cases fail on their own misses
+     - each lane from 0.022 ns before to 0.056 ns after the top's registers on average, every mode and
+       corner, at both clocks; the lanes' pins 0.042 ns apart (slow), the lane's own tree 1.029 ns, the top's
+       registers 1.980 ns with 0.220 ns of skew; the three bad cases fail on their own misses
    * - ``check-supply``
-     - VDD 0.277% at the lane pins and 0.059% in the lane, 0.336% added up at 115 MHz, 0.336% and 0.072%,
-       0.408% at 140 MHz; VSS 0.327% and 0.398%; the bad case fails
+     - VDD 0.278% at the lane pins and 0.057% in the lane, 0.335% added up at 115 MHz, 0.337% and 0.070%,
+       0.407% at 140 MHz; VSS 0.308% and 0.376%; the bad case fails
    * - ``check-grid-current``
-     - taps 10.1 to 13.6 mA at 115 MHz, 12.2 to 16.5 mA at 140 MHz, 72.9 and 88.5 mA a rail against 73.0 and
-       88.6 mA from the power; worst ratio 0.34 and 0.42, a Metal1 wire of the top; each bad case fails on
+     - taps 10.2 to 13.9 mA at 115 MHz, 12.4 to 16.8 mA at 140 MHz, 73.9 and 89.7 mA a rail against 74.0 and
+       89.8 mA from the power; worst ratio 0.46 and 0.56, a Metal1 wire of the top; each bad case fails on
        its own miss
    * - ``check-topmetal2``
-     - 21,866 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
+     - 21,958 wide shapes (the TopMetal2 fill squares of the top and of the lane), no violation; every case
        as listed
    * - ``check-antenna-strict``
      - no violation on the top's filled GDS; the plate and the Metal3 diode fail
    * - ``check-regions``
-     - lane 52.0% at synthesis, 56.3% routed; top: west column 19%, south channel 9%
+     - both levels pass; the bad case fails
    * - ``check-floorplan-final``
-     - both levels pass; the lane's chains hold 319, 319, 318 and 318 flops, the top 2,638 scan flops
+     - both levels pass; the lane's chains hold 321 flops each, the top 2,686 scan flops
    * - ``check-spares``
-     - lane 20 clusters, 280 cells, farthest standard cell 139.7 um from a cluster's centre; top 101
-       clusters, 1,414 cells, 139.1 um; both bad cases fail on their own miss
+     - lane 20 clusters, 280 cells, farthest standard cell 138.1 um from a cluster's centre; top 92
+       clusters, 1,288 cells, 139.1 um; both bad cases fail on their own miss
    * - ``scan-check``, ``scan-sim``
-     - 16 chains of 483 to 485 flops with 54 lockup latches, the lane's 4 of 318 and 319 with 5; shift
-       passes on the final netlists (4,106 bits of the top, 1,026 of the lane); the unbalanced chain fails,
-       and so does the lane's definition with a closing latch on ``reg_clk``
+     - 16 chains of 489 and 490 flops with 54 lockup latches, the lane's 4 of 321 with 5; shift passes on
+       the final netlists (4,098 bits of the top, 1,024 of the lane); the unbalanced chain fails, and so
+       does the lane's definition with a closing latch on ``reg_clk``
+   * - ``atpg``, ``atpg-bad``, ``atpg-sim``
+     - test coverage 98.10% (whole block), 98.41% (lanes), 97.02% (top); 2,866 patterns pass on the final
+       netlists; the swapped chain definition and the stuck pin fail as listed in the test-mode note
    * - ``netlist-mbist``, ``netlist-xcheck``
      - MBIST passes through the TAP on all 12 macros and shows exactly the injected fail bit; the faulty
        macro held to the clean result fails; no control output unknown after reset, each reset left out
        shows
    * - ``check-fill-timing``
-     - with the fill grounded, worst setup at the slow corner from +0.240 to +0.208 ns at the top and from
-       +0.087 to +0.090 ns in the lane at 140 MHz, from +1.516 to +1.418 ns and +0.845 to +0.839 ns at 115
+     - with the fill grounded, worst setup at the slow corner from +0.281 to +0.135 ns at the top and from
+       +0.102 to +0.098 ns in the lane at 140 MHz, from +1.473 to +1.380 ns and +0.913 to +0.863 ns at 115
        MHz; worst hold rises in every mode; both bad cases fail
    * - ``check-handoff``
      - 16 sessions from the hand-off files at each clock, 252 figures each, no negative slack and no
-       unconstrained endpoint; none differs from sign-off by over 2% of the period (0.95% at most);
+       unconstrained endpoint; none differs from sign-off by over 2% of the period (1.04% at most);
        every port group of the top's views meets its budget at both clocks; both physical netlists equal
-       their DEFs' placed cells with devices (37,904 and 160,072 instances); every bad case fails
+       their DEFs' placed cells with devices (38,233 and 160,403 instances); every bad case fails
 
 ``check-handoff`` lets a clock's mean register arrival lie 5 ps outside the tree of its view, since the
 view reads its tree at one slew of the clock pin and the session at the SDC's driving cell; the TAP's tree,
 21 ps wide, read 2 ps under it at the fast corner in release 1.2. A copy of the fast view with the TAP
-clock's arcs 0.1 ns longer fails. The results of runs 008 and 011 are in their run records.
+clock's arcs 0.1 ns longer fails. The results of runs 008, 011 and 014 are in their run records.
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -316,3 +316,33 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 17,793
      - 320,666 cells, 7,052,096 die
+   * - 016
+     - both
+     - stuck-at patterns on the release 1.3 netlists: test coverage 96.37% (whole block), 97.20% (lanes), 93.30% (top), 2,789 patterns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 76,033
+     - no layout change
+   * - 017
+     - lane
+     - observation of the banks' inputs (4 flops a bank), one row taller; SIGNOFF PASS at both clocks with the figures recorded (+0.959 at 8.695 ns)
+     - +0.094
+     - 0
+     - +0.067
+     - 2 edges
+     - 0
+     - 14,781
+     - 208,057 cells, 933,745 die
+   * - 017
+     - top
+     - observation of the working set's inputs (12 flops each), tap trim after routing; SIGNOFF PASS at both clocks with the figures recorded (+1.464 at 8.695 ns); stuck-at test coverage 98.10% (whole block), 97.02% (top)
+     - +0.270
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 18,719
+     - 331,594 cells, 7,083,574 die
