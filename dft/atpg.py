@@ -530,8 +530,6 @@ def deterministic(run, pending, found, passes):
                     for node, bit in zip(order, vector):
                         if node in free_index:
                             bits[row, free_index[node]] = bit
-                        elif node in run.scan_in:
-                            pass
                 run.add_patterns(bits, CAPTURE, pending, found, 'quaigh')
             if observer_count is None:
                 proven.update(index for index in faults_in if index in pending)
@@ -608,8 +606,8 @@ def expected(run):
                 results[row] = (next_bits[:, slot], output_bits[:, slot])
         responses += results
     next_mask = np.array([0 if run.taint[node] else 1 for node in run.nexts], dtype=np.uint8)
-    output_mask = np.array([1 if run.access and kind_ok and not run.taint[node] else 0
-                            for node, kind_ok in zip(strobe_nodes, [True] * len(strobe_nodes))], dtype=np.uint8)
+    output_mask = np.array([1 if run.access and not run.taint[node] else 0 for node in strobe_nodes],
+                           dtype=np.uint8)
     return responses, next_mask, output_mask
 
 

@@ -4,11 +4,7 @@ import itertools
 from netlist import run_program, truth_table
 
 # classes of the pin universe
-DETECTED = 'DT'
-CHAIN = 'DC'
 UNTESTABLE = ('UT', 'UU', 'UB', 'UR')
-ATPG_UNTESTABLE = 'AU'
-UNDETECTED = 'ND'
 
 CLASS_NAMES = {
     'DT': 'detected by a capture pattern',

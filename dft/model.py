@@ -1,8 +1,7 @@
 import collections
-import re
 
 import netlist
-from netlist import OP_INPUT, OP_NOT, OP_AND, OP_OR, OP_ZERO, OP_ONE
+from netlist import OP_INPUT, OP_NOT, OP_AND, OP_OR, OP_ONE
 
 # capture frame: clk and reg_clk pulse once, tck stays low; the held pins are the scan chain definition's
 CLOCK_PORTS = ('clk', 'reg_clk', 'tck')
@@ -28,7 +27,6 @@ PROGRAM_BUFFER = ((OP_INPUT, 0),)
 PROGRAM_INVERTER = ((OP_INPUT, 0), (OP_NOT, 0))
 PROGRAM_AND = ((OP_INPUT, 0), (OP_INPUT, 1), (OP_AND, 0))
 PROGRAM_OR = ((OP_INPUT, 0), (OP_INPUT, 1), (OP_OR, 0))
-PROGRAM_ZERO = ((OP_ZERO, 0),)
 PROGRAM_ONE = ((OP_ONE, 0),)
 
 
@@ -63,11 +61,6 @@ class Model:
         self.units.append({'program': program, 'inputs': [self.node(name) for name in inputs],
                            'output': self.node(output), 'cell': cell, 'pins': pins or [], 'kind': kind})
         return len(self.units) - 1
-
-
-def _pin_net(pins, pin):
-    net = pins.get(pin)
-    return net
 
 
 def read_scan_definition(path):

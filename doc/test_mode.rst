@@ -717,7 +717,9 @@ Before the change was built, a review of this plan found the faults below, now s
 - The expected coverage is an estimate from the run 016 classes: the run 016 detected faults plus those of
   the observed pins' rows above, less the faults behind such inverters, over the same testable faults. For
   the observed rows this gives about 98.6% for the whole block, 98.8% in the lanes and 97.8% at the top,
-  before the new cells' own faults are counted. The stuck-at run on the final netlists gives the figures.
+  before the new cells' own faults are counted. The stuck-at run on the final netlists gave 98.10%, 98.41%
+  and 97.02% (section Coverage): the banks' BIST pins left out, and more faults behind the last cells into
+  the pins than the trial synthesis showed, took the rest.
 
 Not provided
 ------------
