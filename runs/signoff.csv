@@ -75,17 +75,17 @@ tbims_lane_140,timed_endpoints,12696
 tbims_lane_140,wire_length_um,682486
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
-tbims_lane_eco,cell_area_um2,205136
-tbims_lane_eco,core_area_um2,899144
+tbims_lane_eco,cell_area_um2,208057
+tbims_lane_eco,core_area_um2,904497
 tbims_lane_eco,correct_cycles_by_multipliers,1046
-tbims_lane_eco,die_area_um2,928305
+tbims_lane_eco,die_area_um2,933745
 tbims_lane_eco,excepted_endpoints,16
 tbims_lane_eco,exceptions,12
-tbims_lane_eco,hold_slack_ns,0.08336
+tbims_lane_eco,hold_slack_ns,0.067466
 tbims_lane_eco,max_delays_ns,7.143
 tbims_lane_eco,period_ns,7.143
-tbims_lane_eco,power_mw,15.3899
-tbims_lane_eco,setup_slack_ns,0.082443
-tbims_lane_eco,synth_cells,12193
-tbims_lane_eco,timed_endpoints,12624
-tbims_lane_eco,wire_length_um,671185
+tbims_lane_eco,power_mw,15.4747
+tbims_lane_eco,setup_slack_ns,0.093726
+tbims_lane_eco,synth_cells,12369
+tbims_lane_eco,timed_endpoints,12704
+tbims_lane_eco,wire_length_um,682966
