@@ -155,6 +155,6 @@ pins and outline frozen; the patches applied to the new RTL with an offset of tw
      - five gates (two NOR, an AND-OR, two inverters), cluster 2
      - 13, two of them moved by the router
      - +0.281, +0.281
-     - the sign-off run (``tbims_eco``, 3 threads) had not ended when this record was written
+     - SIGNOFF PASS (31 checks, ``frozen`` among them); setup +0.270 ns, hold +0.063 ns, as the layout's; the drill took 90 minutes at 3 threads
 
 Not run: the release run in a clean clone with the release bars. It stays open for release 1.4.

@@ -28,19 +28,19 @@ tbims_140,synth_cells,11563
 tbims_140,timed_endpoints,34200
 tbims_140,wire_length_um,2.48884e+06
 tbims_eco,bench_deconv_cycles,2331
-tbims_eco,cell_area_um2,320666
-tbims_eco,core_area_um2,6.94494e+06
-tbims_eco,die_area_um2,7.0521e+06
+tbims_eco,cell_area_um2,331594
+tbims_eco,core_area_um2,6.97624e+06
+tbims_eco,die_area_um2,7.08357e+06
 tbims_eco,excepted_endpoints,1052
 tbims_eco,exceptions,40
-tbims_eco,hold_slack_ns,0.121702
+tbims_eco,hold_slack_ns,0.062715
 tbims_eco,max_delays_ns,61.429
 tbims_eco,period_ns,7.143
-tbims_eco,power_mw,85.0747
-tbims_eco,setup_slack_ns,0.245286
-tbims_eco,synth_cells,11143
-tbims_eco,timed_endpoints,33816
-tbims_eco,wire_length_um,2.30053e+06
+tbims_eco,power_mw,86.1992
+tbims_eco,setup_slack_ns,0.269539
+tbims_eco,synth_cells,11600
+tbims_eco,timed_endpoints,34200
+tbims_eco,wire_length_um,2.48928e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,208057
