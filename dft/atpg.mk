@@ -8,7 +8,7 @@ ATPG_SIM = $(ATPG)/sim
 # the run without port access goes beside the main one, on a share of the threads
 ATPG_NO_ACCESS_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-.PHONY: atpg atpg-sim atpg-views atpg-bad
+.PHONY: atpg atpg-sim atpg-views atpg-bad atpg-prove
 # Patterns with the functional ports set and strobed, then the coverage of a run in which the chip gives
 # the block's functional ports no access. The STIL is written either way; the target fails under the
 # coverage targets (exit status 2 of the pattern run) or on any other error.
@@ -39,6 +39,16 @@ atpg-bad: scan-def
 	! $(PYTHON) dft/atpg.py $(subst $(HANDOFF)/tbims.scandef,$(ATPG)/bad_definition/tbims.scandef,$(ATPG_INPUTS)) \
 	  --out $(ATPG)/bad_definition --check-only > $(ATPG)/bad_definition/atpg.log 2>&1
 	grep 'chain model:' $(ATPG)/bad_definition/atpg.log
+
+# The prover must answer satisfiable for the first fault of the table that a capture pattern detects, and
+# unsatisfiable (exit status 3) for the first that the run classes redundant.
+atpg-prove: $(ATPG)/tbims.stil
+	detected=$$(zcat $(ATPG)/faults.tsv.gz | awk -F'\t' '$$5 == "DT" {print $$1 "," $$3 "," $$4; exit}'); \
+	redundant=$$(zcat $(ATPG)/faults.tsv.gz | awk -F'\t' '$$5 == "UR" {print $$1 "," $$3 "," $$4; exit}'); \
+	test -n "$$detected" && test -n "$$redundant" || { echo "atpg-prove: no DT or UR fault in the table"; exit 1; }; \
+	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) --prove "$$detected" || exit 1; \
+	$(PYTHON) dft/atpg.py $(ATPG_INPUTS) --out $(ATPG) --prove "$$redundant"; \
+	test $$? = 3
 
 # Every pattern through the chains of the final netlists, in 16 slices side by side; then one stuck pin of
 # the top that the patterns detect must make the run fail, and only at patterns that detect it.

@@ -21,6 +21,7 @@ import bench  # noqa: E402
 import engine  # noqa: E402
 import faults as classes  # noqa: E402
 import model as capture  # noqa: E402
+import prove  # noqa: E402
 
 ALL = (1 << 64) - 1
 CHAIN_TEST, CAPTURE, RESET = 0, 1, 2
@@ -537,6 +538,100 @@ def deterministic(run, pending, found, passes):
     return proven, statistics
 
 
+def provers(run):
+    """a prover for capture and one for reset patterns, each with the pattern's held pins and observed nodes"""
+    timeout = run.arguments.proof_timeout
+    capture_held = dict(run.held, **{'@pulse': 1})
+    reset_held = dict(run.held, **{'@pulse': 0}, **{name: 0 for name in capture.RESET_PINS})
+    reset_observed = [node for node in run.nexts if not run.taint[node]]
+    return {CAPTURE: prove.Prover(run, timeout, run.observed, capture_held),
+            RESET: prove.Prover(run, timeout, reset_observed, reset_held)}
+
+
+def settle(run, pending, found, claimed, resets):
+    """every fault left after quaigh goes to the prover, in capture and, where a reset pattern can show it,
+    in reset: unsat with the unknown sources free proves it redundant there; otherwise the miter with them
+    held at 0 gives a pattern, which fault simulation replays, or shows that only an unknown value tells
+    the fault"""
+    prover = provers(run)
+    threads = run.arguments.threads
+    earlier = set(found)
+
+    # control: faults that capture patterns detect must come back satisfiable
+    detected = sorted(index for index, number in found.items() if run.patterns[number]['kind'] == CAPTURE)
+    controls = detected[::max(1, len(detected) // 16)][:16]
+    answers = prover[CAPTURE].solve_all(controls, False, threads)
+    wrong = [index for index in controls if answers[index][0] != 'sat']
+    if wrong:
+        raise SystemExit('prover: %d of %d faults detected by simulation come back %s' % (
+            len(wrong), len(controls), answers[wrong[0]][0]))
+
+    targets = sorted(index for index in pending if run.universe.faults[index]['site'] is not None)
+    verdicts = {}
+    summary = []
+    for kind in (CAPTURE, RESET):
+        if kind == RESET:
+            targets = [index for index in targets if index in pending and site_node(run, index) in resets]
+        free = prover[kind].solve_all(targets, True, threads)
+        testable = [index for index in targets if free[index][0] == 'sat']
+        held = prover[kind].solve_all(testable, False, threads)
+        rows = []
+        for index in targets:
+            answer = free[index][0] if free[index][0] != 'sat' else held[index][0]
+            verdicts.setdefault(index, {})[kind] = {'unsat': 'redundant' if free[index][0] == 'unsat' else 'unknown only',
+                                                    'sat': 'pattern'}.get(answer, 'undecided')
+            if free[index][0] == 'sat' and held[index][0] == 'sat':
+                row = run.rng.integers(0, 2, len(run.free), dtype=np.uint8)
+                values = held[index][2]
+                for position, node in enumerate(run.free):
+                    if node in values:
+                        row[position] = values[node]
+                rows.append(row)
+        for start in range(0, len(rows), 64):
+            run.add_patterns(np.array(rows[start:start + 64]), kind, pending, found, 'prover')
+        counts = collections.Counter(verdict[kind] for verdict in verdicts.values() if kind in verdict)
+        missed = sum(1 for index in targets if verdicts[index][kind] == 'pattern' and index in pending)
+        slowest = max([result[1] for result in list(free.values()) + list(held.values())], default=0.0)
+        summary.append('prover, %s: %d faults, %d proven redundant, %d detectable only through an unknown value, '
+                       '%d given a pattern (%d of them missed by its replay), %d undecided; slowest %.1f s' % (
+                           ['', 'capture', 'reset'][kind], len(targets), counts['redundant'], counts['unknown only'],
+                           counts['pattern'], missed, counts['undecided'], slowest))
+    redundant = {index for index, verdict in verdicts.items()
+                 if all(value == 'redundant' for value in verdict.values())
+                 and (site_node(run, index) not in resets or RESET in verdict)}
+    unknown_only = {index for index, verdict in verdicts.items() if index not in redundant
+                    and all(value in ('redundant', 'unknown only') for value in verdict.values())
+                    and (site_node(run, index) not in resets or RESET in verdict)}
+    summary += [
+        'prover: of the %d faults that quaigh left without a pattern in a finished job, %d proven redundant, '
+        '%d detectable only through an unknown value, %d detected by the prover\'s patterns, %d by later '
+        'quaigh patterns' % (
+            len(claimed), len(claimed & redundant), len(claimed & unknown_only),
+            sum(1 for index in claimed if index in found and index not in earlier), len(claimed & earlier)),
+        'prover: control, %d faults detected by simulation, all satisfiable' % len(controls)]
+    for line in summary:
+        log(line)
+    return redundant, unknown_only, summary
+
+
+def shift_redundant(run, faults):
+    """faults that no shift cycle can show, from any state and with every source free: unsat over every
+    flop's next state and every scan output proves that shifting never sees them"""
+    held = dict(capture.SHIFT_HOLD, **{'@pulse': 1})
+    prover = prove.Prover(run, run.arguments.proof_timeout, run.nexts + run.scan_out, held)
+    answers = prover.solve_all(sorted(faults), True, run.arguments.threads)
+    counts = collections.Counter(answer for answer, _, _ in answers.values())
+    line = 'prover, shift: %d faults that the chain test leaves, %d proven never seen in shift, %d not, %d undecided' % (
+        len(faults), counts['unsat'], counts['sat'], len(faults) - counts['unsat'] - counts['sat'])
+    log(line)
+    return {index for index, (answer, _, _) in answers.items() if answer == 'unsat'}, line
+
+
+def site_node(run, index):
+    unit, pin = run.universe.faults[index]['site']
+    return run.model.units[unit]['inputs'][pin] if pin >= 0 else run.model.units[unit]['output']
+
+
 def reset_cone(run):
     """nodes that the reset pins reach; a fault there may show only in a reset pattern"""
     model = run.model
@@ -747,17 +842,22 @@ def main():
     parser.add_argument('--no-access', dest='access', action='store_false')
     parser.add_argument('--quaigh', default='quaigh')
     parser.add_argument('--random-limit', type=int, default=256)
+    parser.add_argument('--proof-timeout', type=int, default=300, help='seconds for each miter')
     parser.add_argument('--target', type=float, default=98.0)
     parser.add_argument('--level-target', type=float, default=97.0)
     parser.add_argument('--check-only', action='store_true', help='only check the chains of the model')
     parser.add_argument('--detect', metavar='INSTANCE,PIN,VALUE',
                         help='only list the stored patterns that detect this fault')
+    parser.add_argument('--prove', metavar='INSTANCE,PIN,VALUE',
+                        help='only solve the miter of this fault (exit status 0 when detectable, 3 when redundant)')
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     started = time.time()
     run = Run(arguments)
     if arguments.detect:
         return detecting(run, arguments.detect)
+    if arguments.prove:
+        return proving(run, arguments.prove)
     if arguments.check_only:
         return chain_test(run, {}, None)
     log('model: %d units, %d faults (%d collapsed), %d observed, %d masked' % (
@@ -773,9 +873,15 @@ def main():
     log('reset: %d patterns, %d detected, %d left' % (64 * batches, len(found), len(pending)))
     proven, quaigh_jobs = deterministic(run, pending, found, [(4, 3000, 300), (None, 12000, 900)])
     resets = reset_cone(run)
+    redundant, unknown_only, proof_summary = settle(run, pending, found, proven, resets)
     chain_only = [index for index in chain_targets if index not in found]
     detected_in_chain = chain_test(run, status, chain_only)
     log('chain test: %d of %d detected' % (detected_in_chain, len(chain_only)))
+    capture_set = set(capture_targets)
+    shift_left = [index for index in chain_only if status[index][0] == 'ND' and index not in found
+                  and (index not in capture_set or index in redundant)]
+    never_shifted, shift_summary = shift_redundant(run, shift_left)
+    redundant |= never_shifted
     generated = len(run.patterns)
     for number in range(4):
         before = len(run.patterns)
@@ -789,10 +895,10 @@ def main():
     for index, (klass, why) in status.items():
         if index in pattern_of:
             final[index] = ('DT', 'capture pattern')
-        elif klass == 'ND' and index in proven and index not in chain_targets:
-            unit, pin = run.universe.faults[index]['site']
-            node = run.model.units[unit]['inputs'][pin] if pin >= 0 else run.model.units[unit]['output']
-            final[index] = ('UR', 'proven redundant by quaigh') if node not in resets else (klass, why)
+        elif klass == 'ND' and index in redundant and (index not in chain_targets or index in never_shifted):
+            final[index] = ('UR', 'proven redundant')
+        elif klass == 'ND' and index not in chain_targets and index in unknown_only:
+            final[index] = ('AU', 'detected only through an unknown value')
         else:
             final[index] = (klass, why)
     figures = coverage_table(run, final)
@@ -810,7 +916,7 @@ def main():
         'test time at 25 MHz: %d cycles, %.3f ms' % (cycles, cycles * 40e-6),
         'quaigh jobs: %d, ended %d, timed out %d' % (
             len(quaigh_jobs), sum(job[2] == 0 for job in quaigh_jobs), sum(job[2] == 'timeout' for job in quaigh_jobs)),
-        'run time: %.0f s' % (time.time() - started)]
+        'run time: %.0f s' % (time.time() - started)] + proof_summary + [shift_summary]
     lines = write_report(run, final, figures, os.path.join(arguments.out, 'coverage.txt'), extra)
     with open(os.path.join(arguments.out, 'coverage.json'), 'w') as handle:
         json.dump({'%s/%s' % (scope, 'collapsed' if collapsed else 'pins'): figure
@@ -832,8 +938,7 @@ def main():
 
 
 
-def detecting(run, text):
-    """the stored patterns that detect one fault, by simulation of the pattern set"""
+def fault_named(run, text):
     instance, pin, value = text.split(',')
     cell = [number for number, record in enumerate(run.model.cells) if record['instance'] == instance]
     if not cell:
@@ -842,6 +947,25 @@ def detecting(run, text):
              if fault['cell'] == cell[0] and fault['pin'] == pin and fault['value'] == int(value)][0]
     if run.universe.faults[index]['site'] is None:
         raise SystemExit('%s has no site in the capture model' % text)
+    return index
+
+
+def proving(run, text):
+    """the prover's answers for one fault, unknown sources free and held at 0"""
+    index = fault_named(run, text)
+    prover = provers(run)[CAPTURE]
+    answers = [prover.solve((index, free))[0] for free in (True, False)]
+    print('%s: unknowns free %s, unknowns at 0 %s' % (text, answers[0], answers[1]))
+    if answers[0] == 'sat':
+        return 0
+    if answers[0] == 'unsat':
+        return 3
+    raise SystemExit('prover undecided on %s' % text)
+
+
+def detecting(run, text):
+    """the stored patterns that detect one fault, by simulation of the pattern set"""
+    index = fault_named(run, text)
     stored = np.load(os.path.join(run.arguments.out, 'patterns.npz'))
     found = []
     for kind in (CAPTURE, RESET):
