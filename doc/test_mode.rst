@@ -404,7 +404,13 @@ with the lane's netlist placed four times, and reports their fault coverage. ``m
 simulates every pattern on the same netlists. The patterns are handed over as STIL (``tbims.stil``) with
 the coverage report (``tbims_atpg.txt``). The program ``dft/atpg.py`` builds the test model and grades
 patterns with the project's own fault simulator (``dft/faultsim.c``). Patterns for the faults that random
-patterns leave come from quaigh, run on the fan-in cones of those faults (see ``tools/README.rst``).
+patterns leave come from quaigh, run on the fan-in cones of those faults (see ``tools/README.rst``). Every
+fault still undetected then goes to a SAT miter of the model's good and faulty copies, solved by z3
+(``dft/prove.py``). A miter that is unsatisfiable with the macros' outputs and the flops off the chains
+left free proves the fault redundant. Otherwise the miter with those sources at 0 gives a pattern, which the
+fault simulator replays before it counts. A fault that only some value of an unknown source can show is
+ATPG-untestable. Each run first gives the prover 16 faults that capture patterns detect, and stops unless
+every one comes back satisfiable.
 
 Test model
 ~~~~~~~~~~
@@ -428,8 +434,8 @@ The model is the block as the tester sees it in one capture, with ``scan_en`` lo
   first. It is simulated cycle by cycle in shift mode from an all-0 and an all-1 start, for the faults that
   only shifting can show.
 
-The fault universe is stuck-at 0 and 1 at every pin of every cell of the final netlists: 511,082 pin faults
-(the lanes 394,616, the top 116,466), 368,451 after collapsing equivalent faults (a net with a single reader,
+The fault universe is stuck-at 0 and 1 at every pin of every cell of the final netlists: 520,532 pin faults
+(the lanes 399,072, the top 121,460), 374,391 after collapsing equivalent faults (a net with a single reader,
 and the controlling value of a gate). Faults are classed as follows.
 
 .. list-table::
@@ -450,11 +456,11 @@ and the controlling value of a gate). Faults are classed as follows.
      - Untestable: blocked or held by a constant of the test mode (``test_mode``, ``scan_en``,
        ``trst_n``), such as the TAP held in reset and the functional side of the reset bypass muxes
    * - UR
-     - Untestable: proven redundant, where quaigh ran to its end on the fan-in cone of every observed point
-       that the fault can reach and no pattern of its own detects the fault
+     - Untestable: proven redundant, by an unsatisfiable miter over the fan-in of every observed point that
+       the fault reaches, with every unknown source free
    * - AU
-     - ATPG-untestable: seen only through a macro, a lockup latch held open (no logic effect), or the clock
-       of a macro alone
+     - ATPG-untestable: seen only through a macro, detected only through an unknown value (a macro output or
+       a flop off the chains), a lockup latch held open (no logic effect), or the clock of a macro alone
    * - ND
      - Not detected
 

@@ -91,7 +91,7 @@ Sign-off with the record
 The record check itself is not applicable in a run that writes the record, so each run shows one check
 fewer than a release run. The first run of ``tbims`` at 8.695 ns was killed by the machine's memory limit
 while both top runs, the two physical LVS runs of the top and the stuck-at runs shared it; it was run again
-alone. Against release 1.3 the lane's power at 115 MHz rose 0.6% and the top's 71.02 mWCT; the lane's cell area
+alone. Against release 1.3 the lane's power at 115 MHz rose 0.6% and the top's 1.3%; the lane's cell area
 rose 2,921 um2 and the top's 10,928 um2, of which the observation logic is 2,070 um2 a lane and 8,461 um2 at
 the top (the cells whose every output reaches only observation flops).
 
