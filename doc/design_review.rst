@@ -267,7 +267,7 @@ faults.
      - The derivation is stated and the figures are marked as estimates until the stuck-at run gives them.
      - Stuck-at run on the final netlists
 
-The stuck-at work of release 1.4 (runs 016 and 017) leaves these weaknesses, with no fault shown:
+The stuck-at work of release 1.4 (runs 016 to 018) leaves these weaknesses, with no fault shown:
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +277,15 @@ The stuck-at work of release 1.4 (runs 016 and 017) leaves these weaknesses, wit
      - Weakness
      - Where it shows
    * - W5
-     - The top's test coverage clears its 97% by about 20 pin faults (97.02%), and without port access it is
-       96.98%. A change that adds logic seen only through a macro at the top can take it under.
+     - The top's test coverage clears its 97% by about 27 pin faults (97.03%). A change that adds logic seen
+       only through a macro at the top can take it under.
      - ``make atpg``, the coverage report by level
    * - W6
-     - 838 collapsed faults are classed proven redundant on quaigh's word: its run on the fan-in cone of
-       every observed point that they reach ended without a pattern for them. No second prover checks them.
-     - The coverage report, class UR
+     - Run 017 classed 838 collapsed faults redundant on quaigh's word alone, and 8 of its pin faults had a
+       pattern (run 018). The prover now decides the class, but it reads the same capture model as the fault
+       simulator, so an error in that model (a cell's function, a held pin) would mislead both alike. Its
+       control shows only that detected faults come back satisfiable.
+     - The coverage report, classes UR and AU (detected only through an unknown value)
    * - W7
      - Stuck clock pins and clock buffers are counted detected by the chain test from the tree's structure
        (a chain flop below stops shifting), not by simulation; the chain test's other faults are simulated
@@ -297,3 +299,13 @@ The stuck-at work of release 1.4 (runs 016 and 017) leaves these weaknesses, wit
      - The routed tap trim picks its delay cell by the delay measured right after inserting it, before the
        new nets are routed; only ``clock-balance`` on the routed result checks where it lands.
      - Own check ``clock-balance``
+   * - W10
+     - quaigh 0.0.5 ends a cone's job without a pattern for some testable faults of that cone, though it
+       reports none left: pin B of ``_11092_`` stuck at 1 is satisfiable on quaigh's own network of that cone
+       and none of its 3,021 patterns there detects it (run 018). The flow no longer counts on quaigh's end.
+     - ``build/atpg/atpg.log``, the prover's line on quaigh's faults
+   * - W11
+     - 27 collapsed faults stay undetected. Each can change a flop's next state or a scan output in some
+       shift cycle, but the chain test's two loads from all-0 and all-1 start states do not show them, and
+       no pattern is made for them.
+     - The coverage report, class ND
