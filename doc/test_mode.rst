@@ -409,8 +409,11 @@ fault still undetected then goes to a SAT miter of the model's good and faulty c
 (``dft/prove.py``). A miter that is unsatisfiable with the macros' outputs and the flops off the chains
 left free proves the fault redundant. Otherwise the miter with those sources at 0 gives a pattern, which the
 fault simulator replays before it counts. A fault that only some value of an unknown source can show is
-ATPG-untestable. Each run first gives the prover 16 faults that capture patterns detect, and stops unless
-every one comes back satisfiable.
+ATPG-untestable. A fault that only the chain test can reach, and that it misses, is redundant when no
+shift cycle, from any state, can change a flop's next state or a scan output under it. Each run first gives
+the prover 16 faults that capture patterns detect, and stops unless every one comes back satisfiable, and
+``make atpg-prove`` asks it for the first detected and the first redundant fault of the table, which must
+come back satisfiable and unsatisfiable.
 
 Test model
 ~~~~~~~~~~
@@ -470,8 +473,8 @@ Fault coverage is (DT + DC) / all.
 Coverage
 ~~~~~~~~
 
-The release's final netlists, with the SRAM inputs observed (below), give these figures. The lanes count
-their four instances together and the top its own cells.
+The release's final netlists, with the SRAM inputs observed (below), give these figures in the release
+run (run 018). The lanes count their four instances together and the top its own cells.
 
 .. list-table:: Stuck-at coverage of the final netlists, functional ports set and strobed
    :header-rows: 1
@@ -492,81 +495,81 @@ their four instances together and the top its own cells.
    * - Whole block
      - pins
      - 520,532
-     - 435,361
-     - 50,491
+     - 435,369
+     - 50,487
      - 8,420
      - 13,366
      - 2,613
-     - 870
-     - 9,301
-     - 110
-     - 98.10%
+     - 937
+     - 9,313
+     - 27
+     - 98.11%
      - 93.34%
    * - Whole block
      - collapsed
      - 374,391
-     - 296,315
-     - 47,801
+     - 296,323
+     - 47,797
      - 8,275
      - 13,080
      - 1,674
-     - 838
-     - 6,298
-     - 110
-     - 98.17%
+     - 911
+     - 6,304
+     - 27
+     - 98.19%
      - 91.91%
    * - Lanes
      - pins
      - 399,072
-     - 347,318
-     - 32,119
+     - 347,320
+     - 32,115
      - 6,340
      - 6,336
      - 148
-     - 674
+     - 736
      - 6,060
-     - 77
-     - 98.41%
+     - 17
+     - 98.42%
      - 95.08%
    * - Lanes
      - collapsed
      - 288,220
-     - 239,746
-     - 31,043
+     - 239,748
+     - 31,039
      - 6,256
      - 6,112
      - 120
-     - 670
+     - 732
      - 4,196
-     - 77
-     - 98.45%
+     - 17
+     - 98.47%
      - 93.95%
    * - Top
      - pins
      - 121,460
-     - 88,043
+     - 88,049
      - 18,372
      - 2,080
      - 7,030
      - 2,465
-     - 196
-     - 3,241
-     - 33
-     - 97.02%
-     - 87.61%
+     - 201
+     - 3,253
+     - 10
+     - 97.03%
+     - 87.62%
    * - Top
      - collapsed
      - 86,171
-     - 56,569
+     - 56,575
      - 16,758
      - 2,019
      - 6,968
      - 1,554
-     - 168
-     - 2,102
-     - 33
-     - 97.17%
-     - 85.09%
+     - 179
+     - 2,108
+     - 10
+     - 97.19%
+     - 85.10%
 
 .. list-table:: Stuck-at coverage without port access (functional inputs held at 0, outputs not strobed)
    :header-rows: 1
@@ -579,50 +582,52 @@ their four instances together and the top its own cells.
      - ATPG-untestable
    * - Whole block
      - pins
-     - 98.09%
-     - 93.08%
-     - 26,592
-     - 9,301
+     - 98.11%
+     - 93.09%
+     - 26,656
+     - 9,312
    * - Whole block
      - collapsed
-     - 98.17%
+     - 98.19%
      - 91.80%
-     - 24,295
-     - 6,298
+     - 24,371
+     - 6,303
    * - Lanes
      - pins
-     - 98.41%
+     - 98.43%
      - 95.08%
-     - 13,496
+     - 13,560
      - 6,060
    * - Top
      - pins
-     - 96.98%
-     - 86.52%
+     - 96.99%
+     - 86.53%
      - 13,096
-     - 3,241
+     - 3,252
 
 Without port access the block loses little, since its functional ports meet flops at once: the logic
 between the inputs and their pin flops is held by the constant inputs (UB), and what the outputs show is
-mostly also captured in flops. The top misses 97% there, by 0.02%.
+mostly also captured in flops. The top's pin faults miss 97% there by 0.01% (96.99%, and 97.18% collapsed).
 
 What stays uncovered, in collapsed faults: 6,143 seen only through a macro (the D pins and scan enables of
 the 768 flops at the macro outputs, the tie cells at the constant macro pins, the banks' BIST pins, and
 the last inverters or buffers into macro pins that synthesis or placement put after a tree's tap), 110
 clock buffers that drive only macros, 45 lockup latch clocks stuck with the latch open, which changes no
-logic, and 110 faults left undetected, most in the accumulators and the BIST collars. The untestable
-classes hold the spare cells (UU), the tie cells at their tied value (UT), the TAP and its clock, held in
-reset by ``trst_n`` (UB), the functional side of the reset bypass and other logic held by ``test_mode``
-(UB), and 838 faults that quaigh proved redundant (UR), most of them scan enables of flops whose data
-input equals their scan input. The top's test coverage clears its 97% by about 20 pin faults (97.02%), so
-a change that adds untestable logic at the top can take it under; the report lists the groups that hold it.
+logic, 6 faults that only an unknown value can show (the reset pins of two TAP flops stuck at 1 among
+them), and 27 scan enables stuck at 0 that the chain test misses, though some shift cycle shows each. The
+untestable classes hold the spare cells (UU), the tie cells at their tied value (UT), the TAP and its
+clock, held in reset by ``trst_n`` (UB), the functional side of the reset bypass and other logic held by
+``test_mode`` (UB), and 911 faults that the prover shows redundant (UR), among them 168 scan enables of
+flops whose data input equals their scan input. The top's test coverage clears its 97% by about 27 pin
+faults (97.03%), so a change that adds untestable logic at the top can take it under; the report lists the
+groups that hold it.
 
 Patterns
 ~~~~~~~~
 
-The set holds 2,866 patterns: the chain test's two loads, 2,852 capture patterns and 12 reset patterns,
-kept from 40,458 generated by reverse-order fault simulation in four passes of alternate order. Each pattern takes
-493 periods and the last unload another 490, so the set takes 1,413,428 periods, 56.5 ms at 25 MHz. The
+The set holds 2,872 patterns: the chain test's two loads, 2,858 capture patterns and 12 reset patterns,
+kept from 40,466 generated by reverse-order fault simulation in four passes of alternate order. Each pattern takes
+493 periods and the last unload another 490, so the set takes 1,416,386 periods, 56.7 ms at 25 MHz. The
 STIL file (``tbims.stil``) declares the 16 chains as scan structures, the waveform table of the 40 ns
 cycle (inputs change at 0 ns, outputs are strobed at 15 ns, ``clk`` and ``reg_clk`` rise at 20 ns and
 fall at the start of the next cycle), and the procedures ``load_unload``, ``capture``,
@@ -642,7 +647,7 @@ gate stuck (``tests/atpg/stuck_pin.py``), chosen among the detected faults of th
 then fail, and only at patterns that the fault simulation of the set names for that fault
 (``dft/bad_case.py``).
 
-.. list-table:: Simulation of the patterns on the final netlists (``make atpg-sim``, 16 slices, 4 at once)
+.. list-table:: Simulation of the patterns on the final netlists (``make atpg-sim``, 16 slices)
    :header-rows: 1
 
    * - Run
@@ -650,11 +655,11 @@ then fail, and only at patterns that the fault simulation of the set names for t
      - Result
    * - Every pattern
      - Top with four lanes
-     - 16 of 16 slices pass, 2,866 patterns, 20,547,820 bits compared; 353 s, the longest slice 141 s at
-       0.5 GB
+     - 16 of 16 slices pass, 2,872 patterns, 20,590,840 bits compared; 130 s at 8 slices at once, the
+       longest slice 73 s at 0.5 GB (run 018)
    * - Stuck pin
-     - Top with pin B of ``_14759_`` (an OR4) stuck at 1, which 59 patterns detect, the first 75
-     - Fails at 23 patterns shown (first 75), each among the 59; the slices without one of them pass
+     - Top with pin A of ``_14759_`` (an OR4) stuck at 1, which 60 patterns detect, the first 75
+     - Fails at 23 patterns shown (first 75), each among the 60; the slices without one of them pass
 
 Observation of the SRAM inputs
 ------------------------------
@@ -724,8 +729,9 @@ Before the change was built, a review of this plan found the faults below, now s
   the observed pins' rows above, less the faults behind such inverters, over the same testable faults. For
   the observed rows this gives about 98.6% for the whole block, 98.8% in the lanes and 97.8% at the top,
   before the new cells' own faults are counted. The stuck-at run on the final netlists gave 98.10%, 98.41%
-  and 97.02% (section Coverage): the banks' BIST pins left out, and more faults behind the last cells into
-  the pins than the trial synthesis showed, took the rest.
+  and 97.02% in run 017, and 98.11%, 98.42% and 97.03% with the prover in run 018 (section Coverage): the
+  banks' BIST pins left out, and more faults behind the last cells into the pins than the trial synthesis
+  showed, took the rest.
 
 Not provided
 ------------

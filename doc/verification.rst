@@ -456,11 +456,13 @@ fail.
      - an SDC that sources the sign-off helper, the slow view with the ``gate_out`` arcs 5 ns longer,
        which must miss on ``gate_out`` alone, and the lane's physical netlist without a spare flop
 
-Results of run 017
-~~~~~~~~~~~~~~~~~~
+Results of runs 017 and 018
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 017 ran every check above on the layouts of release 1.4, each on its own target after the layouts'
-sign-off runs. The checks that depend on the core clock ran once at 115 MHz and once at 140 MHz
+sign-off runs. The release run (run 018) ran them all again in one ``make release`` on the same layouts,
+byte for byte, with ``atpg-prove`` added; the table gives run 018's figures, which equal run 017's but for
+the stuck-at checks. The checks that depend on the core clock ran once at 115 MHz and once at 140 MHz
 (``GRADE=115``, ``GRADE=140``): ``flat-timing``, ``clock-balance``, ``check-supply``,
 ``check-grid-current``, ``check-fill-timing`` and ``check-handoff``. The others read no period: the scan,
 pattern and MBIST simulations shift at the tester's 40 ns and run without timing, and the layout checks
@@ -501,9 +503,11 @@ read the drawn shapes.
      - 16 chains of 489 and 490 flops with 54 lockup latches, the lane's 4 of 321 with 5; shift passes on
        the final netlists (4,098 bits of the top, 1,024 of the lane); the unbalanced chain fails, and so
        does the lane's definition with a closing latch on ``reg_clk``
-   * - ``atpg``, ``atpg-bad``, ``atpg-sim``
-     - test coverage 98.10% (whole block), 98.41% (lanes), 97.02% (top); 2,866 patterns pass on the final
-       netlists; the swapped chain definition and the stuck pin fail as listed in the test-mode note
+   * - ``atpg``, ``atpg-bad``, ``atpg-prove``, ``atpg-sim``
+     - test coverage 98.11% (whole block), 98.42% (lanes), 97.03% (top); every fault left after quaigh
+       decided by the prover; 2,872 patterns pass on the final netlists; the swapped chain definition and
+       the stuck pin fail as listed in the test-mode note, and the prover's check fails on a table with a
+       detectable fault classed redundant (run 018)
    * - ``netlist-mbist``, ``netlist-xcheck``
      - MBIST passes through the TAP on all 12 macros and shows exactly the injected fail bit; the faulty
        macro held to the clean result fails; no control output unknown after reset, each reset left out

@@ -346,3 +346,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,719
      - 331,594 cells, 7,083,574 die
+   * - 018
+     - lane
+     - release 1.4, clean clone of 70b010c, layouts equal to run 017's; SIGNOFF PASS with ``--release`` at both clocks (+0.959 at 8.695 ns)
+     - +0.094
+     - 0
+     - +0.067
+     - 2 edges
+     - 0
+     - 14,781
+     - 208,057 cells, 933,745 die
+   * - 018
+     - top
+     - release 1.4; SIGNOFF PASS with ``--release`` at both clocks (+1.464 at 8.695 ns); stuck-at with the prover: test coverage 98.11% (whole block), 97.03% (top), 2,872 patterns
+     - +0.270
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 18,719
+     - 331,594 cells, 7,083,574 die
