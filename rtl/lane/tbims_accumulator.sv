@@ -56,6 +56,7 @@ module tbims_accumulator
   logic [1:0]            sequencer_reads;
   logic [1:0]            event_reads;
   logic [1:0]            event_writes;
+  logic                  forward_ahead;
 
   // event pipeline behind the read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,10 +111,16 @@ module tbims_accumulator
   assign next_count = saturating_increment(current_count);
   assign saturated = write_valid & (&current_count);
 
+  // an event read is not made when one of the two events ahead has its word,
+  // because forward_last or forward_prior will supply the count; an event
+  // that a flush drops later needs no count either
+  assign forward_ahead = (taken_valid & (taken_bin == event_bin) & (taken_bank == event_bank))
+                       | (fetched_valid & (fetched_bin == event_bin) & (fetched_bank == event_bank));
+
   // bank ports, the sequencer first
   for (genvar bank = 0; bank < 2; bank++) begin : ports
     assign sequencer_reads[bank] = sequencer_read & (sequencer_bank == bank);
-    assign event_reads[bank] = event_valid & ~flush & (event_bank == bank);
+    assign event_reads[bank] = event_valid & ~flush & ~forward_ahead & (event_bank == bank);
     assign event_writes[bank] = write_valid & (fetched_bank == bank);
     assign read_enable[bank] = (sequencer_reads[bank] | event_reads[bank]) & ~bist_hold;
     assign read_address[bank] = sequencer_reads[bank] ? sequencer_read_address : event_bin;
@@ -121,11 +128,9 @@ module tbims_accumulator
     assign write_address[bank] = sequencer_write[bank] ? sequencer_write_address : fetched_bin;
     assign write_data[bank] = sequencer_write[bank] ? '0 : next_count;
 
-    // a read that meets a write of the same word returns random data, so
-    // it must be an event read whose value is forwarded from that write
+    // a read that met a write of the same word would return random data
     assert property (@(posedge clk) disable iff (!check_rst_n)
-      !(read_enable[bank] && write_enable[bank] && read_address[bank] == write_address[bank])
-      || (event_reads[bank] && event_writes[bank] && !sequencer_reads[bank] && !sequencer_write[bank]));
+      !(read_enable[bank] && write_enable[bank] && read_address[bank] == write_address[bank]));
 
     // readout and clear never meet an event on a port
     assert property (@(posedge clk) disable iff (!check_rst_n)
@@ -133,6 +138,10 @@ module tbims_accumulator
     assert property (@(posedge clk) disable iff (!check_rst_n)
       !(sequencer_write[bank] && event_writes[bank]));
   end
+
+  // a count that is not forwarded comes from a read made two cycles earlier
+  assert property (@(posedge clk) disable iff (!check_rst_n)
+    !write_valid || forward_last || forward_prior || $past({event_bank, |event_reads}, 2) == {fetched_bank, 1'b1});
 
   // each count is the previous count of its word plus one
   assert property (@(posedge clk) disable iff (!check_rst_n)

@@ -4,6 +4,7 @@ module tbims_bist_collar
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       check_rst_n,
+  input  logic                       scan_en,
 
   input  logic                       bist_en,
   input  logic                       bist_men,
@@ -48,6 +49,7 @@ module tbims_bist_collar
   logic [2:0]                   port_delay;
   logic [2:0]                   expect_delay;
   logic [1:0][COUNT_BITS-1:0]   b_read_data;
+  logic                         b_read_clk;
   logic [1:0]                   mismatch;
 
   // command registers at the lane input
@@ -120,7 +122,16 @@ module tbims_bist_collar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port B read data is taken only for the compare of a port B check, so
+  // its flops stay unclocked in functional use
+  tbims_clock_gate u_b_read_gate (
+    .clk         (clk),
+    .enable      (check_delay[1] & port_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk) begin
     b_read_data <= b_port_data;
   end
 

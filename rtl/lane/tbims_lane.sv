@@ -253,6 +253,7 @@ module tbims_lane
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .check_rst_n     (check_rst_n),
+    .scan_en         (scan_en),
     .bist_en         (bist_en),
     .bist_men        (bist_men),
     .bist_wen        (bist_wen),
