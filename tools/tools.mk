@@ -51,6 +51,9 @@ SIM4_NO_ASSERT ?= --no-assert
 # gate-level runs of the same simulator: the kit's cell models without their timing, pinned threads
 SIM4_GATE_LEVEL ?= -nospecify --threads $(THREADS)
 
+# a run pinned to a number of threads, without timing
+sim4_threads = --threads $(1)
+
 # four-state simulation of a netlist with the SDF of each named file
 sim4_timed = --threads $(THREADS) $(addprefix -sdf max:,$(1))
 
