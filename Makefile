@@ -21,6 +21,9 @@ designs:
 -include tests/atpg/atpg.mk
 -include flow/eco.mk
 -include tests/netlist/netlist.mk
+-include tests/lockstep/lockstep.mk
+-include flow/power.mk
+-include flow/breakdown.mk
 -include tools/equiv.mk
 -include model/model.mk
 -include tb/bench.mk
