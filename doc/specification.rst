@@ -186,11 +186,13 @@ Accumulator. Each bank is a two-port 512x32 SRAM (``RM_IHPSG13_2P_512x32_c2_bm_b
 
 A read taken at edge n sees every write up to edge n - 1 and misses the writes taken at edges n and n + 1, since the macro has no conflict handling. Those are the writes of the two events ahead. The increment therefore selects, by a 9-bit bin compare qualified by the bank, the value written one cycle earlier, else the value written two cycles earlier, else the registered read data. One event a cycle to the same bin is counted exactly. Counted from the top's pin register the event is written at edge 5, within the required six.
 
+An event's read is made only when its count will come from the array. When the event one stage ahead or the event two stages ahead holds the same bin and bank, one of the two forwards will select the count, so the read is not made (this compares the same registers that the forwards compare two cycles later). At the lane bench's workload this leaves 0.19 of the 0.88 reads per cycle, the reads that the function needs. The registered read data then holds its earlier value, which no later stage takes.
+
 Readout and clear. On ``ro_start`` the sequencer reads bins 0 to 510 of the bank through port A and writes zero to each through port B after it has been read. With ``CORR_MULTS`` = 2 a bin leaves the corrector every cycle, and with 1 every second cycle. Bin 0 leaves 13 cycles after the lane registers ``ro_start``, for either setting and any data. After reset, and on ``clear_start``, both banks are cleared, all 512 words, and ``lane_ready`` is low until they are: 515 cycles after reset and 513 after ``clear_start``. Memory enables stay low in the cycle after ``bist_en`` falls, so a ``clear_start`` in that cycle leaves word 0 of each bank uncleared. The MBIST controller issues its clear 23 cycles later.
 
 Corrector. The first multiply gives n · K_MANT and the table index, the second n · R[i]. With ``CORR_MULTS`` = 2 each has its own 32x24 multiplier. With 1 they share one. The multipliers are pipelined for the clock, and the corrector's clock is gated when no readout runs.
 
-BIST collar. While ``bist_en`` is high the collar holds the macros' BIST enables high and drives the BIST pins of the selected port of both banks from registers: the command's enable, write and read strobes, address, and the data bit on every data and mask pin. ``bist_check`` goes with a read command and compares that read's data with ``bist_expect`` on all 32 bits, a fixed number of cycles later. A mismatch sets the bank's sticky fail bit, and ``bist_clear`` clears both.
+BIST collar. While ``bist_en`` is high the collar holds the macros' BIST enables high and drives the BIST pins of the selected port of both banks from registers: the command's enable, write and read strobes, address, and the data bit on every data and mask pin. ``bist_check`` goes with a read command and compares that read's data with ``bist_expect`` on all 32 bits, a fixed number of cycles later. A mismatch sets the bank's sticky fail bit, and ``bist_clear`` clears both. The flops that take port B's read data for the compare are clocked through a gate of their own, opened only in the cycle before a compare of a port B read, so they hold in functional use. ``bist_en`` may change only while no event is in the lane's pipeline, three cycles after the last accepted event at the least, as the top's MBIST start ensures: an event whose read falls in the BIST hold would otherwise take a stale count (in every release), and an assertion in the accumulator reports it.
 
 Top
 ---

@@ -139,9 +139,12 @@ module tbims_accumulator
       !(sequencer_write[bank] && event_writes[bank]));
   end
 
-  // a count that is not forwarded comes from a read made two cycles earlier
+  // a count that is not forwarded comes from a read made two cycles earlier;
+  // a BIST hold that masks an event's read breaks this, so the lane must be
+  // idle when bist_en changes
   assert property (@(posedge clk) disable iff (!check_rst_n)
-    !write_valid || forward_last || forward_prior || $past({event_bank, |event_reads}, 2) == {fetched_bank, 1'b1});
+    !write_valid || forward_last || forward_prior
+    || $past({event_bank, |(event_reads & ~{2{bist_hold}})}, 2) == {fetched_bank, 1'b1});
 
   // each count is the previous count of its word plus one
   assert property (@(posedge clk) disable iff (!check_rst_n)
