@@ -122,11 +122,11 @@ module tbims_bist_collar
     end
   end
 
-  // port B read data is taken only for the compare of a port B check, so
-  // its flops stay unclocked in functional use
+  // port B read data is taken only for a compare, so its flops stay
+  // unclocked in functional use
   tbims_clock_gate u_b_read_gate (
     .clk         (clk),
-    .enable      (check_delay[1] & port_delay[1]),
+    .enable      (check_delay[1]),
     .test_enable (scan_en),
     .gated_clk   (b_read_clk)
   );
