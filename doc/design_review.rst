@@ -309,3 +309,73 @@ The stuck-at work of release 1.4 (runs 016 to 018) leaves these weaknesses, with
        shift cycle, but the chain test's two loads from all-0 and all-1 start states do not show them, and
        no pattern is made for them.
      - The coverage report, class ND
+
+Power recovery of release 1.5
+-----------------------------
+
+The power plan of release 1.5 (the power document, sections Measures and Hazards) and its RTL change had a
+review against the specification, the interface document and the test-mode note before the layouts were
+built for release. The reviewer worked each hazard through the changed RTL cycle by cycle and ran its own
+cases in simulation, against release 1.4 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The collar's new gate group can come out early or late against the lane's other registers. The
+       flow balances a gate's group only with whole delay cells (0.15 ns the smallest) and refuses one that
+       leaves the group more than 0.03 ns late. Left 0.10 ns early, the port B read path into its flops,
+       the lane's worst at 7.143 ns (+0.094 ns in release 1.4), would lose about 0.095 ns and fail at
+       140 MHz. Left late, it would set the lane's target and add latency to every other group.
+     - moderate
+     - None needed as built: a delay cell took the group from 0.953 ns to 1.070 ns, 0.033 ns early at the
+       tree, and the read path kept +0.096 ns in the flow's timing. The balance of the gate groups is
+       reported in every run record.
+     - Sign-off setup at 7.143 ns (``tbims_lane_140``); ``clock delays`` lines of the lane's tree
+   * - P2
+     - ``bist_en`` pulsed with events in flight: an event whose read the BIST hold masks takes a stale
+       word. With a read skipped before it, the stale word differs from release 1.4's (events to bins 5, 5,
+       hold, 7 write 106 against release 1.4's 1,288,493,406, where 108 is right). Both releases miscount
+       and the outputs differ. The new assertion on unforwarded counts missed it, since it read the event
+       reads before the hold.
+     - minor
+     - The assertion takes the hold into account and now fires on this case. The specification states that
+       ``bist_en`` changes only while the lane's pipeline holds no event, as the top's MBIST start ensures;
+       the lockstep traffic keeps to that rule.
+     - Lane lockstep; the reviewer's case with ``bist_en`` pulses in traffic fails on the assertion
+   * - P3
+     - The plan called the new gate's enable testable in capture. Its AND and the gate's enable pin reach
+       only flops that take the SRAM's output, which the pattern flow masks, so these faults are
+       ATPG-untestable (about 8 pin faults a lane).
+     - minor
+     - The plan's text is corrected.
+     - Stuck-at run, classes by unit
+   * - P4
+     - The new branch adds a lockup latch to each lane (five to six); the test-mode note and the floorplan's
+       clock section still described one gate in the lane.
+     - minor
+     - Documents brought up to date.
+     - ``scan-check`` and ``scan-sim`` on the final netlists
+   * - P5
+     - Some estimates did not follow from the plan's figures: a skipped read still costs the 0.32 pJ of a
+       disabled port (2.81 mW a lane, not 2.84 mW); the timer's error for tied enables counts both ports
+       (about 4.5 mW a lane, not 2 mW); the power target was not stated.
+     - minor
+     - Figures restated and the target given.
+     - None needed
+
+The reviewer found these cases safe: a bank swap (the compare holds the bank), a chip or frame boundary
+with events early or late by two cycles (each event carries its chip's bin and bank), a clear (a flush
+that drops an event's forward source drops the event too), a readout of the other bank (the readout's
+reads are never skipped), a lane reset in traffic (all valid flags clear together), a saturated count,
+gaps of one and two idle cycles (with one the older forward supplies the count, with two the read is
+made), the gate's enable in shift (open through its test input) and capture (its functional enable), and
+port B compares back to back, at BIST exit, with ``bist_clear`` and with a reset during MBIST. It ran the
+lane lockstep for 4 million cycles and a side-by-side accumulator bench for 1.2 million with random
+flushes, resets, gaps and bank swaps, without a difference.

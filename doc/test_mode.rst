@@ -72,34 +72,34 @@ strip (the floorplan document, section Clock trees), and its clock gates. Within
 ordered by branch, the core clock's branches first and largest first, then the register port's, and
 within a branch each flop is followed by the nearest flop not yet taken, starting from the ``scan_in``
 pin. A chain therefore never begins on the register port's flops, whose input would be a
-crossing from the core clock in the functional modes. The lane, hardened once, holds 1,284 scan flops,
-its 8 observation flops among them, in four segments of 321, ordered the same way from its ``scan_in`` pins. The chains are stitched
+crossing from the core clock in the functional modes. The lane, hardened once, holds 1,282 scan flops,
+its 8 observation flops among them, in four segments of 321, 321, 320 and 320, ordered the same way from its ``scan_in`` pins. The chains are stitched
 by ``flow/scan_stitch.tcl`` after global placement at each level.
 
-The chains of the final layouts, as the scan chain definition of run 017 gives them:
+The chains of the final layouts, as the scan chain definition of run 020 gives them:
 
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 Chain  Input            Output            Lane  Segment  Top flops  Lane flops  Length  Lockup latches
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 0      ``scan_in[0]``   ``scan_out[0]``   0     0        169        321         490     3
 1      ``scan_in[1]``   ``scan_out[1]``   0     1        169        321         490     4
-2      ``scan_in[2]``   ``scan_out[2]``   0     2        169        321         490     5
-3      ``scan_in[3]``   ``scan_out[3]``   0     3        169        321         490     5
+2      ``scan_in[2]``   ``scan_out[2]``   0     2        169        320         489     5
+3      ``scan_in[3]``   ``scan_out[3]``   0     3        169        320         489     6
 4      ``scan_in[4]``   ``scan_out[4]``   1     0        169        321         490     4
 5      ``scan_in[5]``   ``scan_out[5]``   1     1        169        321         490     2
-6      ``scan_in[6]``   ``scan_out[6]``   1     2        169        321         490     3
-7      ``scan_in[7]``   ``scan_out[7]``   1     3        169        321         490     2
+6      ``scan_in[6]``   ``scan_out[6]``   1     2        169        320         489     3
+7      ``scan_in[7]``   ``scan_out[7]``   1     3        169        320         489     3
 8      ``scan_in[8]``   ``scan_out[8]``   2     0        169        321         490     2
 9      ``scan_in[9]``   ``scan_out[9]``   2     1        169        321         490     2
-10     ``scan_in[10]``  ``scan_out[10]``  2     2        169        321         490     3
-11     ``scan_in[11]``  ``scan_out[11]``  2     3        169        321         490     3
+10     ``scan_in[10]``  ``scan_out[10]``  2     2        169        320         489     3
+11     ``scan_in[11]``  ``scan_out[11]``  2     3        169        320         489     4
 12     ``scan_in[12]``  ``scan_out[12]``  3     0        169        321         490     2
 13     ``scan_in[13]``  ``scan_out[13]``  3     1        169        321         490     5
-14     ``scan_in[14]``  ``scan_out[14]``  3     2        168        321         489     5
-15     ``scan_in[15]``  ``scan_out[15]``  3     3        168        321         489     4
+14     ``scan_in[14]``  ``scan_out[14]``  3     2        168        320         488     5
+15     ``scan_in[15]``  ``scan_out[15]``  3     3        168        320         488     5
 =====  ===============  ================  ====  =======  =========  ==========  ======  ==============
 
-The top flops include the flop at the ``scan_out`` pin. The lengths lie between 489 and 490 flops, 0.2%
+The top flops include the flop at the ``scan_out`` pin. The lengths lie between 488 and 490 flops, 0.4%
 apart, against the 3% allowed. The scan chain definition lists every chain in full and is the reference
 for the current layout.
 
@@ -112,8 +112,9 @@ core clock's trunk, ``reg_clk``, each clock gate's output and each lane's own tr
 by the branch that launches into it, so the next flop sees the old value until the launching clock
 falls, however late its own clock arrives. The top has 34 latches: one before each lane's ``scan_in``
 pin, placed beside the chain's last flop of the top so that its clock stays on that flop's tap, and 18 at
-branch changes within the shares. Each lane has five: one closing each segment on the lane's core tap at
-the ``scan_out`` pin, and one where a segment passes from the corrector's gated branch to the core tap.
+branch changes within the shares. Each lane has six: one closing each segment on the lane's core tap at
+the ``scan_out`` pin, one where a segment passes from the corrector's gated branch to the core tap, and one
+where a segment leaves the branch of the collar's port B read gate.
 The scan chain definition names each branch by its root pin, then ``:`` and the tap, or ``>`` and the
 clock gate.
 
