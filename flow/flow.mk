@@ -101,6 +101,10 @@ clock_balance = $(call lane_latency,fast) && \
 	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/clock_balance.tcl > $(1)/5_2_clock_balance.log 2>&1 && \
 	grep -h '^clock balance' $(1)/5_2_clock_balance_fast.log $(1)/5_2_clock_balance.log
 
+# At the top the observation taps of the working-set SRAMs move to the macro pins after the last repair
+# (the test-mode note, section Observation of the SRAM inputs).
+OBSERVE_RETAP_tbims = 1
+
 # stage_rules: level, results folder, SRAM name, views of a hardened block inside
 # Each stage starts from the database of the one before, so a change reruns only the stages after it.
 define stage_rules
@@ -117,7 +121,8 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 	rm -f $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/congestion*.rpt
 	$$(call orfs,$(1)) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl flow/decap_fill.tcl
+$(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl flow/decap_fill.tcl \
+	  $$(if $$(OBSERVE_RETAP_$(1)),flow/observe_retap.tcl flow/antennas.tcl)
 	$$(call orfs,$(1)) do-5_2_route
 	$$(if $(4),$$(call clock_balance,$(2),$(3),$(4)))
 	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
@@ -125,6 +130,9 @@ $(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl 
 	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$$(corner)) $(ROUTING_LAYERS) \
 	  $$(layout_run) flow/eco_hold.tcl > $(2)/5_2_eco_$$(mode)_$$(corner).log 2>&1 &&)) true
 	grep -h '^eco hold' $(2)/5_2_eco_*.log
+	$$(if $$(OBSERVE_RETAP_$(1)),DATABASE=$(2)/5_2_route.odb LIBS="$$(call corner_libs,slow,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTING_LAYERS) $$(layout_run) flow/observe_retap.tcl > $(2)/5_2_observe_retap.log 2>&1 \
+	  && grep -h '^observe retap' $(2)/5_2_observe_retap.log)
 	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)/6_final.odb: $(2)/5_route.odb
