@@ -474,8 +474,8 @@ Fault coverage is (DT + DC) / all.
 Coverage
 ~~~~~~~~
 
-The release's final netlists, with the SRAM inputs observed (below), give these figures in the release
-run (run 018). The lanes count their four instances together and the top its own cells.
+The release's final netlists, with the SRAM inputs observed (below), give these figures (run 020, on the
+layouts with the top's observation taps moved to the macro pins). The lanes count their four instances together and the top its own cells.
 
 .. list-table:: Stuck-at coverage of the final netlists, functional ports set and strobed
    :header-rows: 1
@@ -495,82 +495,82 @@ run (run 018). The lanes count their four instances together and the top its own
      - Fault coverage
    * - Whole block
      - pins
-     - 520,532
-     - 435,369
-     - 50,487
-     - 8,420
-     - 13,366
-     - 2,613
-     - 937
-     - 9,313
-     - 27
-     - 98.11%
-     - 93.34%
+     - 520,804
+     - 436,824
+     - 50,627
+     - 8,434
+     - 13,342
+     - 2,570
+     - 1,057
+     - 7,941
+     - 9
+     - 98.40%
+     - 93.60%
    * - Whole block
      - collapsed
-     - 374,391
-     - 296,323
-     - 47,797
-     - 8,275
-     - 13,080
-     - 1,674
-     - 911
-     - 6,304
-     - 27
-     - 98.19%
-     - 91.91%
+     - 374,555
+     - 296,675
+     - 47,976
+     - 8,285
+     - 13,088
+     - 1,686
+     - 1,025
+     - 5,811
+     - 9
+     - 98.34%
+     - 92.02%
    * - Lanes
      - pins
-     - 399,072
-     - 347,320
-     - 32,115
-     - 6,340
-     - 6,336
-     - 148
-     - 736
-     - 6,060
-     - 17
-     - 98.42%
-     - 95.08%
+     - 400,448
+     - 348,592
+     - 32,204
+     - 6,364
+     - 6,320
+     - 132
+     - 800
+     - 6,028
+     - 8
+     - 98.44%
+     - 95.09%
    * - Lanes
      - collapsed
-     - 288,220
-     - 239,748
-     - 31,039
+     - 288,880
+     - 240,308
+     - 31,056
      - 6,256
-     - 6,112
+     - 6,120
      - 120
-     - 732
-     - 4,196
-     - 17
+     - 796
+     - 4,216
+     - 8
      - 98.47%
-     - 93.95%
+     - 93.94%
    * - Top
      - pins
-     - 121,460
-     - 88,049
-     - 18,372
-     - 2,080
-     - 7,030
-     - 2,465
-     - 201
-     - 3,253
-     - 10
-     - 97.03%
-     - 87.62%
+     - 120,356
+     - 88,232
+     - 18,423
+     - 2,070
+     - 7,022
+     - 2,438
+     - 257
+     - 1,913
+     - 1
+     - 98.24%
+     - 88.62%
    * - Top
      - collapsed
-     - 86,171
-     - 56,575
-     - 16,758
-     - 2,019
+     - 85,675
+     - 56,367
+     - 16,920
+     - 2,029
      - 6,968
-     - 1,554
-     - 179
-     - 2,108
-     - 10
-     - 97.19%
-     - 85.10%
+     - 1,566
+     - 229
+     - 1,595
+     - 1
+     - 97.87%
+     - 85.54%
 
 .. list-table:: Stuck-at coverage without port access (functional inputs held at 0, outputs not strobed)
    :header-rows: 1
@@ -716,6 +716,20 @@ Nothing is placed on a macro's output path, whose reads bind both levels at 7.14
 768 flops at the macro outputs (1,536 pin faults), the tie cells at the constant macro pins, the banks'
 BIST pins and the clock buffers that drive only macros stay ATPG-untestable. Synthesis may also tap a tree
 ahead of the last inverter or buffer into a macro pin, which then stays seen only through the macro.
+
+Placement, the tree and the hold repairs add more such cells between a tap and its pin, and how many
+depends on the layout. Release 1.5's top, built again on the new lane views with its RTL unchanged, had 82
+more pin faults on them than release 1.4 (60 on hold cells), and its coverage fell to 96.93%. The top's
+flow therefore moves each tap after the last repair (``flow/observe_retap.tcl``): from every input of the
+parity tree that the functional logic drives, it follows the buffers, inverters and delay cells toward
+the wrapper's macro and moves the tree's pin to the net at the macro pin at the end of the longest chain,
+through one ``sg13g2_buf_2`` placed beside that pin for each such net, and it routes the touched nets
+again with the antenna repair. The buffer keeps the pin's net to one more load and carries the wire back
+to the tree, which moving the taps straight onto the pins' nets did not: that first attempt left 66 macro
+pins over their slew limit and two nets over the fanout of 8. Only gates whose outputs feed the tree alone
+count as the tree, so no functional pin moves, and an inverter on the chain only inverts the parity bit.
+In run 020 it moved 293 taps in the four working-set wrappers through 262 buffers. The lanes keep their taps where synthesis
+left them, since their layout and coverage stood signed off.
 
 Before the change was built, a review of this plan found the faults below, now settled as stated.
 

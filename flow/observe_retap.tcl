@@ -56,14 +56,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# longest chain from a net to an input pin of the given macro: returns {length net}
+# longest chain from a net to an input pin of the given macro: returns {length net macro-pin}
 proc longest_chain {net macro depth} {
-  set best {-1 NULL}
+  set best {-1 NULL NULL}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {$inst eq $macro} {
-      if {[lindex $best 0] < $depth} { set best [list $depth $net] }
+      if {[lindex $best 0] < $depth} { set best [list $depth $net $iterm] }
     } elseif {[is_chain_cell $inst] && $depth < 12} {
       set next [output_net $inst]
       if {$next ne "NULL"} {
@@ -75,8 +75,9 @@ proc longest_chain {net macro depth} {
   return $best
 }
 
-set moved 0
-set touched [dict create]
+# taps by the net at the macro pin that they move to
+set moves [dict create]
+set pins [dict create]
 dict for {prefix cells} $trees {
   set macro [$block findInst ${prefix}u_macro]
   if {$macro eq "NULL"} continue
@@ -88,17 +89,53 @@ dict for {prefix cells} $trees {
       if {$net eq "NULL"} continue
       set driver [driver_of $net]
       if {$driver ne "NULL" && [dict exists $cells [$driver getName]]} continue
-      lassign [longest_chain $net $macro 0] length target
+      lassign [longest_chain $net $macro 0] length target pin
       if {$length < 1} continue
-      $iterm disconnect
-      $iterm connect $target
-      dict set touched [$net getName] 1
-      dict set touched [$target getName] 1
-      incr moved
+      dict lappend moves [$target getName] $iterm
+      dict set pins [$target getName] $pin
     }
   }
 }
-puts "observe retap: [dict size $trees] trees, $moved taps moved to their macro pins"
+
+# Each net at a macro pin takes one buffer beside the pin, which drives the taps that move to it, so that
+# the pin's net gains one load and the wire back to the tree hangs on the buffer.
+set master [[ord::get_db] findMaster sg13g2_buf_2]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set moved 0
+set buffers 0
+set touched [dict create]
+dict for {name leaves} $moves {
+  set target [$block findNet $name]
+  lassign [[dict get $pins $name] getAvgXY] found x y
+  # a buffer drives at most 8 taps, the fanout limit
+  for {set first 0} {$first < [llength $leaves]} {incr first 8} {
+    if {[llength [sinks $target]] >= 8} break
+    set buffer [odb::dbInst_create $block $master observe_tap_$buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tap [odb::dbNet_create $block observe_tap_${buffers}_net]
+    [$buffer findITerm A] connect $target
+    [$buffer findITerm X] connect $tap
+    dict set touched $name 1
+    foreach leaf [lrange $leaves $first [expr {$first + 7}]] {
+      dict set touched [[$leaf getNet] getName] 1
+      $leaf disconnect
+      $leaf connect $tap
+      incr moved
+    }
+    incr buffers
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_connect
+puts "observe retap: [dict size $trees] trees, $moved taps moved to their macro pins through $buffers buffers"
 if {$moved == 0} exit
 
 # the moved nets lose their wires and are routed again
