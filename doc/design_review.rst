@@ -379,3 +379,33 @@ made), the gate's enable in shift (open through its test input) and capture (its
 port B compares back to back, at BIST exit, with ``bist_clear`` and with a reset during MBIST. It ran the
 lane lockstep for 4 million cycles and a side-by-side accumulator bench for 1.2 million with random
 flushes, resets, gaps and bank swaps, without a difference.
+
+Release 1.5 (run 020) leaves these weaknesses, with no fault shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Weakness
+     - Where it shows
+   * - W12
+     - The read skip's saving rests on the share of events whose bin and bank repeat within two events:
+       87.5% in both benches' workloads, where chips are 8 cycles long and events come every cycle. With
+       bins spread at random it saves almost nothing, and the lane's power returns to about 12.3 mW.
+     - The power document, section Results; ``make power-breakdown``
+   * - W13
+     - The lane's observation taps stay where synthesis left them, so the buffers and hold cells that its
+       layout puts between a tap and a bank pin stay seen only through the macro; the lanes' margin over
+       97% is 1.44%, but a rebuilt lane can lose some of it as the top lost 0.10% in run 020.
+     - The coverage report, class AU by unit
+   * - W14
+     - The top's moved taps are held only by the stuck-at run and sign-off's equivalence (with
+       ``test_mode`` low the observation flops hold, so equivalence does not see the trees at all); no
+       own check compares each moved tap with its chain.
+     - ``build/tbims/results/.../5_2_observe_retap.log``; ``make atpg``
+   * - W15
+     - The lane counts correctly only while ``bist_en`` changes with no event in its pipeline, in every
+       release. The top keeps to this, and an assertion reports a break of it in simulation, but no
+       gate-level check covers it.
+     - The specification, section Lane (BIST collar); the design review, row P2

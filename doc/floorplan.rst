@@ -474,9 +474,13 @@ Lane
 
 The lane's trunk is one run from the pin at the foot of the logic column up the column to the corner
 where the band between the banks meets it, which is near the middle of the lane's registers, and a tap
-there (``clk_tap_core``). The corrector's clock gate, which serves 783 of the lane's 1,279 registers, takes
-the clock from the root's net beside that tap, so its registers are not a gate's delay and a second
-tree behind the others. The banks have a tap of their own (``clk_tap_sram``). The lane's registers see the
+there (``clk_tap_core``). The corrector's clock gate, which serves 783 of the lane's registers, and
+the collar's port B read gate (64 flops beside the banks' port B outputs, release 1.5) take the clock from
+the root's net beside that tap, so their registers are not a gate's delay and a second tree behind the
+others. The banks have a tap of their own (``clk_tap_sram``). The read gate's group captures only SRAM
+reads, so it may come out late but not early: early, it would shorten the port B read path, which binds
+the lane at 7.143 ns. In run 020 a delay cell took it from 0.953 to 1.063 ns at the tree, 0.029 ns
+before the target, and it came out 1.111 ns routed against 1.092 ns for the core tap's registers. The lane's registers see the
 clock 1.08 to 1.15 ns after its pin at the slow corner (run 011), against 1.47 to 1.55 ns with the tree
 builder's own tree, which had climbed the column through a chain of ten inverters.
 

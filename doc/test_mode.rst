@@ -495,73 +495,73 @@ layouts with the top's observation taps moved to the macro pins). The lanes coun
      - Fault coverage
    * - Whole block
      - pins
-     - 520,804
-     - 436,824
-     - 50,627
+     - 521,856
+     - 437,870
+     - 50,619
      - 8,434
      - 13,342
      - 2,570
-     - 1,057
+     - 1,063
      - 7,941
-     - 9
+     - 17
      - 98.40%
-     - 93.60%
+     - 93.61%
    * - Whole block
      - collapsed
-     - 374,555
-     - 296,675
-     - 47,976
+     - 374,591
+     - 296,711
+     - 47,968
      - 8,285
      - 13,088
      - 1,686
      - 1,025
      - 5,811
-     - 9
+     - 17
      - 98.34%
-     - 92.02%
+     - 92.01%
    * - Lanes
      - pins
      - 400,448
      - 348,592
-     - 32,204
+     - 32,196
      - 6,364
      - 6,320
      - 132
      - 800
      - 6,028
-     - 8
+     - 16
      - 98.44%
      - 95.09%
    * - Lanes
      - collapsed
      - 288,880
      - 240,308
-     - 31,056
+     - 31,048
      - 6,256
      - 6,120
      - 120
      - 796
      - 4,216
-     - 8
-     - 98.47%
-     - 93.94%
+     - 16
+     - 98.46%
+     - 93.93%
    * - Top
      - pins
-     - 120,356
-     - 88,232
+     - 121,408
+     - 89,278
      - 18,423
      - 2,070
      - 7,022
      - 2,438
-     - 257
+     - 263
      - 1,913
      - 1
-     - 98.24%
-     - 88.62%
+     - 98.25%
+     - 88.71%
    * - Top
      - collapsed
-     - 85,675
-     - 56,367
+     - 85,711
+     - 56,403
      - 16,920
      - 2,029
      - 6,968
@@ -570,7 +570,7 @@ layouts with the top's observation taps moved to the macro pins). The lanes coun
      - 1,595
      - 1
      - 97.87%
-     - 85.54%
+     - 85.55%
 
 .. list-table:: Stuck-at coverage without port access (functional inputs held at 0, outputs not strobed)
    :header-rows: 1
@@ -583,52 +583,51 @@ layouts with the top's observation taps moved to the macro pins). The lanes coun
      - ATPG-untestable
    * - Whole block
      - pins
-     - 98.11%
-     - 93.09%
-     - 26,656
-     - 9,312
+     - 98.39%
+     - 93.37%
+     - 26,663
+     - 7,938
    * - Whole block
      - collapsed
-     - 98.19%
-     - 91.80%
-     - 24,371
-     - 6,303
+     - 98.34%
+     - 91.90%
+     - 24,511
+     - 5,809
    * - Lanes
      - pins
-     - 98.43%
-     - 95.08%
-     - 13,560
-     - 6,060
+     - 98.44%
+     - 95.09%
+     - 13,616
+     - 6,028
    * - Top
      - pins
-     - 96.99%
-     - 86.53%
-     - 13,096
-     - 3,252
+     - 98.23%
+     - 87.68%
+     - 13,047
+     - 1,910
 
 Without port access the block loses little, since its functional ports meet flops at once: the logic
 between the inputs and their pin flops is held by the constant inputs (UB), and what the outputs show is
-mostly also captured in flops. The top's pin faults miss 97% there by 0.01% (96.99%, and 97.18% collapsed).
+mostly also captured in flops. The top's pin faults give 98.23% there (97.86% collapsed).
 
-What stays uncovered, in collapsed faults: 6,143 seen only through a macro (the D pins and scan enables of
-the 768 flops at the macro outputs, the tie cells at the constant macro pins, the banks' BIST pins, and
-the last inverters or buffers into macro pins that synthesis or placement put after a tree's tap), 110
-clock buffers that drive only macros, 45 lockup latch clocks stuck with the latch open, which changes no
-logic, 6 faults that only an unknown value can show (the reset pins of two TAP flops stuck at 1 among
-them), and 27 scan enables stuck at 0 that the chain test misses, though some shift cycle shows each. The
-untestable classes hold the spare cells (UU), the tie cells at their tied value (UT), the TAP and its
-clock, held in reset by ``trst_n`` (UB), the functional side of the reset bypass and other logic held by
-``test_mode`` (UB), and 911 faults that the prover shows redundant (UR), among them 168 scan enables of
-flops whose data input equals their scan input. The top's test coverage clears its 97% by about 27 pin
-faults (97.03%), so a change that adds untestable logic at the top can take it under; the report lists the
-groups that hold it.
+What stays uncovered, in collapsed faults: 5,637 seen only through a macro (the D pins and scan enables of
+the 768 flops at the macro outputs, the tie cells at the constant macro pins, the banks' BIST pins, and in
+the lanes the last inverters or buffers into macro pins that synthesis or placement put after a tree's
+tap), 110 clock buffers that drive only macros, 57 lockup latch clocks stuck with the latch open, which
+changes no logic, 7 faults that only an unknown value can show (the reset pins of two TAP flops stuck at 1
+among them), and 17 scan enables stuck at 0 that the chain test misses, though some shift cycle shows
+each. The untestable classes hold the spare cells (UU), the tie cells at their tied value (UT), the TAP
+and its clock, held in reset by ``trst_n`` (UB), the functional side of the reset bypass and other logic
+held by ``test_mode`` (UB), and 1,025 faults that the prover shows redundant (UR). With its taps moved to
+the macro pins the top clears its 97% by about 1,370 pin faults (98.25%); the lanes keep theirs where
+synthesis left them (98.44%).
 
 Patterns
 ~~~~~~~~
 
-The set holds 2,872 patterns: the chain test's two loads, 2,858 capture patterns and 12 reset patterns,
-kept from 40,466 generated by reverse-order fault simulation in four passes of alternate order. Each pattern takes
-493 periods and the last unload another 490, so the set takes 1,416,386 periods, 56.7 ms at 25 MHz. The
+The set holds 2,948 patterns: the chain test's two loads, 2,934 capture patterns and 12 reset patterns,
+kept from 47,203 generated by reverse-order fault simulation in four passes of alternate order. Each pattern takes
+493 periods and the last unload another 490, so the set takes 1,453,854 periods, 58.2 ms at 25 MHz. The
 STIL file (``tbims.stil``) declares the 16 chains as scan structures, the waveform table of the 40 ns
 cycle (inputs change at 0 ns, outputs are strobed at 15 ns, ``clk`` and ``reg_clk`` rise at 20 ns and
 fall at the start of the next cycle), and the procedures ``load_unload``, ``capture``,
@@ -656,11 +655,11 @@ then fail, and only at patterns that the fault simulation of the set names for t
      - Result
    * - Every pattern
      - Top with four lanes
-     - 16 of 16 slices pass, 2,872 patterns, 20,590,840 bits compared; 130 s at 8 slices at once, the
-       longest slice 73 s at 0.5 GB (run 018)
+     - 16 of 16 slices pass, 2,948 patterns, 21,112,176 bits compared; 183 s at 4 slices at once (run 020)
    * - Stuck pin
-     - Top with pin A of ``_14759_`` (an OR4) stuck at 1, which 60 patterns detect, the first 75
-     - Fails at 23 patterns shown (first 75), each among the 60; the slices without one of them pass
+     - Top with pin A1 of ``_15050_`` (an A22OI on read data of the second working-set SRAM) stuck at 0,
+       which 157 patterns detect, the first 13
+     - Fails in all 16 slices, at 127 patterns, the first 13, each among the 157
 
 Observation of the SRAM inputs
 ------------------------------

@@ -223,6 +223,56 @@ Misses and weaknesses
 - The reset sweeps step in whole ``clk`` cycles at one phase; ``reg_clk`` and ``tck`` keep one phase to ``clk`` in every run.
 - An MBIST start while MBIST runs is shown to be ignored only by the run's length.
 
+Lockstep against release 1.4
+----------------------------
+
+Release 1.5 changes the RTL for power only, so its function must equal release 1.4's at every port in every
+cycle. ``make lockstep`` reads release 1.4's RTL from the repository's history at commit 70b010c
+(``tests/lockstep/old_rtl.py``, which fails when the commit or a file is missing, as in a shallow clone),
+renames its modules and package, and simulates it beside the current RTL with the SRAM models, the same
+stimulus and every output compared with ``!==`` in every cycle. The first difference stops the run with
+its cycle, port and both values. It runs among the own checks of ``make signoff`` and ``make release``.
+
+.. list-table:: Lockstep runs (seed 1, one thread)
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Traffic reached
+     - Result
+   * - lane
+     - 1,004,309
+     - 732,894 events (2,567 late); same-bin hits at distance 1 to 4: 223,495, 75,354, 47,493, 35,255, and
+       262 runs of 64 events in one bin; 813 frame ends, 691 bank swaps; 1,579 readouts in four classes of K,
+       1,576 of them in traffic; 90 clears (79 in traffic); 49 resets in traffic at the minimum length; 15
+       MBIST runs through both ports with solid and alternating data, reads back to back and with gaps, 141
+       checks that fail by design; 18 changes of ``cfg_enable``
+     - no difference
+   * - top
+     - 1,052,727
+     - 36 acquisitions, 35 after an MBIST run; 11 MBIST runs through the TAP, 7 started during acquisition,
+       and 4 starts ignored; 1,178 register reads and 1,580 writes; 49 frames sent, 3 overrun, with 103,827
+       cycles of back-pressure; about 2.4 million events on the four lanes, 5,449 runs of one bin
+     - no difference
+   * - read skip without its valid on one term (``tests/cases/lockstep_bad_forward.patch``)
+     - 17,825
+     - lane traffic
+     - fails: ``ro_data`` 31b against a12
+   * - collar gate opened a cycle early (``tests/cases/lockstep_bad_gate.patch``)
+     - 165,645
+     - lane traffic
+     - fails: ``bist_fail`` unknown against 0
+
+A run also fails when any kind of traffic in the table was not reached. The lane's stimulus keeps to the
+lane's rules, so ``bist_en`` changes only with no event in the pipeline; with ``bist_en`` pulsed in
+traffic both releases miscount and differ, and the accumulator's assertion on unforwarded counts reports
+it (the design review, row P2). The top run applies no reset after the first, so resets in traffic are
+covered at the lane only. Neither bench has run in Verilator.
+
+The counts of bank accesses in these runs, which follow the benches' own traffic rather than the workload:
+the lane's reads fall from 1,210,635 to 953,501 and the top's eight banks' from 1,286,503 to 341,358,
+with every write and every working-set access unchanged.
+
 Netlist checks
 --------------
 
