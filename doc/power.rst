@@ -106,7 +106,8 @@ Measures
        slack at 7.143 ns. About 30 cells, 94 um2 of synthesized area, the lane's outline unchanged. The
        compares' faults are testable through the read enable.
    * - The BIST collar's 64 flops for port B's read data are clocked through a new gate, enabled only in
-       the cycle before a port B compare
+       the cycle before a compare (the plan's enable, before a port B compare only, grew the lane's
+       synthesized area by 1,148 um2 and its die over the goal, run 020)
      - 64 registers at about 5 uW each (sign-off's figure for these flops in release 1.4) and part of the
        tree below them: about 0.35 mW a lane, 1.4 mW for the whole block
      - Nothing in functional use, since the compare is made only in MBIST
@@ -183,8 +184,8 @@ path into these flops, which binds the lane at 7.143 ns.
 Results
 -------
 
-Release 1.5 against release 1.4 at the workload, 115 MHz, from sign-off (run 020 on the layouts that the
-release run rebuilt; SRAM figures are estimates):
+Release 1.5 against release 1.4 at the workload, 115 MHz, from sign-off (run 020; SRAM figures are
+estimates):
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +208,9 @@ release run rebuilt; SRAM figures are estimates):
      - 1.179
      - 1.117
      - 4.906
-     - 4.781
+     - 4.790
      - 9.62
-     - 9.25
+     - 9.26
    * - registers
      - 2.900
      - 2.478
@@ -221,9 +222,9 @@ release run rebuilt; SRAM figures are estimates):
      - 0.333
      - 0.312
      - 0.695
-     - 0.745
+     - 0.857
      - 2.03
-     - 1.99
+     - 2.11
    * - fill, spares
      - 0.018
      - 0.018
@@ -235,12 +236,13 @@ release run rebuilt; SRAM figures are estimates):
      - 12.724
      - 9.402
      - 20.120
-     - 20.006
+     - 20.128
      - 71.02
-     - 57.62
+     - 57.74
 
-The whole block draws 57.62 mW, 18.9% below release 1.4 and 9.85 mW under the target of 67.47 mW; each
-lane draws 9.40 mW, 26.1% below. By measure:
+The whole block draws 57.74 mW, 18.7% below release 1.4 and 9.73 mW under the target of 67.47 mW; each
+lane draws 9.40 mW, 26.1% below. At 140 MHz the whole block draws 70.04 mW (release 1.4: 86.20 mW) and
+each lane 11.43 mW (15.47 mW). By measure:
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +263,10 @@ lane draws 9.40 mW, 26.1% below. By measure:
      - Nothing in functional use
    * - Top, other changes
      - 
-     - 0.11
-     - The top's layout built again on the new lane views: 0.125 mW less in its clock tree, 0.05 mW more in
-       logic
+     - -0.01
+     - The top's layout built again on the new lane views: 0.116 mW less in its clock tree; 0.19 mW more in
+       the 263 buffers that carry the moved observation taps (the test-mode note, section Observation of
+       the SRAM inputs), which follow the working-set SRAMs' input nets
 
 Writes stay at 0.928 per cycle a lane, all needed. The working-set SRAMs are unchanged.
 

@@ -192,7 +192,7 @@ Readout and clear. On ``ro_start`` the sequencer reads bins 0 to 510 of the bank
 
 Corrector. The first multiply gives n · K_MANT and the table index, the second n · R[i]. With ``CORR_MULTS`` = 2 each has its own 32x24 multiplier. With 1 they share one. The multipliers are pipelined for the clock, and the corrector's clock is gated when no readout runs.
 
-BIST collar. While ``bist_en`` is high the collar holds the macros' BIST enables high and drives the BIST pins of the selected port of both banks from registers: the command's enable, write and read strobes, address, and the data bit on every data and mask pin. ``bist_check`` goes with a read command and compares that read's data with ``bist_expect`` on all 32 bits, a fixed number of cycles later. A mismatch sets the bank's sticky fail bit, and ``bist_clear`` clears both. The flops that take port B's read data for the compare are clocked through a gate of their own, opened only in the cycle before a compare of a port B read, so they hold in functional use. ``bist_en`` may change only while no event is in the lane's pipeline, three cycles after the last accepted event at the least, as the top's MBIST start ensures: an event whose read falls in the BIST hold would otherwise take a stale count (in every release), and an assertion in the accumulator reports it.
+BIST collar. While ``bist_en`` is high the collar holds the macros' BIST enables high and drives the BIST pins of the selected port of both banks from registers: the command's enable, write and read strobes, address, and the data bit on every data and mask pin. ``bist_check`` goes with a read command and compares that read's data with ``bist_expect`` on all 32 bits, a fixed number of cycles later. A mismatch sets the bank's sticky fail bit, and ``bist_clear`` clears both. The flops that take port B's read data for the compare are clocked through a gate of their own, opened only in the cycle before a compare, so they hold in functional use. ``bist_en`` may change only while no event is in the lane's pipeline, three cycles after the last accepted event at the least, as the top's MBIST start ensures: an event whose read falls in the BIST hold would otherwise take a stale count (in every release), and an assertion in the accumulator reports it.
 
 Top
 ---
