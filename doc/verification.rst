@@ -262,8 +262,17 @@ its cycle, port and both values. It runs among the own checks of ``make signoff`
      - 165,645
      - lane traffic
      - fails: ``bist_fail`` unknown against 0
+   * - bank compare of the one-ahead term inverted (``tests/cases/lockstep_bad_bank.patch``)
+     - 1,004,309
+     - lane traffic
+     - fails on the reads: bank 0 made 495,557 against release 1.4's 588,261 less 118,697 forwarded
 
-A run also fails when any kind of traffic in the table was not reached. The lane's stimulus keeps to the
+The lane run also counts each bank's reads and fails where the new RTL makes more than release 1.4 made
+less the reads whose data its forwarding path replaced (bank 0: 469,531 against 588,261 less 118,697), so
+a skip that is too timid fails although every output is right. This catches the mutant of sign-off's
+mutant run that inverts the bank compare of the one-ahead term, which survives the locked benches: under
+the lane's rules two events one cycle apart with the same bin always have the same bank, so the mutant only
+adds reads. A run also fails when any kind of traffic in the table was not reached. The lane's stimulus keeps to the
 lane's rules, so ``bist_en`` changes only with no event in the pipeline; with ``bist_en`` pulsed in
 traffic both releases miscount and differ, and the accumulator's assertion on unforwarded counts reports
 it (the design review, row P2). The top run applies no reset after the first, so resets in traffic are

@@ -19,7 +19,7 @@ lockstep_design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(j
 LOCKSTEP_LANE_RTL = $(call lockstep_design_files,designs/tbims_lane.json)
 LOCKSTEP_TOP_RTL = $(call lockstep_design_files,designs/tbims.json)
 LOCKSTEP_BAD = $(LOCKSTEP)/bad
-LOCKSTEP_BAD_CASES = forward gate
+LOCKSTEP_BAD_CASES = forward gate bank
 
 # lockstep_run: bench, top module, run name, current RTL files, file list of the release, cycles, outcome
 # The outcome is a shell test on $status (the simulator's exit), $verdict and $log.
@@ -58,7 +58,9 @@ lockstep-top: lockstep-release
 
 # Copies of the lane's RTL with one wrong power measure each: one term of the read skip taken without its
 # valid, so that an event skips its read behind a cycle without an event and counts from stale read data,
-# and the collar's gate opened a cycle early, so that a port B compare sees the data of the cycle before.
+# the collar's gate opened a cycle early, so that a port B compare sees the data of the cycle before, and
+# the bank compare of the one-ahead term inverted, which only adds reads: the lane bench counts each bank's
+# reads against release 1.4's less the reads whose data its forwarding path replaced.
 # Each run must stop at a difference; a failure to compile or to apply the patch fails the target.
 lockstep-bad: $(addprefix lockstep-bad-,$(LOCKSTEP_BAD_CASES))
 

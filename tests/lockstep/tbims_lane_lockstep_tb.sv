@@ -206,6 +206,15 @@ module tbims_lane_lockstep_tb;
   longint writes_new [2] = '{default: 0};
   longint reads_old [2] = '{default: 0};
   longint writes_old [2] = '{default: 0};
+  longint forwarded_old [2] = '{default: 0};
+
+  // The events that release 1.4 counts from the forwarding path made a read whose data went unused, and
+  // the new RTL must not make those reads.
+  always @(posedge clk) begin
+    if (old_lane.u_accumulator.write_valid === 1'b1
+        && (old_lane.u_accumulator.forward_last === 1'b1 || old_lane.u_accumulator.forward_prior === 1'b1))
+      forwarded_old[old_lane.u_accumulator.fetched_bank] += 1;
+  end
 
   always @(posedge clk) begin
     reads_new[0] += longint'(new_lane.u_bank0.u_macro.A_MEN === 1'b1);
@@ -246,6 +255,12 @@ module tbims_lane_lockstep_tb;
       $display("FIGURE reads_new_bank%0d %0d", bank, reads_new[bank]);
       $display("FIGURE writes_old_bank%0d %0d", bank, writes_old[bank]);
       $display("FIGURE writes_new_bank%0d %0d", bank, writes_new[bank]);
+      $display("FIGURE forwarded_old_bank%0d %0d", bank, forwarded_old[bank]);
+      if (reads_new[bank] > reads_old[bank] - forwarded_old[bank]) begin
+        $display("LOCKSTEP DIFFERENCE reads of bank %0d: new %0d, old %0d less %0d forwarded", bank, reads_new[bank],
+                 reads_old[bank], forwarded_old[bank]);
+        bench_error("the new RTL made reads that the forwarding path makes unnecessary");
+      end
     end
     $display("REACHED events %0d", events_sent);
     $display("REACHED late_events %0d", late_sent);
