@@ -142,11 +142,18 @@ spacing from the outline on every layer.
 Supply
 ------
 
+At the benches' workload the block draws 57.74 mW at 115 MHz and 70.04 mW at 140 MHz (sign-off, typical
+corner), each lane 9.40 mW and 11.43 mW of it, and 27.39 mW at 115 MHz with the clock running and the
+block idle. A lane does not read its bank for an event whose bin and bank repeat within two events, and
+the workload's events do so 87.5% of the time. Where the events spread over the bins a lane draws up to
+about 12.3 mW at 115 MHz, so a budget for any traffic takes about 69.3 mW for the block at 115 MHz and
+about 84 mW at 140 MHz. The SRAMs' share rests on the kit's typical-only tables and is an estimate.
+
 Supply enters at six taps per rail. Each tap is a 16 um length of a 4 um TopMetal2 strap, and the taps
 are the block's only supply pins. The chip's supply network must land on each of them. The currents are
 those of the sign-off drop analysis scaled to 1.25 times the workload's power.
 
-.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA)
+.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA), release 1.5 (run 020)
    :header-rows: 1
 
    * - Tap
@@ -157,61 +164,60 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - VSS, 140 MHz
    * - 1
      - 483.08 to 499.08
-     - 13.28
-     - 13.86
-     - 16.11
-     - 16.81
+     - 10.58
+     - 11.06
+     - @@V1
+     - @@S1
    * - 2
      - 1,465.24 to 1,481.24
-     - 13.17
-     - 13.02
-     - 15.99
-     - 15.80
+     - 10.64
+     - 10.53
+     - @@V2
+     - @@S2
    * - 3
      - 2,447.40 to 2,463.40
-     - 10.48
-     - 10.21
-     - 12.72
-     - 12.40
+     - 8.87
+     - 8.71
+     - @@V3
+     - @@S3
    * - 4
      - 3,429.56 to 3,445.56
-     - 10.44
-     - 10.26
-     - 12.67
-     - 12.46
+     - 8.83
+     - 8.70
+     - @@V4
+     - @@S4
    * - 5
      - 4,411.72 to 4,427.72
-     - 12.94
-     - 13.28
-     - 15.71
-     - 16.13
+     - 10.40
+     - 10.64
+     - @@V5
+     - @@S5
    * - 6
      - 5,393.88 to 5,409.88
-     - 13.55
-     - 13.23
-     - 16.47
-     - 16.08
+     - 10.72
+     - 10.39
+     - @@V6
+     - @@S6
    * - Sum
      -
-     - 73.86
-     - 73.86
-     - 89.68
-     - 89.68
+     - 60.03
+     - 60.03
+     - @@VSUM
+     - @@VSUM
 
-Each rail carries 73.9 mA at 1.25 times the workload's 71.0 mW at 115 MHz, and 89.7 mA at 1.25 times
-86.2 mW at 140 MHz. The four taps over the lanes take more than the two over the centre region, since the
-lanes draw most of the power. Inside the block every supply layer stays within the kit's DC
-current-density limits (SG13G2 Process Specification, section 2.15 Maximum Current Densities), which are
-rated for 11 years at 105 C and are halved here for 125 C (own check ``check-grid-current``). The highest
-ratio is 0.46 at 115 MHz and 0.56 at 140 MHz, on a Metal1 wire of the top. At 140 MHz the taps'
-TopMetal2 carries 2.5 mA/um against 8.0, and TopVia2 2.0 mA a cut against 5.0. The chip's connection to
-each tap must carry 13.9 mA at 115 MHz and 16.8 mA at 140 MHz.
+Each rail carries 60.0 mA at 1.25 times the workload's 57.7 mW at 115 MHz, and @@VSUM mA at 1.25 times
+70.0 mW at 140 MHz; release 1.4 drew 73.9 mA and 89.7 mA. The four taps over the lanes take more than the
+two over the centre region, since the lanes draw most of the power. Inside the block every supply layer
+stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15 Maximum
+Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
+``check-grid-current``). The highest ratio is 0.40 at 115 MHz and @@RATIO at 140 MHz, on a Metal1 pin of
+the top. The chip's connection to each tap must carry 11.1 mA at 115 MHz and @@TAPMAX mA at 140 MHz.
 
-The static drop inside the block, fed at these taps, is 0.40% (VDD) and 0.35% (VSS) of 1.2 V at the
-workload's power at 115 MHz, and 0.48% and 0.43% at 140 MHz. At the lanes' supply pins, with the lanes'
-own drop added, it is 0.34% (VDD) and 0.33% (VSS) at 115 MHz and 0.41% and 0.40% at 140 MHz. At 1.25 times
-the power at 140 MHz, where the limit of 2% applies, the block's worst drop is 0.61%, so the chip's network
-up to the taps may drop the remaining 1.39%.
+The static drop inside the block, fed at these taps, is 0.34% (VDD) and 0.37% (VSS) of 1.2 V at the
+workload's power at 115 MHz, and @@DROP140 at 140 MHz. At the lanes' supply pins, with the lanes' own drop
+added, it is 0.26% (VDD) and 0.27% (VSS) at 115 MHz and @@PINS140 at 140 MHz. At 1.25 times the power at
+140 MHz, where the limit of 2% applies, the block's worst drop is @@WORST125, so the chip's network up to
+the taps may drop the remaining @@REMAIN.
 
 Clocks
 ------

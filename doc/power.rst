@@ -290,10 +290,10 @@ same Liberty, layout, typical parasitics and constraints as sign-off's power run
      - 3.392
    * - top's own cells
      - 13.859
-     - 13.817
+     - 13.825
    * - whole block
      - 28.94
-     - 27.38
+     - 27.39
 
 Idle, registers and the clock tree take 96% of the power: most registers are on the free clock, and only
 the corrector, the collar's port B flops and the top's eight gated units stop. The collar gate saves

@@ -31,7 +31,8 @@ Sign-off
 --------
 
 SIGNOFF PASS at ``tbims_lane`` (29 checks), ``tbims_lane_140`` (29), ``tbims`` (30) and ``tbims_140``
-(30), each with its figures written to ``runs/signoff.csv``::
+(30), each with its figures written to ``runs/signoff.csv``. The top's figures are those of the final
+layout, with the observation taps moved (below); the lanes' layout did not change after their runs::
 
    SIGNOFF PASS tbims_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS tbims_140: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -48,42 +49,42 @@ SIGNOFF PASS at ``tbims_lane`` (29 checks), ``tbims_lane_140`` (29), ``tbims`` (
      - 12.724 mW
      - 9.402 mW
      - 71.02 mW
-     - 57.62 mW
+     - 57.74 mW
    * - power at 140 MHz
      - 15.466 mW
      - 11.425 mW
      - 86.20 mW
-     - 69.89 mW
+     - 70.04 mW
    * - clock-tree power, 115 MHz
      - 1.179 mW
      - 1.117 mW
      - 4.906 mW
-     - 4.781 mW
+     - 4.790 mW
    * - setup slack at 7.143 ns
      - +0.094 ns
      - +0.073 ns
      - +0.270 ns
-     - +0.279 ns
+     - @@TS140
    * - setup slack at 8.695 ns
      - +0.959 ns
      - +0.976 ns
      - +1.464 ns
-     - +1.630 ns
+     - +1.629 ns
    * - hold slack, fast corner
      - +0.067 ns
      - +0.067 ns
      - +0.063 ns
-     - +0.043 ns
+     - +0.044 ns
    * - static drop at the workload, 115 / 140 MHz
      - 0.057% / 0.071%
      - 0.073% / 0.089%
      - 0.387% / 0.504%
-     - 0.368% / 0.446%
+     - 0.368% / @@IR140
    * - cells, cell area
      - 14,781, 208,057 um2
      - 14,825, 208,709 um2
      - 18,719, 331,594 um2
-     - 18,428, 327,793 um2
+     - 18,691, 330,179 um2
    * - die
      - 933,745 um2
      - 933,745 um2
@@ -91,7 +92,15 @@ SIGNOFF PASS at ``tbims_lane`` (29 checks), ``tbims_lane_140`` (29), ``tbims`` (
      - 7,083,574 um2
 
 The lane's setup at 7.143 ns is the port B read path into the collar's flops, 0.021 ns tighter than in
-release 1.4. The top's hold slack is 0.020 ns lower, still above zero at every mode and corner.
+release 1.4. The top's hold slack is 0.019 ns lower, still above zero at every mode and corner.
+
+The top's global route ended with 9 overflowing edges (release 1.4: none), which the detailed router
+resolved with no marker; sign-off's routing check passes.
+
+Two top runs side by side were killed by the memory limit while the stuck-at run, its simulation and two
+physical LVS runs of the top shared the machine (the kernel's log: ``Out of memory: Killed process``,
+6.6 GB resident); they were run again, the second after the first had passed its DRC, and the top's
+LVS bad case was stopped to make room.
 
 Clocks
 ------
@@ -105,8 +114,8 @@ at the top (1.4: 591; target 700), 249 in the lane (1.4: 238). ``clock-balance``
 Idle power and lockstep
 -----------------------
 
-``make idle-power``: the lane 3.392 mW (1.4: 3.769 mW), the top's own cells 13.817 mW (13.859 mW), the
-whole block 27.38 mW (28.94 mW); the method agrees with sign-off's workload figures to 0.000004%.
+``make idle-power``: the lane 3.392 mW (1.4: 3.769 mW), the top's own cells 13.825 mW (13.859 mW), the
+whole block 27.39 mW (28.94 mW); the method agrees with sign-off's workload figures to 0.000004%.
 ``make lockstep``: the lane (1,004,309 cycles) and the top (1,052,727 cycles) equal release 1.4 at every
 output in every cycle, and both bad cases stop at a difference (the verification document, section
 Lockstep against release 1.4).
@@ -138,6 +147,27 @@ Observation of the SRAM inputs), in two steps:
   more load. Sign-off's electrical and slack checks pass, and the routed layout has no DRC or antenna
   marker after the move.
 
-@@ATPGTABLE
+::
+
+   all     pins           521856    437870     50619      8434     13342      2570      1063      7941        17    98.40    93.61
+   lanes   pins           400448    348592     32196      6364      6320       132       800      6028        16    98.44    95.09
+   top     pins           121408     89278     18423      2070      7022      2438       263      1913         1    98.25    88.71
+   ATPG PASS
+
+2,948 patterns (2 chain test, 2,934 capture, 12 reset), 58.2 ms at 25 MHz; without port access 98.39%,
+98.44% and 98.23%. ``make atpg-sim`` passes every pattern through the chains of the final netlists
+(21,112,176 bits, 183 s at 4 slices), and the stuck pin ``_15050_`` A1 fails at 127 patterns, each among
+the 157 that detect it.
+
+Own checks and LVS
+------------------
+
+On the final layouts: ``scan-check``, ``scan-sim``, ``netlist-mbist``, ``netlist-xcheck``,
+``check-spares``, ``check-regions``, ``check-floorplan-final``, ``check-topmetal2``,
+``check-antenna-strict``, ``atpg``, ``atpg-prove``, ``atpg-sim``, ``lockstep``, ``flat-timing`` and ``clock-balance`` at
+both clocks, ``check-supply`` and ``check-grid-current`` at 115 MHz pass. @@OWN140
+
+Physical LVS: the lane matches (12 min) and its bad case mismatches; the top matches (93 min, 2.5 GB).
+The top's bad case was stopped for memory and not run on these layouts.
 
 Not run in this build: the release run.

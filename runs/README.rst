@@ -366,3 +366,33 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,719
      - 331,594 cells, 7,083,574 die
+   * - 019
+     - both
+     - power breakdown of release 1.4 on run 018's layouts and sign-off runs: whole block 71.02 mW, of which the lanes' banks 33.18 mW (estimate) and 0.685 of the lane's 0.878 reads per cycle unused; idle 28.94 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no layout change
+   * - 020
+     - lane
+     - release 1.5 candidate: read skip and collar gate (third build; the second's die was 935,668 um2, over the goal); SIGNOFF PASS at both clocks with the figures recorded (+0.976 at 8.695 ns), 9.402 mW
+     - +0.073
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 14,825
+     - 208,709 cells, 933,745 die
+   * - 020
+     - top
+     - release 1.5 candidate: observation taps moved to the macro pins through 263 buffers (the first move failed slew and fanout); SIGNOFF PASS at both clocks with the figures recorded (+1.629 at 8.695 ns); whole block 57.74 mW; stuck-at test coverage 98.40% (whole block), 98.25% (top), after 96.93% at the top before the move
+     - @@TS140
+     - 0
+     - +0.044
+     - 9 edges
+     - 0
+     - 18,691
+     - 330,179 cells, 7,083,574 die
