@@ -166,58 +166,58 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - 483.08 to 499.08
      - 10.58
      - 11.06
-     - @@V1
-     - @@S1
+     - 12.83
+     - 13.41
    * - 2
      - 1,465.24 to 1,481.24
      - 10.64
      - 10.53
-     - @@V2
-     - @@S2
+     - 12.90
+     - 12.78
    * - 3
      - 2,447.40 to 2,463.40
      - 8.87
      - 8.71
-     - @@V3
-     - @@S3
+     - 10.76
+     - 10.57
    * - 4
      - 3,429.56 to 3,445.56
      - 8.83
      - 8.70
-     - @@V4
-     - @@S4
+     - 10.72
+     - 10.56
    * - 5
      - 4,411.72 to 4,427.72
      - 10.40
      - 10.64
-     - @@V5
-     - @@S5
+     - 12.62
+     - 12.92
    * - 6
      - 5,393.88 to 5,409.88
      - 10.72
      - 10.39
-     - @@V6
-     - @@S6
+     - 13.02
+     - 12.62
    * - Sum
      -
      - 60.03
      - 60.03
-     - @@VSUM
-     - @@VSUM
+     - 72.85
+     - 72.85
 
-Each rail carries 60.0 mA at 1.25 times the workload's 57.7 mW at 115 MHz, and @@VSUM mA at 1.25 times
+Each rail carries 60.0 mA at 1.25 times the workload's 57.7 mW at 115 MHz, and 72.85 mA at 1.25 times
 70.0 mW at 140 MHz; release 1.4 drew 73.9 mA and 89.7 mA. The four taps over the lanes take more than the
 two over the centre region, since the lanes draw most of the power. Inside the block every supply layer
 stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15 Maximum
 Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
-``check-grid-current``). The highest ratio is 0.40 at 115 MHz and @@RATIO at 140 MHz, on a Metal1 pin of
-the top. The chip's connection to each tap must carry 11.1 mA at 115 MHz and @@TAPMAX mA at 140 MHz.
+``check-grid-current``). The highest ratio is 0.40 at 115 MHz and 0.48 at 140 MHz, on a Metal1 pin of
+the top. The chip's connection to each tap must carry 11.1 mA at 115 MHz and 13.4 mA at 140 MHz.
 
 The static drop inside the block, fed at these taps, is 0.34% (VDD) and 0.37% (VSS) of 1.2 V at the
-workload's power at 115 MHz, and @@DROP140 at 140 MHz. At the lanes' supply pins, with the lanes' own drop
-added, it is 0.26% (VDD) and 0.27% (VSS) at 115 MHz and @@PINS140 at 140 MHz. At 1.25 times the power at
-140 MHz, where the limit of 2% applies, the block's worst drop is @@WORST125, so the chip's network up to
-the taps may drop the remaining @@REMAIN.
+workload's power at 115 MHz, and 0.41% (VDD) and 0.45% (VSS) at 140 MHz. At the lanes' supply pins, with the lanes' own drop
+added, it is 0.26% (VDD) and 0.27% (VSS) at 115 MHz and 0.32% (VDD) and 0.33% (VSS) at 140 MHz. At 1.25 times the power at
+140 MHz, where the limit of 2% applies, the block's worst drop is 0.56%, so the chip's network up to
+the taps may drop the remaining 1.44%.
 
 Clocks
 ------

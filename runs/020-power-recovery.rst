@@ -64,7 +64,7 @@ layout, with the observation taps moved (below); the lanes' layout did not chang
      - +0.094 ns
      - +0.073 ns
      - +0.270 ns
-     - @@TS140
+     - +0.278 ns
    * - setup slack at 8.695 ns
      - +0.959 ns
      - +0.976 ns
@@ -79,7 +79,7 @@ layout, with the observation taps moved (below); the lanes' layout did not chang
      - 0.057% / 0.071%
      - 0.073% / 0.089%
      - 0.387% / 0.504%
-     - 0.368% / @@IR140
+     - 0.368% / 0.447%
    * - cells, cell area
      - 14,781, 208,057 um2
      - 14,825, 208,709 um2
@@ -164,8 +164,8 @@ Own checks and LVS
 
 On the final layouts: ``scan-check``, ``scan-sim``, ``netlist-mbist``, ``netlist-xcheck``,
 ``check-spares``, ``check-regions``, ``check-floorplan-final``, ``check-topmetal2``,
-``check-antenna-strict``, ``atpg``, ``atpg-prove``, ``atpg-sim``, ``lockstep``, ``flat-timing`` and ``clock-balance`` at
-both clocks, ``check-supply`` and ``check-grid-current`` at 115 MHz pass. @@OWN140
+``check-antenna-strict``, ``atpg``, ``atpg-bad``, ``atpg-prove``, ``atpg-sim``, ``lockstep``, ``flat-timing`` and ``clock-balance`` at
+both clocks, ``check-supply`` and ``check-grid-current`` at 115 MHz pass. ``check-supply`` and ``check-grid-current`` at 140 MHz pass as well. Not run on these layouts: ``check-fill-timing``, ``check-handoff`` and the ECO drill; the ECO rows of ``runs/signoff.csv`` are release 1.4's.
 
 Physical LVS: the lane matches (12 min) and its bad case mismatches; the top matches (93 min, 2.5 GB).
 The top's bad case was stopped for memory and not run on these layouts.

@@ -389,7 +389,7 @@ One row for each run that decided something. Times are setup and hold worst slac
    * - 020
      - top
      - release 1.5 candidate: observation taps moved to the macro pins through 263 buffers (the first move failed slew and fanout); SIGNOFF PASS at both clocks with the figures recorded (+1.629 at 8.695 ns); whole block 57.74 mW; stuck-at test coverage 98.40% (whole block), 98.25% (top), after 96.93% at the top before the move
-     - @@TS140
+     - +0.278
      - 0
      - +0.044
      - 9 edges

@@ -1,32 +1,32 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,331594
+tbims,cell_area_um2,330179
 tbims,core_area_um2,6.97624e+06
 tbims,die_area_um2,7.08357e+06
 tbims,excepted_endpoints,1052
 tbims,exceptions,40
-tbims,hold_slack_ns,0.062715
+tbims,hold_slack_ns,0.043945
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,71.017
-tbims,setup_slack_ns,1.46439
-tbims,synth_cells,11563
+tbims,power_mw,57.7368
+tbims,setup_slack_ns,1.62942
+tbims,synth_cells,11860
 tbims,timed_endpoints,34200
-tbims,wire_length_um,2.48884e+06
+tbims,wire_length_um,2.65106e+06
 tbims_140,bench_deconv_cycles,2331
-tbims_140,cell_area_um2,331594
+tbims_140,cell_area_um2,330179
 tbims_140,core_area_um2,6.97624e+06
 tbims_140,die_area_um2,7.08357e+06
 tbims_140,excepted_endpoints,1052
 tbims_140,exceptions,40
-tbims_140,hold_slack_ns,0.062715
+tbims_140,hold_slack_ns,0.043945
 tbims_140,max_delays_ns,61.429
 tbims_140,period_ns,7.143
-tbims_140,power_mw,86.1991
-tbims_140,setup_slack_ns,0.269539
-tbims_140,synth_cells,11563
+tbims_140,power_mw,70.0442
+tbims_140,setup_slack_ns,0.277507
+tbims_140,synth_cells,11860
 tbims_140,timed_endpoints,34200
-tbims_140,wire_length_um,2.48884e+06
+tbims_140,wire_length_um,2.65106e+06
 tbims_eco,bench_deconv_cycles,2331
 tbims_eco,cell_area_um2,331594
 tbims_eco,core_area_um2,6.97624e+06
@@ -43,36 +43,36 @@ tbims_eco,timed_endpoints,34200
 tbims_eco,wire_length_um,2.48928e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
-tbims_lane,cell_area_um2,208057
+tbims_lane,cell_area_um2,208709
 tbims_lane,core_area_um2,904497
 tbims_lane,correct_cycles_by_multipliers,1046
 tbims_lane,die_area_um2,933745
 tbims_lane,excepted_endpoints,16
 tbims_lane,exceptions,12
-tbims_lane,hold_slack_ns,0.067433
+tbims_lane,hold_slack_ns,0.066527
 tbims_lane,max_delays_ns,8.695
 tbims_lane,period_ns,8.695
-tbims_lane,power_mw,12.7243
-tbims_lane,setup_slack_ns,0.959104
-tbims_lane,synth_cells,12433
-tbims_lane,timed_endpoints,12696
-tbims_lane,wire_length_um,682486
+tbims_lane,power_mw,9.40226
+tbims_lane,setup_slack_ns,0.976034
+tbims_lane,synth_cells,12478
+tbims_lane,timed_endpoints,12688
+tbims_lane,wire_length_um,693020
 tbims_lane_140,bench_corr_multipliers,2
 tbims_lane_140,bench_correct_cycles,523
-tbims_lane_140,cell_area_um2,208057
+tbims_lane_140,cell_area_um2,208709
 tbims_lane_140,core_area_um2,904497
 tbims_lane_140,correct_cycles_by_multipliers,1046
 tbims_lane_140,die_area_um2,933745
 tbims_lane_140,excepted_endpoints,16
 tbims_lane_140,exceptions,12
-tbims_lane_140,hold_slack_ns,0.067433
+tbims_lane_140,hold_slack_ns,0.066527
 tbims_lane_140,max_delays_ns,7.143
 tbims_lane_140,period_ns,7.143
-tbims_lane_140,power_mw,15.4663
-tbims_lane_140,setup_slack_ns,0.093708
-tbims_lane_140,synth_cells,12433
-tbims_lane_140,timed_endpoints,12696
-tbims_lane_140,wire_length_um,682486
+tbims_lane_140,power_mw,11.4253
+tbims_lane_140,setup_slack_ns,0.072789
+tbims_lane_140,synth_cells,12478
+tbims_lane_140,timed_endpoints,12688
+tbims_lane_140,wire_length_um,693020
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
 tbims_lane_eco,cell_area_um2,208057
