@@ -75,7 +75,9 @@ reads that are not forwarded (0.098 per cycle, all in the bank being filled) and
 has read.
 
 The rest of the lane is mainly the clock-pin power of registers that load in every cycle: 1,284 of its
-1,331 registers are clocked in most cycles. The accumulator's pipeline (0.91 mW) and the input registers
+1,331 registers are clocked in most cycles. The registers' clock pins take about 2.50 mW of the lane's 2.90
+mW of registers and about 9.26 mW of the top's 10.19 mW, an estimate from the idle run below, in which
+only the clocks and a few counters move. The accumulator's pipeline (0.91 mW) and the input registers
 (0.42 mW) load a new value in every cycle by design. The BIST collar's registers take 0.56 mW although
 no test runs, 0.34 mW of it in the 64 flops that take port B's read data in every cycle for a compare
 that only MBIST makes.
