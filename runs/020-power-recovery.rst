@@ -170,4 +170,6 @@ both clocks, ``check-supply`` and ``check-grid-current`` at 115 MHz pass. ``chec
 Physical LVS: the lane matches (12 min) and its bad case mismatches; the top matches (93 min, 2.5 GB).
 The top's bad case was stopped for memory and not run on these layouts.
 
-Not run in this build: the release run.
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of fef9924 in 453 s. Not run in this
+build: the release run. The ECO drill was started on these layouts at the end of the session and its
+result is not recorded here.
