@@ -171,5 +171,12 @@ Physical LVS: the lane matches (12 min) and its bad case mismatches; the top mat
 The top's bad case was stopped for memory and not run on these layouts.
 
 CI (``.ci/run`` with an empty home folder) passed on a clean clone of fef9924 in 453 s. Not run in this
-build: the release run. The ECO drill was started on these layouts at the end of the session and its
-result is not recorded here.
+build: the release run. The ECO drill ran on these layouts at the end of the session: the lane's ECO (4
+endpoints changed, 1 new register, on spare cells in metal only) passed 30 checks with ``[frozen]`` and
+failed only the record, whose ECO rows are still release 1.4's (11.435 mW against 15.47 mW), with setup
+unchanged at +0.073 ns::
+
+   SIGNOFF FAIL tbims_lane_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The top's ECO sign-off did not finish in the session. The ECO rows are to be renewed with ``make
+eco-drill SIGNOFF_FLAGS=--record``.
