@@ -42,16 +42,16 @@ Each reset must be held low for at least 250 ns. That is 29 periods of ``clk``, 
      - Clears
      - Leaves alone
    * - ``rst_n`` alone
-     - Every register of the ``clk`` domain: the lanes, both banks (cleared again by the lanes after release), the sequence generator, frame control, the datapath and the output stream (``out_valid`` falls), the register block (all settings return to their reset values) and the MBIST controller. The register port holds ``reg_ack`` low until the core has left reset, and then completes any request that is held.
-     - The ``reg_clk`` front end (apart from the core-ready flag), the TAP and its instruction.
+     - Every register of the ``clk`` domain: the lanes, both banks (cleared again by the lanes after release), the sequence generator, frame control, the datapath and the output stream (``out_valid`` falls), the register block (all settings return to their reset values) and the MBIST controller. An access that the core took before the reset can still be acknowledged at one of the first three rising edges of ``reg_clk`` after ``rst_n`` falls, and a write acknowledged so has been cleared by the reset. After that ``reg_ack`` stays low until the core has left reset, and a request that is still held then completes on the core's reset values.
+     - The ``reg_clk`` front end, the TAP and its instruction.
    * - ``reg_rst_n`` alone
-     - The ``reg_clk`` front end: ``reg_ack`` falls, a request in flight is abandoned. A write whose request had already crossed into the core completes there; otherwise it is lost. The master must start again after the reset.
+     - The ``reg_clk`` front end: ``reg_ack`` falls, a request in flight is abandoned. A write whose request had already crossed into the core completes there, whole, and changes nothing else; otherwise it is lost. The master must start again after the reset.
      - Every core register and setting, acquisition in progress, the TAP.
    * - ``trst_n`` alone
      - The TAP: controller to Test-Logic-Reset, instruction register to IDCODE, the MBIST start request low.
      - An MBIST run already started completes. Its result stays readable.
 
-No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` does not rise while the core or the register front end is in reset. An acknowledge that was already high when the core reset began stays high until ``reg_req`` falls, so an access is never acknowledged twice. Events are ignored while their lane is in reset and while it clears its banks after reset (about 520 cycles); ``STATUS.LANES_READY`` rises when all four lanes have finished.
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` does not rise while the register front end is in reset, nor while the core is in reset apart from the three edges given above. An acknowledge that was already high when the core reset began stays high until ``reg_req`` falls, so an access is never acknowledged twice. Events are ignored while their lane is in reset and while it clears its banks after reset (about 520 cycles); ``STATUS.LANES_READY`` rises when all four lanes have finished.
 
 Event inputs
 ------------
@@ -278,7 +278,7 @@ Requests that meet
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction register captures 4'b0001.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction register captures 4'b0001, and a new instruction takes effect on the falling edge of ``tck`` in Update-IR.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +291,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instruction r
      - 32 bits, 0x1B1D5001 (selected after reset). ``tdo`` changes on the falling edge of ``tck`` and is low outside the Shift states.
    * - ``MBIST_START``
      - 4'b1000
-     - 1 bit, captures 0. Update-DR with a 1 starts MBIST.
+     - 1 bit, captures 0. A 1 starts MBIST from the falling edge of ``tck`` in Update-DR, and ``tck`` may stop there.
    * - ``MBIST_STATUS``
      - 4'b1001
-     - 14 bits, captured at Capture-DR: [11:0] fail bit of each macro, [12] DONE, [13] BUSY
+     - 14 bits, captured at Capture-DR: [11:0] fail bit of each macro, [12] DONE, [13] BUSY. A change in the controller reaches Capture-DR four to five periods of ``tck`` later.
    * - ``BYPASS``
      - 4'b1111, and every other code
      - 1 bit

@@ -566,7 +566,6 @@ module tbims (
   tbims_reg_front u_reg_front (
     .reg_clk    (reg_clk),
     .reg_rst_n  (front_rst_n),
-    .core_rst_n (core_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr[15:2]),

@@ -1,7 +1,6 @@
 module tbims_reg_front (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        core_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [13:0] reg_addr,
@@ -25,15 +24,7 @@ module tbims_reg_front (
   state_t state;
   logic   req_pin;
   logic   ack_sync;
-  logic   core_ready;
-
-  // core-ready flag, cleared at once by the core reset and raised two reg_clk edges after it
-  tbims_sync u_core_ready (
-    .clk   (reg_clk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
-    .q     (core_ready)
-  );
+  logic   start;
 
   tbims_sync u_ack_sync (
     .clk   (reg_clk),
@@ -42,8 +33,6 @@ module tbims_reg_front (
     .q     (ack_sync)
   );
 
-  // pin registers; the fields load only between requests, so they stay
-  // stable while the request crosses into the core
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n)
       req_pin <= 1'b0;
@@ -51,12 +40,13 @@ module tbims_reg_front (
       req_pin <= reg_req;
   end
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      write <= 1'b0;
-      address <= '0;
-      wdata <= '0;
-    end else if (state == IDLE) begin
+  assign start = state == IDLE && req_pin && !ack_sync;
+
+  // The fields load with the request and have no reset, since the core may be
+  // taking them when reg_rst_n falls and a reset would clear their bits at
+  // slightly different times.
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
       write <= reg_we;
       address <= reg_addr;
       wdata <= reg_wdata;
@@ -73,13 +63,13 @@ module tbims_reg_front (
     end else begin
       case (state)
         IDLE: begin
-          if (req_pin && !ack_sync) begin
+          if (start) begin
             state <= WAIT;
             request <= 1'b1;
           end
         end
         WAIT: begin
-          if (ack_sync && core_ready) begin
+          if (ack_sync) begin
             state <= DONE;
             request <= 1'b0;
             reg_ack <= 1'b1;

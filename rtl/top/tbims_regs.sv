@@ -160,10 +160,9 @@ module tbims_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      rdata <= '0;
-    else if (access)
+  // no reset: the front end may be taking it when the core reset falls
+  always_ff @(posedge clk) begin
+    if (access)
       rdata <= read_value;
   end
 

@@ -41,6 +41,8 @@ module tbims_tap (
   logic [31:0] dr;
   logic        ack_sync;
   logic [13:0] status_sync;
+  logic [13:0] status_last;
+  logic [13:0] status;
 
   // controller
   always_comb begin
@@ -71,20 +73,23 @@ module tbims_tap (
       state <= state_next;
   end
 
-  // instruction register
+  // instruction register, shifted on the rising edge and updated on the falling edge
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      ir <= IR_IDCODE;
+    if (!trst_n)
       ir_shift <= '0;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        ir <= ir_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      ir <= IR_IDCODE;
+    else if (state == TEST_LOGIC_RESET)
+      ir <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      ir <= ir_shift;
   end
 
   // MBIST status from the clk domain; every bit is static once DONE is seen
@@ -97,6 +102,19 @@ module tbims_tap (
     .q     (status_sync)
   );
 
+  // A core reset clears the status bits at slightly different times, so one
+  // sample can mix old and cleared bits. Only a value seen twice is kept.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_last <= '0;
+      status <= '0;
+    end else begin
+      status_last <= status_sync;
+      if (status_sync == status_last)
+        status <= status_sync;
+    end
+  end
+
   // data registers share one shift register, cut to the selected length
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -104,7 +122,7 @@ module tbims_tap (
     end else if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE:       dr <= tbims_pkg::TAP_IDCODE;
-        IR_MBIST_STATUS: dr <= {18'd0, status_sync};
+        IR_MBIST_STATUS: dr <= {18'd0, status};
         default:         dr <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -124,7 +142,8 @@ module tbims_tap (
     .q     (ack_sync)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // set on the falling edge in Update-DR, where 1149.1 updates a data register
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_request <= 1'b0;
     else if (ack_sync)
