@@ -33,7 +33,7 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` = 1) every reset is taken from its port directly, bypassing its synchronizer, so the tester controls it.
 
-Each reset must be held low for at least 250 ns. That is 29 periods of ``clk``, 6 of ``reg_clk`` and 5 of ``tck``, enough for every synchronizer and handshake that the reset must clear, as listed below.
+Each reset must be held low for at least 250 ns. That is at least 29 periods of ``clk``, 7 of ``reg_clk`` and 5 of ``tck`` at their rated frequencies, enough for every synchronizer and handshake that the reset must clear, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +42,13 @@ Each reset must be held low for at least 250 ns. That is 29 periods of ``clk``, 
      - Clears
      - Leaves alone
    * - ``rst_n`` alone
-     - Every register of the ``clk`` domain: the lanes, both banks (cleared again by the lanes after release), the sequence generator, frame control, the datapath and the output stream (``out_valid`` falls), the register block (all settings return to their reset values) and the MBIST controller. An access that the core took before the reset can still be acknowledged at one of the first three rising edges of ``reg_clk`` after ``rst_n`` falls, and a write acknowledged so has been cleared by the reset. After that ``reg_ack`` stays low until the core has left reset, and a request that is still held then completes on the core's reset values.
+     - Every register of the ``clk`` domain: the lanes, both banks (cleared again by the lanes after release), the sequence generator, frame control, the datapath and the output stream (``out_valid`` falls), the register block (all settings return to their reset values) and the MBIST controller. An access that the core took before the reset can still be acknowledged at one of the first three rising edges of ``reg_clk`` after ``rst_n`` falls, and a write acknowledged so has been cleared by the reset. After that ``reg_ack`` stays low until the core has left reset, and a request that is still held then completes on the core's reset values. An MBIST run in progress is aborted. A start that is crossing from the TAP runs after the core has left reset, or not at all.
      - The ``reg_clk`` front end, the TAP and its instruction.
    * - ``reg_rst_n`` alone
      - The ``reg_clk`` front end: ``reg_ack`` falls, a request in flight is abandoned. A write whose request had already crossed into the core completes there, whole, and changes nothing else; otherwise it is lost. The master must start again after the reset.
      - Every core register and setting, acquisition in progress, the TAP.
    * - ``trst_n`` alone
-     - The TAP: controller to Test-Logic-Reset, instruction register to IDCODE, the MBIST start request low.
+     - The TAP: controller to Test-Logic-Reset, instruction register to IDCODE, the MBIST start request low. A start that is still crossing into the core is carried out or dropped.
      - An MBIST run already started completes. Its result stays readable.
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` does not rise while the register front end is in reset, nor while the core is in reset apart from the three edges given above. An acknowledge that was already high when the core reset began stays high until ``reg_req`` falls, so an access is never acknowledged twice. Events are ignored while their lane is in reset and while it clears its banks after reset (about 520 cycles); ``STATUS.LANES_READY`` rises when all four lanes have finished.
@@ -75,7 +75,7 @@ Time base. The core counts ``clk`` cycles from reset. Let E0 be the first rising
 
 Binning. After a start, chips follow each other without gaps. Chip k occupies the cycles S_k to S_k + CHIP_LEN - 1, and its window in TDC time is [T(S_k) + TIME_OFFSET, T(S_k + CHIP_LEN) + TIME_OFFSET). An event is counted in the drift bin equal to the index (0 to 510) of the chip whose window holds its time, and in the frame to which that chip belongs. Comparisons are modulo 2^24, so CHIP_LEN · 2^TIME_FINE must be below 2^22.
 
-An event must reach its pins at most 2 cycles after the cycle whose ideal time its time stamp is in. Such an event is always counted. An event whose time lies more than one chip before the current chip, or more than two chips after it, is late: it is dropped and counted in ``LATE_COUNT``. Events in the priming period after a start, events while the gate is stopped, and events of a disabled lane (``LANE_ENABLE``) are dropped without being counted anywhere.
+An event must reach its pins at most 2 cycles after the cycle whose ideal time its time stamp is in. Such an event is always counted. An event is compared with chip k, the chip of the cycle in which the event is at its pins. It is late when its time lies outside the windows of chips k - 1, k and k + 1: it is dropped and counted in ``LATE_COUNT``. Events in the priming period are dropped without being counted, but late ones are counted in ``LATE_COUNT``. Events while the gate is stopped and events of a disabled lane (``LANE_ENABLE``) are dropped without being counted anywhere.
 
 Gate pulse
 ----------
@@ -153,7 +153,7 @@ Register port
      - 1
      - Acknowledge
 
-The port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls after it. The master raises ``reg_req`` again only after ``reg_ack`` has fallen. A write has taken effect in the core when ``reg_ack`` rises. Addresses are decoded on bits 15:2, and bits 1:0 are ignored. An unmapped address reads zero and ignores writes, and is acknowledged like any other.
+The port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls after it. The master raises ``reg_req`` again only after ``reg_ack`` has fallen. A write has taken effect in the core when ``reg_ack`` rises. Addresses are decoded on bits 15:2, and bits 1:0 are ignored. An unmapped address reads zero and ignores writes, and is acknowledged like any other. Bits outside a register's fields read 0, and writes to them are ignored.
 
 Register map
 ------------
@@ -175,12 +175,12 @@ Register map
      - ``CONTROL``
      - RW
      - 0
-     - [0] RUN. Writing 1 while it is 0 starts acquisition, writing 0 stops it. MBIST clears it, and writes to it are ignored while MBIST runs.
+     - [0] RUN. Writing 1 while it is 0 starts acquisition, writing 0 stops it. MBIST clears it, and writes to it are ignored while ``MBIST_BUSY`` is high, the wait for the datapath included.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] RUNNING (gate sequence on), [1] LANES_READY (no lane clears or reads out, and none is about to), [2] PRIMING, [3] MBIST_BUSY, [4] MBIST_DONE, [5] MBIST_FAIL (any fail bit), [6] OVERRUN (set when an extended frame ends, sticky, write 1 to clear)
+     - [0] RUNNING (gate sequence on), [1] LANES_READY (no lane clears or reads out, and none is about to; free while ``MBIST_BUSY`` is high), [2] PRIMING, [3] MBIST_BUSY, [4] MBIST_DONE, [5] MBIST_FAIL (any fail bit), [6] OVERRUN (set when an extended frame ends, sticky, write 1 to clear)
    * - 0x000C
      - ``CHIP_LEN``
      - RW
@@ -237,7 +237,7 @@ Register map
      - 0
      - [15:0] cycles of the last transform, from its first read to its last write
 
-``CHIP_LEN``, ``FRAME_SEQS``, ``TIME_FINE``, ``TIME_OFFSET`` and ``LANE_ENABLE`` are taken when acquisition starts. A write to them while acquisition runs changes the register at once and the behaviour at the next start. ``TAU_RATIO`` is taken at the end of each frame, for that frame's correction. A write that is acknowledged before the cycle in which the frame ends counts for that frame, and a later one for the next.
+``CHIP_LEN``, ``FRAME_SEQS``, ``TIME_FINE``, ``TIME_OFFSET`` and ``LANE_ENABLE`` are taken when acquisition starts. A write to them while acquisition runs changes the register at once and the behaviour at the next start. ``TAU_RATIO`` is taken at the end of each frame, for that frame's correction. A write counts for the frame if the core has taken it before the cycle in which the frame ends, and for the next frame otherwise. The core takes a write two to four ``reg_clk`` cycles before ``reg_ack`` rises, so a write acknowledged before the frame end counts for that frame, one acknowledged four or more ``reg_clk`` cycles after it counts for the next, and one in between counts for either.
 
 Acquisition
 -----------
@@ -274,6 +274,10 @@ Requests that meet
      - As for RUN = 0, then MBIST runs once the datapath has sent every finished frame. After MBIST the lanes clear both banks, RUN stays 0, and acquisition restarts only on a register write.
    * - MBIST start while MBIST runs
      - Ignored.
+   * - ``RUN`` = 1 written as MBIST ends
+     - Ignored or taken; ``CONTROL.RUN`` reads which.
+   * - ``RUN`` = 0 written while a start waits for ``LANES_READY``
+     - The start is cancelled.
 
 Test access port
 ----------------

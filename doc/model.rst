@@ -62,7 +62,7 @@ At the end of a frame the divider forms Q = floor(TAU_RATIO * 2^16 / P) and norm
 
 The table index is 1024 n K rounded to the nearest integer, and R[i] is the reciprocal at that point. R[0] is exactly 2^23, so with TAU_RATIO = 0 every count passes unscaled (n = 1000 gives 256,000). An earlier form of the table took the reciprocal at the centre of each interval of a truncated index, which gave R[0] = 8,392,706 and scaled every count by 1.000488 when no correction was asked for. Both forms have the same worst error, half a table step.
 
-K is truncated from the exact tau / t by the floor in Q. Below Q = 2^24 this error in n K reaches n * 2^-40, which passes half a table step (2^-11) once n exceeds 2^29. For TAU_RATIO = 13, P = 1000 and n = 633,000,000 the model gives Q = 851 (exact 851.968), i = 501 and 317,583,062,072, which is 0.145% below the exact 318,044,642,106, against a table bound of 0.096%. Such counts need a chip of more than 633,000 cycles, so the error stays within the table's bound in practical frames.
+K is truncated from the exact tau / t by the floor in Q. Below Q = 2^24 this error in n K reaches n * 2^-40, which passes half a table step (2^-11) once n exceeds 2^29. For TAU_RATIO = 13, P = 1000 and n = 633,000,000 the model gives Q = 851 (exact 851.968), i = 502 and 317,887,256,744, which is 0.049% below the exact 318,044,642,106. Such counts need a chip of more than 633,000 cycles, so the error stays within the table's bound in practical frames.
 
 Deconvolution
 -------------
