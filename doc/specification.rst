@@ -223,7 +223,7 @@ Frame control issues ``ro_start`` for a finished bank when all of these hold: on
 
 The swap decision is taken at the start of chip 510 of each period that could end the frame: the frame ends at the boundary if the other bank has been read out and cleared. The held decision gives both the next chip's bank in the broadcast and the boundary, so every event of chip 0 goes to the new frame.
 
-MBIST. A start from the TAP acts as a stop. Once the datapath has sent every finished frame and the lanes are idle, the controller drops every memory enable, raises the BIST enables one cycle later, runs March C- through port A of the lanes' macros and the single port of the working set, then through port B of the lanes' macros, and drops the BIST enables with every memory enable low in the cycle before and after. It then has the lanes clear both banks. The ``tck`` and ``reg_clk`` crossings are two-flop synchronizers on a request and an acknowledge, with the data held stable while the request is high.
+MBIST. A start from the TAP acts as a stop. Once the datapath has sent every finished frame and the lanes are idle, the controller drops every memory enable, raises the BIST enables one cycle later, runs March C- through port A of the lanes' macros and the single port of the working set, then through port B of the lanes' macros, and drops the BIST enables with every memory enable low in the cycle before and after. It then has the lanes clear both banks. The ``tck`` and ``reg_clk`` crossings are two-flop synchronizers on a request and an acknowledge. The register request's fields and the read data are held from before the request rises until its acknowledge has crossed back, and have no reset, so a reset of either side cannot change them while the other side takes them. The MBIST status crosses into ``tck`` through a synchronizer and a copy that takes a value only once two samples agree.
 
 Clocks and modes
 ----------------

@@ -205,15 +205,15 @@ Test-Logic-Reset with IDCODE selected.
      - 32 bits, 0x1B1D5001: version 1, part number 0xB1D5, manufacturer field 0 with bit 0 set
    * - ``MBIST_START``
      - 4'b1000
-     - 1 bit, captures 0. Update-DR with a 1 starts MBIST.
+     - 1 bit, captures 0. A 1 starts MBIST from the falling edge of ``tck`` in Update-DR.
    * - ``MBIST_STATUS``
      - 4'b1001
-     - 14 bits, captured at Capture-DR: [11:0] fail bits, [12] DONE, [13] BUSY
+     - 14 bits, captured at Capture-DR, four to five ``tck`` periods behind the controller: [11:0] fail bits, [12] DONE, [13] BUSY
    * - ``BYPASS``
      - 4'b1111 and every other code
      - 1 bit
 
-The instruction register captures 4'b0001. The manufacturer field is left at 0 for the chip to assign.
+The instruction register captures 4'b0001, and a new instruction takes effect on the falling edge of ``tck`` in Update-IR. The manufacturer field is left at 0 for the chip to assign.
 
 MBIST through the TAP
 ---------------------
@@ -236,7 +236,7 @@ single port of each working-set SRAM.
      - IR scan of 4'b1000 from Run-Test/Idle back to Run-Test/Idle
      - 10 ``tck``
    * - Start
-     - DR scan of one bit, 1; MBIST starts at Update-DR
+     - DR scan of one bit, 1; MBIST starts from the falling edge of ``tck`` in Update-DR, where ``tck`` may stop
      - 6 ``tck``
    * - Wait
      - ``tck`` may run or stop; the run takes about 10,300 ``clk`` cycles when the block is idle

@@ -87,25 +87,25 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["dp_bist_fail_q", "lane_bist_fail_q", "u_mbist.busy", "u_mbist.done", "u_mbist.start_ack", "u_reg_front.request", "u_regs.ack", "u_tap.mbist_request"]
-reason = "MBIST status bits, sticky and stable long before DONE, into tck; the register request and acknowledge and the MBIST start request and acknowledge of the four-phase handshakes"
+reason = "MBIST status bits into tck, where a copy takes them only once two synchronized samples agree, so neither a change in progress nor a core reset that clears them at slightly different times is captured half done; the register request and acknowledge and the MBIST start request and acknowledge of the four-phase handshakes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_front.address", "u_reg_front.wdata", "u_reg_front.write"]
-reason = "held by the register front end from before its request rises until the acknowledge returns"
+reason = "loaded with the request and held until the next request, with no reset, so they are stable from before the request rises until after the core has seen it fall, through a reset of either domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata"]
 to = ["u_reg_front.reg_rdata"]
-reason = "held by the register block while its acknowledge is high, taken once the synchronized acknowledge has risen"
+reason = "loaded only in the access cycle and held until the next access, with no reset, so a core reset does not change it under the register front end, which takes it once the synchronized acknowledge has risen"
 
 # resets: asserted asynchronously, released through a synchronizer of their own domain
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n", "trst_n", "u_core_reset.stage2"]
+from = ["rst_n", "reg_rst_n", "trst_n"]
 modes = ["func", "mbist"]
-reason = "each reset port releases through its own two-stage synchronizer; the synchronized core reset also clears the core-ready flag of the register front end"
+reason = "each reset port releases through its own two-stage synchronizer, and each synchronized reset clears only registers of its own clock"
 
 [[crossing]]
 scheme = "other"
