@@ -4,6 +4,10 @@ PYTHON ?= python3
 BUILD ?= build
 LOCKSTEP = $(BUILD)/lockstep
 LOCKSTEP_COMMIT ?= 70b010c
+# The register port and the TAP were mended after the release. The release is run with the mended files, so
+# that the lockstep compares the power measures alone.
+LOCKSTEP_MEND ?= 4432a61
+LOCKSTEP_MEND_FILES = rtl/top/tbims.sv rtl/top/tbims_reg_front.sv rtl/top/tbims_regs.sv rtl/top/tbims_tap.sv
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_LANE_CYCLES ?= 1000000
 LOCKSTEP_TOP_CYCLES ?= 1000000
@@ -46,7 +50,8 @@ lockstep: lockstep-lane lockstep-top lockstep-bad
 # the release's RTL from the history, renamed so that both designs compile in one run
 lockstep-release:
 	mkdir -p $(LOCKSTEP)
-	$(PYTHON) tests/lockstep/old_rtl.py $(LOCKSTEP)/old --commit $(LOCKSTEP_COMMIT)
+	$(PYTHON) tests/lockstep/old_rtl.py $(LOCKSTEP)/old --commit $(LOCKSTEP_COMMIT) \
+	  --mend $(LOCKSTEP_MEND) --mend-files $(LOCKSTEP_MEND_FILES)
 
 lockstep-lane: lockstep-release
 	$(call lockstep_run,tests/lockstep/tbims_lane_lockstep_tb.sv,tbims_lane_lockstep_tb,lane,$(LOCKSTEP_LANE_RTL),\

@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--commit", default="70b010c")
     parser.add_argument("--prefix", default="old_")
     parser.add_argument("--repo", default=Path(__file__).resolve().parents[2], type=Path)
+    parser.add_argument("--mend", help="a later commit whose versions of --mend-files replace the release's")
+    parser.add_argument("--mend-files", nargs="*", default=[])
     args = parser.parse_args()
 
     # the commit must be in this clone; a shallow clone may lack it
@@ -44,6 +46,17 @@ def main():
         paths += [path for path in lists[design] if path not in paths]
 
     texts = {path: git(args.repo, "show", f"{commit}:{path}") for path in paths}
+
+    # A mend that came after the release replaces whole files. Its parent must hold the release's
+    # versions of them, so the copy differs from the release by exactly that mend.
+    if args.mend_files and not args.mend:
+        raise SystemExit("old_rtl: --mend-files needs --mend")
+    for path in args.mend_files:
+        if path not in texts:
+            raise SystemExit(f"old_rtl: {path} is not in the file lists of {commit[:12]}")
+        if git(args.repo, "show", f"{args.mend}^:{path}") != texts[path]:
+            raise SystemExit(f"old_rtl: {path} before {args.mend} differs from {commit[:12]}")
+        texts[path] = git(args.repo, "show", f"{args.mend}:{path}")
     names = sorted({name for text in texts.values() for name in DECLARATION.findall(text)})
     if not names:
         raise SystemExit(f"old_rtl: no tbims module or package declared at {commit}")
@@ -73,7 +86,8 @@ def main():
         listing = "".join(f"{written[path].resolve()}\n" for path in files)
         (out / (Path(design).stem + ".f")).write_text(listing)
     (out / "commit.txt").write_text(commit + "\n")
-    print(f"old_rtl: {len(written)} files of {commit[:12]} in {out}, {len(names)} names with prefix {args.prefix}")
+    mended = f", {len(args.mend_files)} from {args.mend}" if args.mend_files else ""
+    print(f"old_rtl: {len(written)} files of {commit[:12]}{mended} in {out}, {len(names)} names with prefix {args.prefix}")
     return 0
 
 
