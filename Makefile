@@ -22,6 +22,7 @@ designs:
 -include flow/eco.mk
 -include tests/netlist/netlist.mk
 -include tests/lockstep/lockstep.mk
+-include tests/crossings/crossings.mk
 -include flow/power.mk
 -include flow/breakdown.mk
 -include tools/equiv.mk

@@ -615,7 +615,7 @@ signoff: lane-final lane-views top-final top-views
 # clock run once at each of the layout's clocks; the supply checks read the drop tables of both levels'
 # sign-off runs at that clock.
 OWN_CHECKS = scan-check scan-sim atpg atpg-bad atpg-prove atpg-sim netlist-mbist netlist-xcheck check-topmetal2 check-spares \
-	check-regions check-floorplan-final check-antenna-strict lockstep
+	check-regions check-floorplan-final check-antenna-strict lockstep crossings crossings-bad
 GRADE_CHECKS = flat-timing clock-balance check-supply check-grid-current check-fill-timing check-handoff
 OWN_CHECKS_OUT = $(BUILD)/checks
 own-checks:
