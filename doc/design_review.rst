@@ -380,7 +380,58 @@ port B compares back to back, at BIST exit, with ``bist_clear`` and with a reset
 lane lockstep for 4 million cycles and a side-by-side accumulator bench for 1.2 million with random
 flushes, resets, gaps and bank swaps, without a difference.
 
-Release 1.5 (run 020) leaves these weaknesses, with no fault shown:
+Register port and TAP crossings
+-------------------------------
+
+Three defects of the register front end and the TAP were found after release 1.5's layouts were signed
+off, each with a failing case worked through the RTL; a fourth case of the same cause was found while
+mending them. Zero-delay simulation clears every bit of a reset at once, so the first, second and fourth
+show only with a model of the reset's skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``reg_rst_n`` falls in the ``clk`` cycle in which the register block takes a ``TAU_RATIO`` write.
+       The front-end reset cleared the request's 39 field bits, each at its own time, so the edge that
+       ends the access can take word address 1 (``CONTROL``) with ``write`` and ``wdata[0]`` still set
+       and start acquisition; a ``SAT_COUNT`` clear can become a ``LANE_ENABLE`` write.
+     - serious
+     - The fields load only with the request and have no reset.
+     - ``make crossings``, model ``register_reset``
+   * - C2
+     - ``rst_n`` falls at the ``reg_clk`` edge at which the front end completes an access. A core-ready
+       flag cleared asynchronously by the core reset fed the decision of ``state``, ``request``,
+       ``reg_ack`` and ``reg_rdata``, and the read data was cleared too: the port could hang with
+       ``reg_ack`` high or low, or acknowledge half-cleared data.
+     - serious
+     - The flag is gone: completion follows the synchronized acknowledge alone, and the read data has
+       no reset. An access that the core took before the reset can complete in the next three
+       ``reg_clk`` edges, as the interface states.
+     - ``make crossings``, model ``core_reset``; top bench run ``resets``
+   * - C3
+     - ``MBIST_START`` acted at the rising edge of ``tck`` that leaves Update-DR. A tester that parks
+       ``tck`` low after the falling edge in Update-DR saw no MBIST, and a ``trst_n`` pulse then
+       cancelled it. The instruction register was updated the same way.
+     - moderate
+     - The start request and the instruction register update on the falling edge of ``tck`` in
+       Update-DR and Update-IR.
+     - Top bench run ``mbist``
+   * - C4
+     - The core reset clears the MBIST status bits that the TAP takes through its synchronizer. A reset
+       at the sampling edge can put DONE with a fail bit already cleared into one sample, which reads as
+       a pass at Capture-DR.
+     - moderate
+     - The TAP keeps a copy that takes a value only once two synchronized samples agree.
+     - ``make crossings``, model ``tap_status``
+
+Release 1.5 (runs 020 and 021) leaves these weaknesses, with no fault shown:
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +460,12 @@ Release 1.5 (run 020) leaves these weaknesses, with no fault shown:
        release. The top keeps to this, and an assertion reports a break of it in simulation, but no
        gate-level check covers it.
      - The specification, section Lane (BIST collar); the design review, row P2
+   * - W16
+     - The reset-skew bench models a reset as its value reaching each bit at a set moment, at one edge
+       and one clock phase a case. Metastability and late resolution are not modelled, and the TAP's
+       status is modelled only after a finished run, not during one.
+     - The verification document, section Reset skew
+   * - W17
+     - The design acknowledges an access taken before a core reset at the first or second ``reg_clk``
+       edge after ``rst_n`` falls; the third edge that the interface allows is not reached in any run.
+     - Top bench run ``resets``

@@ -398,8 +398,9 @@ Reset and time base
 The resets ``rst_n``, ``reg_rst_n`` and ``trst_n`` are asserted asynchronously and must each be held low
 for at least 250 ns. Each is released through a two-stage synchronizer of its own clock, and the three
 may be released in any order. After ``rst_n`` the lanes clear both banks, which takes about 520 cycles,
-and ``STATUS.LANES_READY`` then rises. Register accesses wait for the core to leave reset (``reg_ack``
-stays low until then). Acquisition starts with a write of ``CONTROL.RUN`` once ``LANES_READY`` is high.
+and ``STATUS.LANES_READY`` then rises. Register accesses wait for the core to leave reset: ``reg_ack``
+stays low then, apart from an access that the core took before the reset, which can still be
+acknowledged at one of the first three ``reg_clk`` edges after ``rst_n`` falls. Acquisition starts with a write of ``CONTROL.RUN`` once ``LANES_READY`` is high.
 
 The time base starts at E0, the first rising edge of ``clk`` at which the first stage of the ``rst_n``
 synchronizer samples ``rst_n`` high, and counts ``clk`` cycles from there, as the interface document

@@ -44,14 +44,14 @@ Test plan
      - One period to a frame, chip length 8, all lanes at full rate (lane 1 in every cycle), n K about 0.34, then beyond the table. The output is held for 2 to 4 periods, so frames are extended to P = 6. ``STATUS.OVERRUN`` is set and cleared by writing 1.
      - DR5, DR6, header flags
    * - ``mbist``
-     - MBIST started through the TAP in mid-traffic: RUN falls, frames that had ended are sent, BUSY and DONE through the TAP and the registers, a RUN write and a second start during MBIST are ignored, acquisition restarts only on a register write and its frames are checked.
-     - DR7
+     - A start with ``tck`` parked low after the falling edge in Update-DR for 12,000 cycles and a ``trst_n`` pulse 100 cycles after that edge: MBIST runs and finishes, then IDCODE and ``MBIST_STATUS``. MBIST started through the TAP in mid-traffic: RUN falls, frames that had ended are sent, BUSY and DONE through the TAP and the registers, a RUN write and a second start during MBIST are ignored, acquisition restarts only on a register write and its frames are checked.
+     - DR7, C3
    * - ``mbist_fault``
-     - Stuck-at faults in bank 1 of lane 2 and in working-set SRAM 2 give fail bits 5 and 10 in ``MBIST_STATUS`` (TAP) and ``MBIST_RESULT``. A ``trst_n`` pulse during a run leaves it to finish. Acquisition afterwards.
+     - Stuck-at faults in bank 1 of lane 2, in all eight banks at once and in working-set SRAM 2 give fail bits 5, 0 to 7 and 10 in ``MBIST_STATUS`` (TAP) and ``MBIST_RESULT``. A ``trst_n`` pulse during a run leaves it to finish. Acquisition afterwards.
      - DR7, fail-bit map
    * - ``resets``
-     - From a random start: all resets together, register reset values and IDCODE. ``rst_n`` alone while a frame is sent (``out_valid`` and ``gate_out`` low, TAP instruction kept, a register read in the first ``reg_clk`` cycle gives the reset value). ``reg_rst_n`` alone during a read. ``trst_n`` alone in the middle of a scan, IDCODE from the first ``tck`` cycle. ``rst_n`` and then ``reg_rst_n`` at each of 44 ``clk`` positions across a register write, with a new write in the first cycle after. All three together in traffic. Every reset is 250 ns, and events run in every cycle.
-     - DR8, reset table, ``reg_ack`` rules
+     - From a random start: all resets together, register reset values and IDCODE. ``rst_n`` alone while a frame is sent (``out_valid`` and ``gate_out`` low, TAP instruction kept, a register read in the first ``reg_clk`` cycle gives the reset value). ``reg_rst_n`` alone during a read. ``trst_n`` alone in the middle of a scan, IDCODE from the first ``tck`` cycle. ``rst_n`` and then ``reg_rst_n`` at each of 44 ``clk`` positions across a register write, with a new write in the first cycle after: a write acknowledged before ``rst_n`` or at one of the first three ``reg_clk`` edges after it reads the reset value, one acknowledged later its own value, each exactly once. All three together in traffic. Every reset is 250 ns, and events run in every cycle.
+     - DR8, reset table, ``reg_ack`` rules, C2
    * - ``timebase``
      - A TDC restarted by ``rst_n`` (``TIME_FINE`` 3) across a reset, and a free-running TDC whose offset is in ``TIME_OFFSET`` and whose 24-bit time wraps inside the frame (``TIME_FINE`` 7). Lane 2 disabled.
      - Time base, ``TIME_OFFSET``, ``LANE_ENABLE``
@@ -222,6 +222,8 @@ Misses and weaknesses
 - ``TAU_RATIO`` writes and stops are kept away from frame ends, so the exact cycle rule for a write that meets a frame end is not tested. A ``LATE_COUNT`` clear among late events is checked within a range, not to the cycle.
 - The reset sweeps step in whole ``clk`` cycles at one phase; ``reg_clk`` and ``tck`` keep one phase to ``clk`` in every run.
 - An MBIST start while MBIST runs is shown to be ignored only by the run's length.
+- The design acknowledges an access that it took before a core reset at the first or second ``reg_clk`` edge after ``rst_n`` falls, so the third edge that the interface allows is never reached. Between the release of ``rst_n`` and the core leaving reset (two ``clk`` cycles) an acknowledge is judged by the pins only.
+- Defects of the register port's reset crossings need bits to clear at slightly different times, which a zero-delay bench that uses only the ports cannot produce; the reset-skew bench covers them.
 
 Lockstep against release 1.4
 ----------------------------
@@ -229,7 +231,10 @@ Lockstep against release 1.4
 Release 1.5 changes the RTL for power only, so its function must equal release 1.4's at every port in every
 cycle. ``make lockstep`` reads release 1.4's RTL from the repository's history at commit 70b010c
 (``tests/lockstep/old_rtl.py``, which fails when the commit or a file is missing, as in a shallow clone),
-renames its modules and package, and simulates it beside the current RTL with the SRAM models, the same
+renames its modules and package, and simulates it beside the current RTL. The register port and the TAP
+were mended after release 1.5's power work (the design review, rows C1 to C4), so release 1.4 runs with
+the four files of that mend (commit 4432a61), whose versions before it the script checks to be release
+1.4's. The copy then differs from release 1.4 by exactly the mend. Both designs run with the SRAM models, the same
 stimulus and every output compared with ``!==`` in every cycle. The first difference stops the run with
 its cycle, port and both values. It runs among the own checks of ``make signoff`` and ``make release``.
 
@@ -281,6 +286,68 @@ covered at the lane only. Neither bench has run in Verilator.
 The counts of bank accesses in these runs, which follow the benches' own traffic rather than the workload:
 the lane's reads fall from 1,210,635 to 953,501 and the top's eight banks' from 1,286,503 to 341,358,
 with every write and every working-set access unchanged.
+
+Reset skew
+----------
+
+A reset of one clock domain reaches its flip-flops at slightly different times, and another domain's
+flip-flops can take some of them before and some after it. Zero-delay simulation clears every bit at the
+same instant, and the top bench uses only the pins, since it also runs on netlists. ``make crossings``
+runs a bench (``tests/crossings/``) that reaches inside the RTL in the four-state simulator to model the
+skew. It first probes which of the bits that another domain takes each reset changes, and to what. In
+each case it then applies that change to some bits shortly before the edge that samples them and to the
+rest after it, and lets the reset pin fall after all of them. Where the probe finds that a reset leaves a
+bit alone, the model changes nothing.
+
+.. list-table:: Reset-skew models
+   :header-rows: 1
+
+   * - Model
+     - Cases
+     - Rule checked
+   * - ``register_reset``
+     - ``reg_rst_n`` in the ``clk`` cycle in which the register block takes a write: the request's
+       address, ``write`` and data bits split in eight patterns, among them a ``TAU_RATIO`` write whose
+       address bits 2:1 clear first, a ``SAT_COUNT`` clear, and a write during acquisition
+     - The write lands whole and no other setting changes; the port works afterwards
+   * - ``core_reset``
+     - ``rst_n`` at the ``reg_clk`` edge that completes a read: read-data bits split four ways. The same
+       access run twice from the same state and clock phase, with ``rst_n`` just before and just after
+       that edge, and four mixes of the front end's deciding flip-flops deposited wherever the two runs
+       differ
+     - The access completes once with the value before or after the reset, and the port works
+       afterwards
+   * - ``tap_status``
+     - ``rst_n`` 1 to 6 ``tck`` edges before Capture-DR of ``MBIST_STATUS``, after a run with one fault,
+       with DONE or the fail bit cleared first
+     - The captured status is the one before the reset or after it, never a mix; IDCODE afterwards
+
+``make crossings-bad`` runs the same bench on the RTL of commit 81e2eb2, before the mend, and passes only if
+each model fails there with its expected lines; it runs among the own checks with ``make crossings``.
+
+.. list-table:: Reset-skew runs (the own checks of run 021)
+   :header-rows: 1
+
+   * - Model
+     - Current RTL
+     - RTL before the mend
+   * - ``register_reset``
+     - 8 cases pass; the probe finds no field bit that ``reg_rst_n`` changes
+     - 7 of 8 fail, for example ``CONTROL reads 00000001, was 00000000`` after a ``TAU_RATIO`` write
+       and ``LANE_ENABLE reads 00000005, was 0000000f`` after a ``SAT_COUNT`` clear
+   * - ``core_reset``
+     - 11 cases pass; no read-data bit changes, and the two runs agree on every deciding flip-flop
+     - 8 of 11 fail: read data ``005a0000`` acknowledged for ``005ac3a5``, and two hung ports
+   * - ``tap_status``
+     - 13 cases pass
+     - 2 fail, at 2 edges ahead: ``MBIST_STATUS 01000000000000`` and ``00000000100000``, mixes of
+       ``01000000100000`` and zero
+
+A copy of the current RTL whose TAP copy takes each synchronized sample one edge later without the
+agreement (the same latency) fails ``tap_status`` at 4 edges ahead, so the cases reach the copy's filter. The models do not cover
+metastability or a late resolution, only a reset's value arriving at each bit at a set moment, at one edge
+and one clock phase a case; the TAP model covers the status after a finished run, not a reset while BUSY is
+high.
 
 Netlist checks
 --------------
