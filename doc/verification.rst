@@ -238,7 +238,7 @@ the four files of that mend (commit 4432a61), whose versions before it the scrip
 stimulus and every output compared with ``!==`` in every cycle. The first difference stops the run with
 its cycle, port and both values. It runs among the own checks of ``make signoff`` and ``make release``.
 
-.. list-table:: Lockstep runs (seed 1, one thread)
+.. list-table:: Lockstep runs (seed 1, one thread; run 021's own checks)
    :header-rows: 1
 
    * - Run
@@ -254,10 +254,10 @@ its cycle, port and both values. It runs among the own checks of ``make signoff`
        checks that fail by design; 18 changes of ``cfg_enable``
      - no difference
    * - top
-     - 1,052,727
-     - 36 acquisitions, 35 after an MBIST run; 11 MBIST runs through the TAP, 7 started during acquisition,
-       and 4 starts ignored; 1,178 register reads and 1,580 writes; 49 frames sent, 3 overrun, with 103,827
-       cycles of back-pressure; about 2.4 million events on the four lanes, 5,449 runs of one bin
+     - 1,024,806
+     - 34 acquisitions, 33 after an MBIST run; 7 MBIST runs through the TAP, 4 started during acquisition,
+       and 5 starts ignored; 1,329 register reads and 1,517 writes; 61 frames sent, 7 overrun, with 198,474
+       cycles of back-pressure; about 2.3 million events on the four lanes, 3,657 runs of one bin
      - no difference
    * - read skip without its valid on one term (``tests/cases/lockstep_bad_forward.patch``)
      - 17,825
@@ -284,7 +284,7 @@ it (the design review, row P2). The top run applies no reset after the first, so
 covered at the lane only. Neither bench has run in Verilator.
 
 The counts of bank accesses in these runs, which follow the benches' own traffic rather than the workload:
-the lane's reads fall from 1,210,635 to 953,501 and the top's eight banks' from 1,286,503 to 341,358,
+the lane's reads fall from 1,210,635 to 953,501 and the top's eight banks' from 1,450,384 to 385,648,
 with every write and every working-set access unchanged.
 
 Reset skew
