@@ -396,3 +396,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,691
      - 330,179 cells, 7,083,574 die
+   * - 021
+     - lane
+     - rebuilt for the register port and TAP mend, the lane's RTL unchanged: SIGNOFF PASS at both clocks with every recorded figure equal to run 020's
+     - +0.073
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 14,825
+     - 208,709 cells, 933,745 die
+   * - 021
+     - top
+     - register port reset crossings and TAP update edges mended (reset-skew bench fails before, passes after); SIGNOFF PASS at both clocks with the figures recorded (+1.257 at 8.695 ns); 57.94 mW; stuck-at test coverage 98.41% (whole block), 98.30% (top); ``check-grid-current`` fails at 140 MHz (ratio 1.178 on the VSS rail in the south channel, open)
+     - +0.323
+     - 0
+     - +0.056
+     - 1 edge
+     - 0
+     - 18,350
+     - 330,803 cells, 7,083,574 die
