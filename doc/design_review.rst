@@ -431,7 +431,7 @@ show only with a model of the reset's skew.
      - The TAP keeps a copy that takes a value only once two synchronized samples agree.
      - ``make crossings``, model ``tap_status``
 
-Release 1.5 (runs 020 and 021) leaves these weaknesses, with no fault shown:
+Release 1.5 (runs 020 and 021) leaves these weaknesses:
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +469,10 @@ Release 1.5 (runs 020 and 021) leaves these weaknesses, with no fault shown:
      - The design acknowledges an access taken before a core reset at the first or second ``reg_clk``
        edge after ``rst_n`` falls; the third edge that the interface allows is not reached in any run.
      - Top bench run ``resets``
+   * - W18
+     - ``check-grid-current`` reads the IR solver's currents. Under a cell the solver joins the cell's
+       pin to the rail by 1 mOhm links, which carry the rail's current past the cell, so a rail's whole
+       current shows only where the cells above and below it break at one x. The check's maximum thus
+       depends on the placement of fill and decap cells, and can miss a rail that carries as much
+       elsewhere.
+     - Run 021, section Own checks and LVS
