@@ -212,8 +212,8 @@ stays within the kit's DC current-density limits (SG13G2 Process Specification, 
 Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
 ``check-grid-current``), with one exception: the analysis puts 1.18 times the Metal1 limit on two short
 pieces of the VSS follow-pin rail in the south channel under lane 2 (x 3,965.1 and 4,113.0 um, y 15.12 um)
-at 140 MHz, and 0.97 times it at 115 MHz. The current is the south channel's own, which the rails carry
-sideways to the straps, and the item is open. The chip's connection to each tap must carry 11.1 mA at 115 MHz and 13.4 mA at 140 MHz.
+at 140 MHz, and 0.97 times it at 115 MHz. The current comes from the south channel's own cells and runs
+along the rail between two via stacks; the item is open. The chip's connection to each tap must carry 11.1 mA at 115 MHz and 13.4 mA at 140 MHz.
 
 The static drop inside the block, fed at these taps, is 0.34% (VDD) and 0.36% (VSS) of 1.2 V at the
 workload's power at 115 MHz, and 0.41% (VDD) and 0.44% (VSS) at 140 MHz. At the lanes' supply pins, with the lanes' own drop
