@@ -20,8 +20,8 @@ build ``b16`` and signed off at both clocks with ``--record``.
 Tests before and after
 ----------------------
 
-Zero-delay simulation clears every bit of a reset at once, so defects 1, 2 and 4 appear only with a model
-of the reset's skew. ``make crossings`` (the verification document, section Reset skew) passes on the
+Zero-delay simulation clears every bit of a reset at once, so the first, second and fourth appear only with
+a model of the reset's skew. ``make crossings`` (the verification document, section Reset skew) passes on the
 mended RTL and ``make crossings-bad`` requires each model to fail on the RTL before it (commit 81e2eb2)::
 
    bad_register_reset: BENCH FAIL (12 errors), exit 1, 1 s
@@ -42,7 +42,8 @@ in run ``resets``): a write that the core had taken before the reset was acknowl
 second ``reg_clk`` edge after ``rst_n`` fell. No design keeps that rule without taking the reset's
 asynchronous edge into several flip-flops of ``reg_clk``, which is the defect, so the interface now gives
 the three edges and the bench holds the design to them, and to the reset value for a write acknowledged
-in them. A copy of the RTL whose acknowledge is two flip-flops later fails the new limit at edge 4.
+in them. The old check is relaxed by those three edges and by nothing else. A copy of the RTL whose
+acknowledge is two flip-flops later fails the new limit at edge 4.
 
 The lockstep check compares release 1.4 with the current RTL at every output; release 1.4 now runs with the
 four mended files, which the script checks to differ from release 1.4's by the mend alone.
@@ -110,7 +111,7 @@ top's registers 2.018 ns on average with a skew of 0.239 ns (target 0.30 ns), ea
 Own checks and LVS
 ------------------
 
-On the final layouts, at 8 threads where a check takes a thread count: ``scan-check`` (chains 488 to 490,
+On the final layouts: ``scan-check`` (chains 488 to 490,
 57 lockup latches), ``scan-sim``, ``netlist-mbist``, ``netlist-xcheck``, ``check-topmetal2``,
 ``check-spares``, ``check-regions``, ``check-floorplan-final``, ``check-antenna-strict``, ``lockstep``
 (lane 1,004,309 and top 1,024,806 cycles, no difference, the three bad cases stop), ``atpg``,
@@ -133,20 +134,22 @@ Stuck-at patterns::
 Supply at 115 MHz: the drop at the lanes' pins, the top's and a lane's added, is 0.264% (VDD) and 0.274%
 (VSS) against 1.6%; the taps carry 8.75 to 11.07 mA at 1.25 times the workload's power. The highest ratio
 of current to the kit's limit is 0.966, on a short Metal1 piece of VSS in the south channel under lane 2
-(3965.1 to 3965.5 um, y 15.12 um), where run 020 had 0.40 at most. At 140 MHz the same piece and one at x 4113.0 um exceed the limit::
+(3965.1 to 3965.5 um, y 15.12 um), where run 020 had 0.40 at most. At 140 MHz the same piece and one at
+x 4113.0 um exceed the limit::
 
    Metal1       0.5886 mA/um   ratio 1.178  kit 1  VSS (3965.115, 15.120) to (3965.455, 15.120) on a wire, 0.44 um, limit 0.500 mA/um
-   miss: Metal1 over its limit, 2 in all, worst VSS (3965.115, 15.120) to (3965.455, 15.120) on a wire, 0.44 um, limit 0.500 mA/um; VSS (4113.0, 15.120) ...
+   miss: Metal1 over its limit, 2 in all, worst VSS (3965.115, 15.120) to (3965.455, 15.120) on a wire, 0.44 um, limit 0.500 mA/um; VSS (4112.955, 15.120) to (4113.295, 15.120) on a wire, 0.44 um, limit 0.500 mA/um
    grid current: FAIL
 
 Each piece lies on the follow-pin rail at y 15.12 um, 12.6 um and 9.3 um east of a Metal1 to TopMetal1
 stack, where the cells above and below the rail (two decap cells, a filler and an input buffer of lane 2's
 event pins, ``input1650`` and ``input1659``) all end at the same x. None of them draws more than 1 uW. In
-the solver's network (written with ``write_pg_spice`` in /tmp, not kept) each cell's pin is a node joined
-to the rail by 1 mOhm links, so a current that runs along the rail passes through the cells' pins and shows
-in full only where the cells of both rows break at one place: the 0.17 mA (at the workload's power, 115
-MHz) is the rail's whole current there, against about 0.02 mA seen in other gaps. Sign-off's analysis, run again in /tmp with the power of all but one group of cells set to zero, gives
-at that piece:
+the solver's network (written with ``write_pg_spice`` in /tmp, not kept) each cell's pin is one node joined
+to the rail by 1 mOhm links, which carry a current that runs along the rail past the cell; the check reads
+only the rail's own pieces, so such a current shows in full only where the cells of both rows break at one
+x (about 0.02 mA shows in other gaps nearby). A lower figure in another layout, such as run 020's 0.40,
+therefore does not show a lower current in the rail. Sign-off's analysis, run again in /tmp with the power
+of all but one group of cells set to zero, gives at the first piece:
 
 .. list-table::
    :header-rows: 1
@@ -184,25 +187,26 @@ meets the upper grid only at stacks to the TopMetal1 stubs every 75.6 um (at x 3
 around the first piece), with four via levels of 4 Ohm and one of 2 Ohm in the solver's network, and the
 stubs join TopMetal2 straps at y 19.56 and 67.56 um. Halving every via's resistance in the analysis raises
 the current in the piece to 0.215 mA, and quartering it to 0.247 mA, so the rail does not merely share a
-current that the stacks resist: it carries a current between stacks at different potentials. Why two
-stacks 75.6 um apart differ enough for that was not found. In the solver's network a cell's pin is
-one node joined to the rail by 1 mOhm links, which carry the rail's current past each cell; only where the
-cells above and below the rail break at one x does the whole current show in a rail piece. A lower
-figure in another layout, such as run 020's 0.40, therefore does not show a lower current in the rail. No
-fix was tried in this run; one changes the top's power grid in the south channel and needs its own run. The item stands in ``signoff/pending``.
+current that the stacks resist: it carries a current between stacks at different potentials. Why the
+stacks differ enough for that was not found. No fix was tried in this run; one changes the top's power
+grid in the south channel and needs its own run. The item stands in ``signoff/pending``.
 
-Physical LVS: the lane matches (18 min, 1.0 GB) and its bad case mismatches; the top matches (78 min, 2.5 GB), and its bad
-case (two gates' outputs swapped in the netlist) mismatches (90 min).
+Physical LVS: the lane matches (18 min, 1.0 GB) and its bad case mismatches; the top matches (78 min,
+2.5 GB), and its bad case (two gates' outputs swapped in the netlist) mismatches (90 min).
+
+``make idle-power``: the whole block 27.54 mW at 115 MHz with the clock running and the block idle (run
+020: 27.39 mW), the top's own cells 13.97 mW, the lane 3.392 mW, with the method within 0.000004% of
+sign-off's workload figures.
 
 ``make eco-drill SIGNOFF_FLAGS=--record`` on these layouts built and routed the lane's change, then
-stopped at the top's: its patch (a new IDCODE version, which changes the next state of two bits of the TAP's
-data register, ``u_tap.dr[28]`` and ``u_tap.dr[29]``) cannot be placed, since every net that gives one of the
-cone's inputs already has 8 loads::
+stopped at the top's: its patch (a new IDCODE version, which changes the next state of two bits of the
+TAP's data register, ``u_tap.dr[28]`` and ``u_tap.dr[29]``) cannot be placed, since every net that gives
+one of the cone's inputs already has 8 loads::
 
    eco patch: every net that gives cone input in2 (_01291_, net6532) already has 8 loads
 
 The drill is not part of this layout; it runs at commit 81e2eb2 on run 020's layouts, and its ECO rows in
 ``runs/signoff.csv`` are still release 1.4's. Not run in this build: the release run (``make release`` in a
-clean clone with ``--release``) and the power breakdown. ``make idle-power``: the whole block 27.54 mW at 115 MHz with the clock running and the block
-idle (run 020: 27.39 mW), the top's own cells 13.97 mW, the lane 3.392 mW, with the method within
-0.000004% of sign-off's workload figures.
+clean clone with ``--release``) and the power breakdown.
+
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of b37f236 in 504 s.
