@@ -209,4 +209,5 @@ The drill is not part of this layout; it runs at commit 81e2eb2 on run 020's lay
 ``runs/signoff.csv`` are still release 1.4's. Not run in this build: the release run (``make release`` in a
 clean clone with ``--release``) and the power breakdown.
 
-CI (``.ci/run`` with an empty home folder) passed on a clean clone of b37f236 in 504 s.
+CI (``.ci/run`` with an empty home folder) passed on clean clones of b37f236 in 504 s and of 7d936d6 in
+517 s.
