@@ -33,7 +33,7 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. In test mode (``test_mode`` = 1) every reset is taken from its port directly, bypassing its synchronizer, so the tester controls it.
 
-Each reset must be held low for at least 250 ns. That is at least 29 periods of ``clk``, 7 of ``reg_clk`` and 5 of ``tck`` at their rated frequencies, enough for every synchronizer and handshake that the reset must clear, as listed below.
+Each reset must be held low for at least 250 ns. At the rated frequencies that is 28.75 periods of ``clk``, 6.25 of ``reg_clk`` and 5 of ``tck``, enough for every synchronizer and handshake that the reset must clear, as listed below.
 
 .. list-table::
    :header-rows: 1

@@ -200,7 +200,7 @@ The mutants that survived a first check are answered below. A mutant that stays 
      - Stays, equivalent. ``end_at_boundary`` is set only at chip 509 and only while ``priming`` is low, and a start, a stop and every period end clear it, so ``priming`` is never high together with it.
    * - Top 10
      - The corrector's ``taken`` flag of lane 1 has no reset
-     - Stays. A reset drops the sequencer's read at once, and ``taken`` high keeps the corrector's clock gate open, so ``taken`` is cleared at the first ``clk`` edge of the reset, whose 29 cycles hold every output. Only a reset shorter than one ``clk`` period would show it, and the interface asks for 250 ns.
+     - Stays. A reset drops the sequencer's read at once, and ``taken`` high keeps the corrector's clock gate open, so ``taken`` is cleared at the first ``clk`` edge of the reset, whose 28 or more cycles hold every output. Only a reset shorter than one ``clk`` period would show it, and the interface asks for 250 ns.
    * - Top 16
      - Read data register of working-set SRAM 2 clocked in every cycle
      - Stays, power only. The macro's output changes only on a read, so the register takes again the value that it holds. Neither the specification nor the interface gives a power or activity figure for the working set.
