@@ -470,9 +470,10 @@ Release 1.5 (runs 020 and 021) leaves these weaknesses:
        edge after ``rst_n`` falls; the third edge that the interface allows is not reached in any run.
      - Top bench run ``resets``
    * - W18
-     - ``check-grid-current`` reads the IR solver's currents. Under a cell the solver joins the cell's
-       pin to the rail by 1 mOhm links, which carry the rail's current past the cell, so a rail's whole
-       current shows only where the cells above and below it break at one x. The check's maximum thus
-       depends on the placement of fill and decap cells, and can miss a rail that carries as much
-       elsewhere.
-     - Run 021, section Own checks and LVS
+     - The drop analysis joins each cell's supply pin to the nodes of the pin's shapes by 1 mOhm links, so
+       along a stretch of abutting cells a follow-pin rail has almost no resistance in the analysis and
+       carries part of the current between via stacks that the drawn rail, at 0.31 Ohm/um, would leave to
+       the grid above. ``check-grid-current`` reads each rail's current along its whole length from the
+       analysis's network solved again, the links included, so its figure is the analysis's and is higher
+       than the drawn rail's.
+     - Run 022, section The check

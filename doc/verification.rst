@@ -527,8 +527,13 @@ fail.
        current density of the widest shape of the DEF, a cell or a macro that it lies on, or as the current
        per cut of its via array. The limits are the technology LEF's DC averages, and the process
        specification's currents for narrow lines, times 0.50. The current out of the solver's source boxes
-       must equal the power over 1.2 V within 3%.
-     - the lane's tables with one Metal5 wire at 4 mA, moved 3 um off its strap, or cut short
+       must equal the power over 1.2 V within 3%. The solver's table leaves out the links that join each
+       cell's pin to the rail under it, so the check writes the run's network with the run's own analysis
+       script (``write_pg_spice``), solves it again (``flow/grid_solve.cpp``) and requires every current of
+       the table within 0.5% and every pin voltage within 1.5 uV. Each follow-pin rail's current is then
+       the sum of all its branches, links included, across each x, judged on the rail's width.
+     - the lane's tables with one Metal5 wire at 4 mA, moved 3 um off its strap, or cut short, and
+       unchanged but judged at 8 times the power (follow-pin rails over the limit)
    * - ``check-topmetal2``
      - ``flow/check_topmetal2.py``
      - In the top's filled GDS with the lanes in it, no part of a TopMetal2 line or fill shape over 5 um

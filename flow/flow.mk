@@ -673,35 +673,47 @@ check-supply:
 	  --top-ir tests/cases/supply_drop --lane-ir $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir
 
 # Current density of the supply grid at both levels, from the current tables of both sign-off runs at 1.25
-# times the workload's power. Each bad case is the lane's tables with one line of VDD changed, the Metal5 wire
-# of the highest current: at 4 mA, moved 3 um off its strap, or cut short. Each must fail on its own miss.
+# times the workload's power. Each bad case is the lane's tables and must fail on its own miss: with the line of
+# VDD's Metal5 wire of the highest current at 4 mA, moved 3 um off its strap, or cut short, and unchanged but
+# judged at 8 times the power, which puts the follow-pin rails over the Metal1 limit.
 GRID_CURRENT = $(OWN_CHECKS_OUT)/grid_current$(GRADE_NAME)
+GRID_SOLVE = $(BUILD)/tools/grid_solve
 GRID_CURRENT_RUN = $(PIN) $(PYTHON) flow/grid_current.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --solver $(GRID_SOLVE)
 GRID_CURRENT_LANE = $(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef --def $(LANE_FINAL)/tbims_lane.def \
-	--signoff-report $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/report.json
-GRID_CURRENT_CASES = over off_grid cut_short
+	--signoff-report $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/report.json --network $(GRID_CURRENT)/network_lane
+GRID_CURRENT_CASES = over off_grid cut_short rail
+GRID_CURRENT_LINE = $$1 == "Metal5" && $$4 == "Metal5"
 GRID_CURRENT_EDIT_over = $$7 = "4.000e-03"
 GRID_CURRENT_EDIT_off_grid = $$3 = sprintf("%.4f", $$3 + 3); $$6 = sprintf("%.4f", $$6 + 3)
 GRID_CURRENT_EDIT_cut_short = NF = 5
+GRID_CURRENT_EDIT_rail =
+GRID_CURRENT_ARGS_rail = --power-scale 8
 GRID_CURRENT_MISS_over = Metal5 over its limit, 1 in all
 GRID_CURRENT_MISS_off_grid = resistors on no shape, 1 in all
 GRID_CURRENT_MISS_cut_short = lines not read, 1 in all
+GRID_CURRENT_MISS_rail = VDD: follow-pin rails over the Metal1 limit
+
+$(GRID_SOLVE): flow/grid_solve.cpp
+	mkdir -p $(dir $@)
+	$(CXX) -O2 -std=c++17 -I/usr/include/eigen3 $< -o $@
+
 .PHONY: check-grid-current
-check-grid-current:
+check-grid-current: $(GRID_SOLVE)
 	rm -rf $(GRID_CURRENT)
 	mkdir -p $(GRID_CURRENT)
 	$(GRID_CURRENT_LANE) --ir $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir --out $(GRID_CURRENT)/tbims_lane.txt
 	$(GRID_CURRENT_RUN) --lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef --lef $(LANE_VIEWS)/tbims_lane.lef \
 	  --def $(TOP_FINAL)/tbims.def --config signoff/tbims$(GRADE_NAME).toml --signoff-report $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/report.json \
-	  --ir $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/ir --out $(GRID_CURRENT)/tbims.txt
+	  --ir $(SIGNOFF_OUT)/tbims$(GRADE_NAME)/ir --network $(GRID_CURRENT)/network_top --out $(GRID_CURRENT)/tbims.txt
 	$(foreach case,$(GRID_CURRENT_CASES),mkdir -p $(GRID_CURRENT)/$(case) && \
-	  ln -s $(addprefix $(abspath $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir)/,VDD.tcl VDD.log VSS.tcl VSS.log VSS.current.csv) \
-	    $(GRID_CURRENT)/$(case) && \
-	  awk -F, -v OFS=, 'NR == FNR { if ($$1 == "Metal5" && $$4 == "Metal5" && $$7 + 0 > top) { top = $$7 + 0; row = FNR }; \
-	    next } FNR == row { $(GRID_CURRENT_EDIT_$(case)) } 1' $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir/VDD.current.csv \
+	  ln -s $(addprefix $(abspath $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir)/,VDD.tcl VDD.log VDD.voltage.csv VSS.tcl VSS.log \
+	    VSS.voltage.csv VSS.current.csv) $(GRID_CURRENT)/$(case) && \
+	  awk -F, -v OFS=, 'NR == FNR { if ($(GRID_CURRENT_LINE) && $$7 + 0 > top) { top = $$7 + 0; row = FNR }; next } \
+	    FNR == row { $(GRID_CURRENT_EDIT_$(case)) } 1' $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir/VDD.current.csv \
 	    $(SIGNOFF_OUT)/tbims_lane$(GRADE_NAME)/ir/VDD.current.csv > $(GRID_CURRENT)/$(case)/VDD.current.csv && \
-	  ! $(GRID_CURRENT_LANE) --ir $(GRID_CURRENT)/$(case) --out $(GRID_CURRENT)/$(case).txt > /dev/null && \
+	  ! $(GRID_CURRENT_LANE) --reuse-network $(GRID_CURRENT_ARGS_$(case)) --ir $(GRID_CURRENT)/$(case) \
+	    --out $(GRID_CURRENT)/$(case).txt > /dev/null && \
 	  grep '^  miss: $(GRID_CURRENT_MISS_$(case))' $(GRID_CURRENT)/$(case).txt &&) true
 
 # Spare clusters of both final layouts: content, inputs on the cluster's ties, outputs open, and every

@@ -2,16 +2,20 @@
 """Current density in the supply grid of one level, from the current tables of its sign-off drop analysis."""
 
 import argparse
+import bisect
 import json
 import math
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
 SUPPLY_V = 1.2
 # coordinates are held as integers of 0.1 nm, on which both the DEF's units and the tables' four decimals fall
 GRID = 10000
+# the network's node names give database units of 1 nm
+NODE_SCALE = 10
 FINE = 2 * GRID
 COARSE = 20 * GRID
 LONG = 10 * GRID
@@ -20,6 +24,8 @@ LONG = 10 * GRID
 REACH = 5 * GRID
 TAP_TOLERANCE_PCT = 3.0
 EXAMPLES = 5
+RAIL_LAYER = "Metal1"
+VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -108,9 +114,12 @@ class Grid:
         self.vias = {}
         self.sites = []
         self.pins = {}
+        self.rail_shapes = {}
 
     def add_wire(self, net, layer, rect, kind):
         self.wires.setdefault((net, layer), Index()).add((*rect, kind))
+        if layer == RAIL_LAYER and kind != "a via":
+            self.rail_shapes.setdefault(net, []).append((rect, kind))
 
     def add_via(self, net, via, x, y, orient):
         cuts = rotate_rect(orient, via["box"], x, y)
@@ -632,6 +641,150 @@ def scan_table(path, net, grid, between, limits, boxes, power_scale, derate, res
     return rows, taps
 
 
+# follow-pin rails: the solver joins each cell's supply pin to the nodes of the pin's shapes by links that
+# its current table leaves out, and a cell's pin covers the rail across the cell's width, so the table shows
+# a rail's whole current only where no pin spans it. The sign-off run's network is therefore written out with
+# its own script and solved again, and every current of the table must come out the same; the rail's current
+# at each x is then the sum over all branches of the rail that cross x, the links included.
+NETWORK_TOLERANCE = 0.005
+NETWORK_FLOOR_A = 1e-8
+VOLTAGE_TOLERANCE_V = 1.5e-6
+
+
+def write_network(tcl_path, work, net, openroad):
+    text = read_text(tcl_path)
+    command = re.search(r"^analyze_power_grid .*$", text, re.M)
+    if not command:
+        raise CheckError(f"{tcl_path} has no drop analysis to repeat")
+    # The netlist writer needs a current at every cell's pin, so the cells without power get 0 W.
+    added = "\n".join([
+        "foreach inst [$block getInsts] {",
+        "    if {![dict exists $::so::watts [string map {\\\\ {}} [$inst getName]]]} {",
+        "        psm::set_inst_power $inst [sta::cmd_scene] 0.0",
+        "    }",
+        "}",
+        "analyze_power_grid -net $::so::net",
+        f"write_pg_spice -net $::so::net {os.path.join(work, net + '.sp')}"])
+    script = os.path.join(work, f"{net}.tcl")
+    with open(script, "w") as handle:
+        handle.write(text[:command.start()] + added + text[command.end():])
+    log = os.path.join(work, f"{net}.log")
+    with open(log, "w") as handle:
+        status = subprocess.run([openroad, "-no_splash", "-no_init", "-threads", "1", "-exit", script],
+                                stdout=handle, stderr=subprocess.STDOUT, cwd=work).returncode
+    if status or "SCRIPT FINISHED" not in read_text(log):
+        raise CheckError(f"the network of {net} is not written, see {log}")
+
+
+def solve_network(work, net, solver):
+    branches = os.path.join(work, f"{net}.branches")
+    status = subprocess.run([solver, os.path.join(work, f"{net}.sp"), branches], capture_output=True, text=True)
+    if status.returncode:
+        raise CheckError(f"the network of {net} is not solved: {status.stderr.strip()}")
+    return branches
+
+
+def node_point(name):
+    """A network node: whether the current table leaves out its branches (those of pins), layer and place."""
+    parts = name.split("_")
+    if len(parts) < 4 or parts[0] not in ("Node", "ITermNode", "BPinNode"):
+        raise CheckError(f"network node '{name}' is not read")
+    return parts[0] != "Node", parts[1], int(parts[-2]) * NODE_SCALE, int(parts[-1]) * NODE_SCALE
+
+
+def rail_currents(branches_path, table_path, voltage_path, net, grid, power_scale):
+    """The rails' currents from the solved network, and how the network agrees with the sign-off tables."""
+    shapes = grid.rail_shapes.get(net, [])
+    wires = [rect for rect, kind in shapes if kind == "a wire" and rect[2] - rect[0] > rect[3] - rect[1]]
+    levels = sorted({(rect[1] + rect[3]) // 2 for rect in wires})
+    width = {(rect[1] + rect[3]) // 2: rect[3] - rect[1] for rect in wires}
+    reach = min((upper - lower for lower, upper in zip(levels, levels[1:])), default=2 * GRID) // 2
+
+    def rail_of(y):
+        at = bisect.bisect_left(levels, y)
+        for level in levels[max(at - 1, 0):at + 1]:
+            if abs(y - level) < reach:
+                return level
+        return None
+
+    table, listed = {}, {}
+    with open(table_path) as handle:
+        handle.readline()
+        for line in handle:
+            # lines that scan_table does not read are its misses
+            fields = line.strip().split(",")
+            try:
+                ends = sorted([(fields[0], to_grid(fields[1]), to_grid(fields[2])),
+                               (fields[3], to_grid(fields[4]), to_grid(fields[5]))])
+                amps = float(fields[6])
+            except (ValueError, IndexError):
+                continue
+            key = tuple(ends)
+            table[key] = table.get(key, 0.0) + amps
+            if fields[0] == fields[3] == RAIL_LAYER:
+                rail = rail_of(ends[0][2])
+                if rail is not None and rail == rail_of(ends[1][2]):
+                    listed[rail] = max(listed.get(rail, 0.0), amps)
+
+    solved, steps, pins = {}, {}, {}
+    count = 0
+    with open(branches_path) as handle:
+        header = handle.readline()
+        for line in handle:
+            words = line.split()
+            if words[0] == "V":
+                pins[words[1]] = float(words[2])
+                continue
+            count += 1
+            pin0, layer0, x0, y0 = node_point(words[1])
+            pin1, layer1, x1, y1 = node_point(words[2])
+            amps = float(words[3])
+            if not pin0 and not pin1:
+                key = tuple(sorted([(layer0, x0, y0), (layer1, x1, y1)]))
+                solved[key] = solved.get(key, 0.0) + abs(amps)
+            if layer0 == layer1 == RAIL_LAYER and x0 != x1:
+                rail = rail_of(y0)
+                if rail is not None and rail == rail_of(y1):
+                    along = amps if x1 > x0 else -amps
+                    rail_steps = steps.setdefault(rail, {})
+                    low, high = min(x0, x1), max(x0, x1)
+                    rail_steps[low] = rail_steps.get(low, 0.0) + along
+                    rail_steps[high] = rail_steps.get(high, 0.0) - along
+
+    # the solved network against the sign-off tables
+    missing = [key for key in table if key not in solved]
+    differences = [(abs(solved[key] - amps), key, amps) for key, amps in table.items() if key in solved
+                   and abs(solved[key] - amps) > NETWORK_TOLERANCE * max(solved[key], amps) + NETWORK_FLOOR_A]
+    largest = max((abs(solved[key] - amps) for key, amps in table.items() if key in solved), default=0.0)
+    voltage_gap, voltage_rows = 0.0, 0
+    with open(voltage_path) as handle:
+        header_line = handle.readline().strip()
+        if header_line != VOLTAGE_HEADER:
+            raise CheckError(f"{voltage_path}:1: header '{header_line}'")
+        for line in handle:
+            fields = line.strip().split(",")
+            name = f"ITermNode_{fields[2]}_{round(float(fields[3]) * 1000)}_{round(float(fields[4]) * 1000)}"
+            if name not in pins:
+                missing.append(name)
+                continue
+            voltage_rows += 1
+            voltage_gap = max(voltage_gap, abs(pins[name] - float(fields[5])))
+
+    rails = []
+    for rail, rail_steps in steps.items():
+        current, worst, spot = 0.0, 0.0, None
+        for x in sorted(rail_steps):
+            current += rail_steps[x]
+            if abs(current) > worst:
+                worst, spot = abs(current), x
+        rails.append((worst * 1000 * power_scale, rail, width[rail], spot,
+                      listed.get(rail, 0.0) * 1000 * power_scale))
+    agreement = {"branches": count, "table": len(table), "missing": missing, "differences": differences,
+                 "largest": largest, "voltages": voltage_rows, "voltage_gap": voltage_gap,
+                 "header": header.strip()}
+    return rails, agreement
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description=__doc__)
@@ -643,6 +796,10 @@ def main():
     parser.add_argument("--config", help="sign-off configuration whose [power] sources are the taps")
     parser.add_argument("--power-scale", type=float, default=1.25, help="currents are judged at this power")
     parser.add_argument("--derate", type=float, default=black_factor(), help="factor on the kit's limits")
+    parser.add_argument("--network", required=True, help="folder for the solved network of each net")
+    parser.add_argument("--reuse-network", action="store_true", help="take a network already solved there")
+    parser.add_argument("--solver", default="grid_solve", help="program that solves a written network")
+    parser.add_argument("--openroad", default="openroad", help="program that runs the sign-off analysis script")
     parser.add_argument("--out", help="copy of the report")
     args = parser.parse_args()
     lines = []
@@ -697,13 +854,52 @@ def main():
                                and box[2] <= round(y * GRID) <= box[4] for box in boxes)
                     if held != 1:
                         misses.append(f"{net}: the configured source {layer} ({x}, {y}) lies in {held} boxes")
+            # follow-pin rails, from the network solved again
+            voltages = os.path.join(args.ir, f"{net}.voltage.csv")
+            if not os.path.isfile(voltages):
+                raise CheckError(f"{voltages} is missing")
+            branches = os.path.join(args.network, f"{net}.branches")
+            if not (args.reuse_network and os.path.isfile(branches)):
+                os.makedirs(args.network, exist_ok=True)
+                write_network(os.path.join(args.ir, f"{net}.tcl"), args.network, net, args.openroad)
+                branches = solve_network(args.network, net, args.solver)
+            rails, agreement = rail_currents(branches, table, voltages, net, grid, args.power_scale)
+            say(f"  network solved again: {agreement['header'].lstrip('# ')}; the table's {agreement['table']} "
+                f"currents within {agreement['largest'] * 1e6:.4f} uA, the {agreement['voltages']} pin voltages "
+                f"within {agreement['voltage_gap'] * 1e6:.2f} uV")
+            if agreement["missing"]:
+                misses.append(f"{net}: {len(agreement['missing'])} branches or pins of the tables are not in the "
+                              f"network, for example {agreement['missing'][0]}")
+            if agreement["differences"]:
+                gap, key, amps = max(agreement["differences"])
+                misses.append(f"{net}: {len(agreement['differences'])} currents of the table differ from the "
+                              f"network's by over {100 * NETWORK_TOLERANCE:g}%, worst {key} {amps:.3e} A")
+            if agreement["voltage_gap"] > VOLTAGE_TOLERANCE_V:
+                misses.append(f"{net}: pin voltages differ from the table's by {agreement['voltage_gap'] * 1e6:.2f} uV")
+            if not rails:
+                misses.append(f"{net}: no follow-pin rail is read")
+            else:
+                limit = limits[RAIL_LAYER] * args.derate
+                rated = [(milliamps / (width / GRID) / limit, milliamps, rail, width, spot, listed)
+                         for milliamps, rail, width, spot, listed in rails]
+                over = [entry for entry in rated if entry[0] > 1]
+                ratio, milliamps, rail, width, spot, listed = max(rated)
+                say(f"  follow-pin rails: {len(rated)}, the largest current along one {milliamps:.4f} mA "
+                    f"({milliamps / (width / GRID):.4f} mA/um on {width / GRID:.2f} um, ratio {ratio:.3f}) at "
+                    f"({spot / GRID:.3f}, {rail / GRID:.3f}); the table's largest piece of that rail {listed:.4f} mA")
+                if over:
+                    examples = "; ".join(f"y {entry[2] / GRID:.3f} um {entry[1]:.4f} mA ratio {entry[0]:.3f}"
+                                         for entry in sorted(over, reverse=True)[:EXAMPLES])
+                    misses.append(f"{net}: follow-pin rails over the {RAIL_LAYER} limit, {len(over)} in all, worst "
+                                  f"{examples}")
+
             total = sum(taps)
             error_pct = 100 * (total - expected) / expected
             say(f"  sum {total:.3f} mA, {expected:.3f} mA expected from the power ({error_pct:+.2f}%, at most "
                 f"{TAP_TOLERANCE_PCT:g}%)")
             if abs(error_pct) > TAP_TOLERANCE_PCT:
                 misses.append(f"{net}: the taps carry {total:.3f} mA, not {expected:.3f} mA")
-    except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
+    except (CheckError, OSError, ValueError, IndexError, KeyError, subprocess.SubprocessError) as error:
         say(f"grid current: check failed: {error}")
         write_report(args.out, lines)
         sys.exit(1)
