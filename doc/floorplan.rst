@@ -251,7 +251,13 @@ Supply
 ~~~~~~
 
 TopMetal2 straps, 4 um wide every 48 um, run along the strip and land on the lanes' TopMetal1 pins and on
-the top's own TopMetal1 straps, which cross the strip every 75.6 um outside the lanes. At 4 um they stay
+the top's own TopMetal1 straps, which cross the strip outside the lanes in pairs, VSS 7.56 um west of VDD,
+every 75.6 um. The pairs are phased to the middle of the two 30 um channels between lanes
+(``flow/pdn_top.tcl`` reads the phase from the lanes' placement), so a pair of each rail runs the strip's
+full height in both channels, between the centre region and lane 2, and in both end columns. The mesh of
+the south and north channels, which lie under and over the lanes, is thus fed from both sides of every
+lane, and the current of their cells leaves through the nearest channel rather than along the strip to the
+centre region. At 4 um the TopMetal2 straps stay
 under the 5 um width above which parallel TopMetal2 lines must keep 5 um apart. The straps of the two
 rails alternate every 24 um, and their offset is taken from the lanes' position, so that they run in the
 bands that each lane leaves free of TopMetal2 fill (a strap centred 0.84 um above the lane's lower edge
