@@ -652,6 +652,7 @@ VOLTAGE_TOLERANCE_V = 1.5e-6
 
 
 def write_network(tcl_path, work, net, openroad):
+    work = os.path.abspath(work)
     text = read_text(tcl_path)
     command = re.search(r"^analyze_power_grid .*$", text, re.M)
     if not command:
