@@ -142,8 +142,8 @@ spacing from the outline on every layer.
 Supply
 ------
 
-At the benches' workload the block draws 57.94 mW at 115 MHz and 70.29 mW at 140 MHz (sign-off, typical
-corner), each lane 9.40 mW and 11.43 mW of it, and 27.54 mW at 115 MHz with the clock running and the
+At the benches' workload the block draws 57.93 mW at 115 MHz and 70.28 mW at 140 MHz (sign-off, typical
+corner), each lane 9.40 mW and 11.43 mW of it, and 27.56 mW at 115 MHz with the clock running and the
 block idle. A lane does not read its bank for an event whose bin and bank repeat within two events, and
 the workload's events do so 87.5% of the time. Where the events spread over the bins a lane draws up to
 about 12.3 mW at 115 MHz, so a budget for any traffic takes about 69.3 mW for the block at 115 MHz and
@@ -153,7 +153,7 @@ Supply enters at six taps per rail. Each tap is a 16 um length of a 4 um TopMeta
 are the block's only supply pins. The chip's supply network must land on each of them. The currents are
 those of the sign-off drop analysis scaled to 1.25 times the workload's power.
 
-.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA), release 1.5 (run 021)
+.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA), release 1.5 (run 022)
    :header-rows: 1
 
    * - Tap
@@ -164,62 +164,61 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - VSS, 140 MHz
    * - 1
      - 483.08 to 499.08
-     - 10.62
-     - 11.07
-     - 12.87
-     - 13.41
+     - 10.64
+     - 11.14
+     - 12.89
+     - 13.50
    * - 2
      - 1,465.24 to 1,481.24
-     - 10.68
-     - 10.56
-     - 12.96
-     - 12.81
+     - 10.70
+     - 10.57
+     - 12.99
+     - 12.82
    * - 3
      - 2,447.40 to 2,463.40
-     - 8.92
-     - 8.76
-     - 10.82
-     - 10.63
+     - 8.91
+     - 8.58
+     - 10.81
+     - 10.41
    * - 4
      - 3,429.56 to 3,445.56
-     - 8.86
-     - 8.75
-     - 10.75
-     - 10.62
+     - 8.84
+     - 8.54
+     - 10.73
+     - 10.37
    * - 5
      - 4,411.72 to 4,427.72
-     - 10.43
-     - 10.69
-     - 12.66
-     - 12.97
+     - 10.41
+     - 10.79
+     - 12.64
+     - 13.10
    * - 6
      - 5,393.88 to 5,409.88
-     - 10.74
-     - 10.43
-     - 13.04
-     - 12.66
+     - 10.73
+     - 10.61
+     - 13.03
+     - 12.89
    * - Sum
      -
-     - 60.24
-     - 60.24
-     - 73.10
-     - 73.10
+     - 60.23
+     - 60.23
+     - 73.09
+     - 73.09
 
 Each rail carries 60.2 mA at 1.25 times the workload's 57.9 mW at 115 MHz, and 73.1 mA at 1.25 times
 70.3 mW at 140 MHz; release 1.4 drew 73.9 mA and 89.7 mA. The four taps over the lanes take more than the
 two over the centre region, since the lanes draw most of the power. Inside the block every supply layer
 stays within the kit's DC current-density limits (SG13G2 Process Specification, section 2.15 Maximum
 Current Densities), which are rated for 11 years at 105 C and are halved here for 125 C (own check
-``check-grid-current``), with one exception: the analysis puts 1.18 times the Metal1 limit on two short
-pieces of the VSS follow-pin rail in the south channel under lane 2 (x 3,965.1 and 4,113.0 um, y 15.12 um)
-at 140 MHz, and 0.97 times it at 115 MHz. The current comes from the south channel's own cells and runs
-along the rail between two via stacks; the item is open. The chip's connection to each tap must carry 11.1 mA at 115 MHz and 13.4 mA at 140 MHz.
+``check-grid-current``). The worst is a VSS follow-pin rail beside the clock trunk in the south channel, at
+0.54 times the Metal1 limit at 115 MHz and 0.66 times at 140 MHz.
+The chip's connection to each tap must carry 11.1 mA at 115 MHz and 13.5 mA at 140 MHz.
 
-The static drop inside the block, fed at these taps, is 0.34% (VDD) and 0.36% (VSS) of 1.2 V at the
-workload's power at 115 MHz, and 0.41% (VDD) and 0.44% (VSS) at 140 MHz. At the lanes' supply pins, with the lanes' own drop
-added, it is 0.26% (VDD) and 0.27% (VSS) at 115 MHz and 0.32% (VDD) and 0.33% (VSS) at 140 MHz. At 1.25 times the power at
-140 MHz, where the limit of 2% applies, the block's worst drop is 0.54%, so the chip's network up to
-the taps may drop the remaining 1.46%.
+The static drop inside the block, fed at these taps, is 0.35% (VDD) and 0.30% (VSS) of 1.2 V at the
+workload's power at 115 MHz, and 0.43% (VDD) and 0.36% (VSS) at 140 MHz. At the lanes' supply pins, with the lanes' own drop
+added, it is 0.26% (VDD) and 0.28% (VSS) at 115 MHz and 0.32% (VDD) and 0.34% (VSS) at 140 MHz. At 1.25 times the power at
+140 MHz, where the limit of 2% applies, the block's worst drop is 0.53%, so the chip's network up to
+the taps may drop the remaining 1.47%.
 
 Clocks
 ------

@@ -416,3 +416,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,350
      - 330,803 cells, 7,083,574 die
+   * - 022
+     - lane
+     - built again from the same inputs, the same DEF; SIGNOFF PASS at both clocks, recorded figures equal to run 021's
+     - +0.073
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 14,825
+     - 208,709 cells, 933,745 die
+   * - 022
+     - top
+     - TopMetal1 pairs run the full height of the channels between lanes, so VSS feeds the south and north channels beside every lane; ``check-grid-current`` reads each follow-pin rail whole and passes at both clocks (worst rail 0.661 at 140 MHz, run 021: 1.185); SIGNOFF PASS at both clocks (+1.486 at 8.695 ns); ``check-fill-timing`` fails at 140 MHz (-0.086 with the fill as grounded metal, open)
+     - +0.288
+     - 0
+     - +0.066
+     - 1 edge
+     - 0
+     - 18,402
+     - 330,607 cells, 7,083,574 die
