@@ -185,13 +185,22 @@ block, 98.44% lanes, 98.30% top; 2,886 patterns, 56.9 ms at 25 MHz), ``atpg-bad`
 The fill is extracted as grounded metal, an upper bound on its coupling. Two endpoints of the summer go
 negative: ``east_sum[35]`` from +0.454 to -0.086 ns and ``east_sum[36]`` from +0.340 to -0.071 ns; in
 run 021 the same endpoints had +0.971 and +1.024 ns without the fill and lost 0.22 and 0.18 ns to it.
-In the new layout they lost 0.52 and 0.68 ns before the fill, and the fill takes 0.54 and 0.41 ns more. The
-routes of these paths were not examined, and no fix was run; the item stands in ``signoff/pending`` and
-the block is not signed off at 140 MHz.
+In the new layout they lost 0.52 and 0.68 ns before the fill, and the fill takes 0.54 and 0.41 ns more.
+The path to ``east_sum[35]``, reported again from the same extractions, comes from ``ro_valid_q[3]``
+through the summer's adder; its last stage but two is a remapped ``sg13g2_xnor2_1`` (``remap8279``) in the
+north channel at x 3,781 um, which drives its one load at x 3,017 um over a 764 um wire::
+
+   without fill   1    0.087    1.128    0.937    7.471 ^ remap8279/Y (sg13g2_xnor2_1)
+   with fill      1    0.122    1.568    1.268    7.984 ^ remap8279/Y (sg13g2_xnor2_1)
+
+That one stage takes 0.94 ns without the fill and 1.27 ns with it. The path to ``east_sum[36]`` was not
+read. A fix is a buffer on that wire or a larger driver, by an ECO on the routed top, with both top
+sign-off runs and the own checks after it; it was not run in this session. The item stands in
+``signoff/pending``, and the block is not signed off at 140 MHz.
 
 ``make idle-power``: 27.56 mW for the whole block (run 021: 27.54 mW), the top's own cells 13.99 mW, the
 lane 3.392 mW. Physical LVS: the lane matches (17 min, 1.0 GB) and its bad case mismatches; the top
 matches (87 min, 2.5 GB) and its bad case mismatches (74 min).
 
-CI (``.ci/run``, empty HOME) passed on a clean clone of 36105a1 in 496 s. Not run: the release run, and
+CI (``.ci/run``, empty HOME) passed on a clean clone of 36105a1 in 496 s and of 8ff19fc in 606 s. Not run: the release run, and
 the ECO drill on this run's layouts.
