@@ -105,6 +105,25 @@ clock_balance = $(call lane_latency,fast) && \
 # (the test-mode note, section Observation of the SRAM inputs).
 OBSERVE_RETAP_tbims = 1
 
+# The top's setup is repaired once more on the routed database with the density fill extracted as grounded
+# metal, as the fill timing check models it, since no other repair sees the fill. The fill comes from a first
+# pass through the finish, fill cells and fill of the routed database as it stands, and the repair aims for
+# ECO_SETUP_MARGIN at the layout's period. It runs ahead of the hold repair.
+ECO_SETUP_FILL_tbims = 1
+ECO_SETUP_MARGIN = 0.2
+eco_setup_fill = $(call orfs,$(1)) do-5_3_fillcell do-5_route do-finish do-gds && \
+	rm -rf $(BUILD)/$(1)/eco_fill && mkdir -p $(BUILD)/$(1)/eco_fill && \
+	$(PIN) $(PYTHON) flow/fill.py $(2)/6_final.gds $(1) $(BUILD)/$(1)/eco_fill/filled.gds --keep-out $(FILL_KEEP_OUT) \
+	  $(FILL_ARGS_$(1)) --threads $(THREADS) --clock-def $(2)/6_final.def --clock-keep-out $(FILL_CLOCK_KEEP_OUT) \
+	  --report $(BUILD)/$(1)/eco_fill/fill.txt && \
+	$(PYTHON) flow/fill_timing.py boxes $(BUILD)/$(1)/eco_fill/filled.gds $(1) $(BUILD)/$(1)/eco_fill/fill_boxes.txt && \
+	rm $(BUILD)/$(1)/eco_fill/filled.gds && \
+	DATABASE=$(2)/5_2_route.odb SDC=constraints/$(1)/flow.sdc FILL_BOXES=$(BUILD)/$(1)/eco_fill/fill_boxes.txt \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT=$(BUILD)/$(1)/eco_fill/eco_setup \
+	  LIBS="$(call corner_libs,slow,$(3)) $(if $(4),$(4)_slow.lib)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/eco_setup_fill.tcl > $(2)/5_2_eco_setup_fill.log 2>&1 && \
+	grep -h '^eco setup fill' $(2)/5_2_eco_setup_fill.log
+
 # stage_rules: level, results folder, SRAM name, views of a hardened block inside
 # Each stage starts from the database of the one before, so a change reruns only the stages after it.
 define stage_rules
@@ -122,9 +141,11 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb flow/global_route.tcl flow/port_buffers.tcl flo
 	$$(call orfs,$(1)) do-5_1_grt
 
 $(2)/5_route.odb: $(2)/5_1_grt.odb flow/eco_hold.tcl flow/corner_parasitics.tcl flow/decap_fill.tcl \
-	  $$(if $$(OBSERVE_RETAP_$(1)),flow/observe_retap.tcl flow/antennas.tcl)
+	  $$(if $$(OBSERVE_RETAP_$(1)),flow/observe_retap.tcl flow/antennas.tcl) \
+	  $$(if $$(ECO_SETUP_FILL_$(1)),flow/eco_setup_fill.tcl flow/fill.py flow/fill_timing.py)
 	$$(call orfs,$(1)) do-5_2_route
 	$$(if $(4),$$(call clock_balance,$(2),$(3),$(4)))
+	$$(if $$(ECO_SETUP_FILL_$(1)),$$(call eco_setup_fill,$(1),$(2),$(3),$(4)))
 	$$(foreach corner,fast slow,$$(foreach mode,flow shift capture,DATABASE=$(2)/5_2_route.odb MODE=$$(mode) \
 	  SDC=constraints/$(1)/$$(mode).sdc CORNER=$$(corner) LIBS="$$(call corner_libs,$$(corner),$(3)) $$(if $(4),$(4)_$$(corner).lib)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $$(call corner_parasitics,$$(corner)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$$(corner)) $(ROUTING_LAYERS) \
