@@ -1,4 +1,4 @@
-# setup repair on the routed database with the density fill in the extraction, at the slow corner
+# drive and setup repair on the routed database with the density fill in the extraction, at the slow corner
 # Sign-off's extraction and the flow's other repairs leave the fill out, and its grounded metal can slow a
 # weak driver on a long wire through an empty channel by 0.5 ns.
 # The fill of a first pass through the finish joins the database as one grounded special net, as the fill
@@ -77,17 +77,57 @@ foreach net [$block getNets] {
   }
 }
 
-if {$before < $margin} {
-  source [file join [file dirname [info script]] fastroute.tcl]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -verbose
-  puts [format "%s: worst setup slack %.3f ns with the fill as the repair estimates it" $label [sta::worst_slack -max]]
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -start_incremental
+
+# drivers of long wires
+# A net whose driver's slew with the fill passes ECO_SLEW_LIMIT gets a buffer beside the driver, which then
+# drives the net's wire and all its loads, so that no weak driver stays on a long wire where its path has
+# slack today. Clock nets and the nets that macros and lanes drive keep their drivers.
+proc driver_slew {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { return "" }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} { return "" }
+  set pin [get_pins -quiet [$driver getName]]
+  if {[llength $pin] != 1} { error "eco setup fill: no timing pin for [$driver getName]" }
+  return [list [$driver getInst] [get_property $pin slew_max]]
 }
+set limit $::env(ECO_SLEW_LIMIT)
+set weak {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set found [driver_slew $net]
+  if {$found ne "" && [lindex $found 1] > $limit} { lappend weak [list [$net getName] {*}$found] }
+}
+puts [format "%s: %d nets over a driver slew of %.2f ns with the fill" $label [llength $weak] $limit]
+foreach item $weak {
+  lassign $item name inst slew
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $name] -location [list $x $y] \
+    -buffer_name eco_drive -net_name eco_drive
+}
+set over 0
+foreach item $weak {
+  set found [driver_slew [$block findNet [lindex $item 0]]]
+  if {$found ne "" && [lindex $found 1] > $limit} { incr over }
+}
+puts [format "%s: %d of them still over it behind their buffers" $label $over]
+
+set after [sta::worst_slack -max]
+if {$after < $margin} {
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -verbose
+}
+puts [format "%s: worst setup slack %.3f ns with the fill as the repair estimates it" $label [sta::worst_slack -max]]
 
 # the fill is no wire of the layout
 odb::dbNet_destroy $fill
 
-if {$before < $margin} {
+if {[llength $weak] > 0 || $before < $margin} {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   global_connect

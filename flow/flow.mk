@@ -105,12 +105,15 @@ clock_balance = $(call lane_latency,fast) && \
 # (the test-mode note, section Observation of the SRAM inputs).
 OBSERVE_RETAP_tbims = 1
 
-# The top's setup is repaired once more on the routed database with the density fill extracted as grounded
-# metal, as the fill timing check models it, since no other repair sees the fill. The fill comes from a first
-# pass through the finish, fill cells and fill of the routed database as it stands, and the repair aims for
-# ECO_SETUP_MARGIN at the layout's period. It runs ahead of the hold repair.
+# The top is repaired once more on the routed database with the density fill extracted as grounded metal,
+# as the fill timing check models it, since no other repair sees the fill. The fill comes from a first pass
+# through the finish, fill cells and fill of the routed database as it stands. Every driver whose slew with
+# the fill passes ECO_SLEW_LIMIT at the slow corner, a seventh of the layout's period, gets a buffer, and
+# setup is repaired to ECO_SETUP_MARGIN. It runs ahead of the hold repair.
 ECO_SETUP_FILL_tbims = 1
 ECO_SETUP_MARGIN = 0.2
+ECO_SLEW_LIMIT = 1.0
+ECO_SLEW_BUFFER = sg13g2_buf_4
 eco_setup_fill = $(call orfs,$(1)) do-5_3_fillcell do-5_route do-finish do-gds && \
 	rm -rf $(BUILD)/$(1)/eco_fill && mkdir -p $(BUILD)/$(1)/eco_fill && \
 	$(PIN) $(PYTHON) flow/fill.py $(2)/6_final.gds $(1) $(BUILD)/$(1)/eco_fill/filled.gds --keep-out $(FILL_KEEP_OUT) \
@@ -119,7 +122,8 @@ eco_setup_fill = $(call orfs,$(1)) do-5_3_fillcell do-5_route do-finish do-gds &
 	$(PYTHON) flow/fill_timing.py boxes $(BUILD)/$(1)/eco_fill/filled.gds $(1) $(BUILD)/$(1)/eco_fill/fill_boxes.txt && \
 	rm $(BUILD)/$(1)/eco_fill/filled.gds && \
 	DATABASE=$(2)/5_2_route.odb SDC=constraints/$(1)/flow.sdc FILL_BOXES=$(BUILD)/$(1)/eco_fill/fill_boxes.txt \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORT=$(BUILD)/$(1)/eco_fill/eco_setup \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
+	  REPORT=$(BUILD)/$(1)/eco_fill/eco_setup \
 	  LIBS="$(call corner_libs,slow,$(3)) $(if $(4),$(4)_slow.lib)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call corner_parasitics,slow) $(ROUTING_LAYERS) $(layout_run) flow/eco_setup_fill.tcl > $(2)/5_2_eco_setup_fill.log 2>&1 && \
 	grep -h '^eco setup fill' $(2)/5_2_eco_setup_fill.log
