@@ -436,3 +436,13 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,402
      - 330,607 cells, 7,083,574 die
+   * - 023
+     - top
+     - the routed repair sees the density fill of a first pass as grounded metal: 195 weak drivers of long wires buffered (slew with the fill over 1.0 ns), setup to 0.2 ns with the fill; ``check-fill-timing`` at 140 MHz +0.298 (run 022: -0.086); SIGNOFF PASS at both clocks (+1.678 at 8.695 ns), every own check passes at both clocks
+     - +0.288
+     - 0
+     - +0.066
+     - 1 edge
+     - 0
+     - 18,597
+     - 333,438 cells, 7,083,574 die

@@ -1,6 +1,6 @@
 name,figure,value
 tbims,bench_deconv_cycles,2331
-tbims,cell_area_um2,330607
+tbims,cell_area_um2,333438
 tbims,core_area_um2,6.97624e+06
 tbims,die_area_um2,7.08357e+06
 tbims,excepted_endpoints,1044
@@ -8,13 +8,13 @@ tbims,exceptions,40
 tbims,hold_slack_ns,0.066069
 tbims,max_delays_ns,66.085
 tbims,period_ns,8.695
-tbims,power_mw,57.9292
-tbims,setup_slack_ns,1.48575
+tbims,power_mw,57.9362
+tbims,setup_slack_ns,1.67813
 tbims,synth_cells,11803
 tbims,timed_endpoints,34116
-tbims,wire_length_um,2.51241e+06
+tbims,wire_length_um,2.51417e+06
 tbims_140,bench_deconv_cycles,2331
-tbims_140,cell_area_um2,330607
+tbims_140,cell_area_um2,333438
 tbims_140,core_area_um2,6.97624e+06
 tbims_140,die_area_um2,7.08357e+06
 tbims_140,excepted_endpoints,1044
@@ -22,11 +22,11 @@ tbims_140,exceptions,40
 tbims_140,hold_slack_ns,0.066069
 tbims_140,max_delays_ns,61.429
 tbims_140,period_ns,7.143
-tbims_140,power_mw,70.2754
-tbims_140,setup_slack_ns,0.287963
+tbims_140,power_mw,70.284
+tbims_140,setup_slack_ns,0.287886
 tbims_140,synth_cells,11803
 tbims_140,timed_endpoints,34116
-tbims_140,wire_length_um,2.51241e+06
+tbims_140,wire_length_um,2.51417e+06
 tbims_eco,bench_deconv_cycles,2331
 tbims_eco,cell_area_um2,331594
 tbims_eco,core_area_um2,6.97624e+06
