@@ -199,6 +199,19 @@ build a), with sign-off timing of that layout at both clocks.
      - minor
      - The figures are corrected so that each row adds up to 7.143 ns or less.
      - Sign-off port timing at both clocks
+   * - S5
+     - The repairs time the top without its density fill, so a path that met its margin kept a
+       minimum-size driver on a long wire. With the top's grid in pairs (run 022) the summer's east sum
+       read +0.454 ns at 7.143 ns without the fill and -0.086 ns with it, where an ``sg13g2_xnor2_1``
+       drove 764 um of the north channel (0.94 ns without the fill, 1.27 ns with it).
+       ``check-fill-timing`` at 140 MHz failed.
+     - serious
+     - The top's last routed repair extracts the fill of a first pass as grounded metal, buffers every
+       driver whose slew with it passes 1.0 ns and repairs setup to 0.2 ns (the floorplan document, section
+       Routed repair with the fill).
+     - Own check ``check-fill-timing`` at 140 MHz (run 023)
+
+Row S5 did not come from that review: ``check-fill-timing`` showed it on run 022's layout.
 
 The release run of release 1.3 (run 014) leaves these weaknesses of the speed grade, with no fault shown:
 
@@ -431,7 +444,7 @@ show only with a model of the reset's skew.
      - The TAP keeps a copy that takes a value only once two synchronized samples agree.
      - ``make crossings``, model ``tap_status``
 
-Release 1.5 (runs 020 and 021) leaves these weaknesses:
+Release 1.5 (runs 020 to 023) leaves these weaknesses:
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +490,10 @@ Release 1.5 (runs 020 and 021) leaves these weaknesses:
        analysis's network solved again, the links included, so its figure is the analysis's and is higher
        than the drawn rail's.
      - Run 022, section The check
+   * - W19
+     - The top's routed repair with the fill reads the fill of a first pass through the finish, drawn
+       before that repair, the hold repair and the move of the observation taps. The final fill differs
+       around the nets that these route again, and with it 6 nets have a driver slew of 1.0 to 1.10 ns,
+       over the repair's bound of 1.0 ns. The summer has no placement guide, so its first stage keeps
+       wires of 0.7 to 0.9 mm, driven now by the repair's buffers.
+     - Run 023, section Result; ``check-fill-timing``

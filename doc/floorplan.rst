@@ -371,7 +371,8 @@ device layer over any cell. Both levels reach every density with margin (run 005
 Sign-off extracts its parasitics from the database, which has no fill. ``flow/fill_timing.tcl`` therefore
 times each level once more with the metal fill of its GDS added as one grounded net, an upper bound on
 the floating fill, and the own check ``check-fill-timing`` fails unless every mode keeps positive setup
-and hold slack with it. The run record gives the figures.
+and hold slack with it. The top's last drive and setup repair sees the same fill (section Routed repair
+with the fill). The run record gives the figures.
 
 Clock trees
 ~~~~~~~~~~~
@@ -600,6 +601,27 @@ values for the vias, a tenth of the LEF's, which extraction would otherwise take
 summary and the routed views are written the same way. On run 004's top this moved the repair's view of
 hold in shift mode at the fast corner from +0.097 ns to +0.048 ns, against +0.040 ns at sign-off; the rest
 of the difference is the flow's extraction, which reads about 1% more capacitance than sign-off's.
+
+Routed repair with the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, drive and setup are repaired once more after the clock trim and ahead of the hold repair,
+with the density fill in the extraction (``flow/eco_setup_fill.tcl``). No other repair sees the fill, and
+its grounded metal adds up to twice the capacitance of a wire that runs through an empty channel, so a
+minimum-size driver on a wire of 0.7 to 0.9 mm loses up to 0.5 ns to it. The summer's first adder stage
+has 41 such wires: its adders stand by their 80 inputs at the lanes' readout registers, and its sum
+registers by the second stage in the gap, so each sum bit crosses 0.7 to 0.9 mm of the north channel.
+The read flops at the working set's outputs drive the transform in the gap over about 1 mm the same way.
+
+The fill comes from a first pass of the routed database through the fill cells, the finish and
+``flow/fill.py``, and joins the database as one grounded special net, as ``flow/fill_timing.tcl`` models
+it. With the slow corner's parasitics and the flow's constraints at 7.143 ns, every net whose driver's
+slew with the fill passes 1.0 ns, a seventh of the period, gets an ``sg13g2_buf_4`` beside the driver,
+which takes the net's wire and loads. Clock nets and the nets of the macros and lanes are left alone.
+Setup is then repaired, by sizing and buffering, wherever it lies under 0.2 ns with the fill. The clock
+tree's cells are locked, and the fill net is removed before the nets of new, changed or moved cells are
+routed again. The final fill differs from the first pass only around those nets and the ones that the
+hold repair and the move of the observation taps change.
 
 Partition edges
 ~~~~~~~~~~~~~~~

@@ -153,7 +153,7 @@ Supply enters at six taps per rail. Each tap is a 16 um length of a 4 um TopMeta
 are the block's only supply pins. The chip's supply network must land on each of them. The currents are
 those of the sign-off drop analysis scaled to 1.25 times the workload's power.
 
-.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA), release 1.5 (run 022)
+.. list-table:: Supply taps on TopMetal2, 4 um high: VDD at y 617.56 to 621.56 um, VSS at y 593.56 to 597.56 um; currents at 1.25 times the workload's power (mA), release 1.5 (run 023)
    :header-rows: 1
 
    * - Tap
@@ -166,14 +166,14 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - 483.08 to 499.08
      - 10.64
      - 11.14
-     - 12.89
+     - 12.90
      - 13.50
    * - 2
      - 1,465.24 to 1,481.24
-     - 10.70
+     - 10.71
      - 10.57
      - 12.99
-     - 12.82
+     - 12.83
    * - 3
      - 2,447.40 to 2,463.40
      - 8.91
@@ -182,16 +182,16 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      - 10.41
    * - 4
      - 3,429.56 to 3,445.56
-     - 8.84
+     - 8.85
      - 8.54
-     - 10.73
+     - 10.74
      - 10.37
    * - 5
      - 4,411.72 to 4,427.72
      - 10.41
      - 10.79
      - 12.64
-     - 13.10
+     - 13.11
    * - 6
      - 5,393.88 to 5,409.88
      - 10.73
@@ -202,8 +202,8 @@ those of the sign-off drop analysis scaled to 1.25 times the workload's power.
      -
      - 60.23
      - 60.23
-     - 73.09
-     - 73.09
+     - 73.10
+     - 73.10
 
 Each rail carries 60.2 mA at 1.25 times the workload's 57.9 mW at 115 MHz, and 73.1 mA at 1.25 times
 70.3 mW at 140 MHz; release 1.4 drew 73.9 mA and 89.7 mA. The four taps over the lanes take more than the

@@ -245,8 +245,9 @@ estimates):
 The whole block draws 57.74 mW, 18.7% below release 1.4 and 9.73 mW under the target of 67.47 mW; each
 lane draws 9.40 mW, 26.1% below. At 140 MHz the whole block draws 70.04 mW (release 1.4: 86.20 mW) and
 each lane 11.43 mW (15.47 mW). The top was built again with the register port and TAP mend (run 021) and
-with its new supply grid (run 022), which add no power measure: in run 022 the whole block draws 57.93 mW
-at 115 MHz and 70.28 mW at 140 MHz, with the lanes unchanged. By measure:
+with its new supply grid (run 022) and the routed repair with the fill (run 023), which add no power
+measure: in run 023 the whole block draws 57.94 mW at 115 MHz and 70.28 mW at 140 MHz, with the lanes
+unchanged. By measure:
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +300,7 @@ same Liberty, layout, typical parasitics and constraints as sign-off's power run
      - 28.94
      - 27.39
 
-In run 022 the whole block draws 27.56 mW idle, the top's own cells 13.99 mW.
+In run 023 the whole block draws 27.55 mW idle, the top's own cells 13.99 mW.
 
 Idle, registers and the clock tree take 96% of the power: most registers are on the free clock, and only
 the corrector, the collar's port B flops and the top's eight gated units stop. The collar gate saves
