@@ -179,4 +179,5 @@ taps 8.5 to 11.1 and 10.4 to 13.5 mA), ``check-fill-timing`` (top with the fill 
 Physical LVS: the lane matches (25 min, 1.0 GB) and its bad case mismatches; the top matches (95 min,
 2.5 GB) and its bad case mismatches (88 min).
 
-Not run: the release run, and the ECO drill on this run's layouts.
+CI (``.ci/run``, empty HOME) passed on a clean clone of 2f89973 in 531 s. Not run: the release run, and
+the ECO drill on this run's layouts.
