@@ -114,7 +114,7 @@ ECO_SETUP_FILL_tbims = 1
 ECO_SETUP_MARGIN = 0.2
 ECO_SLEW_LIMIT = 1.0
 ECO_SLEW_BUFFER = sg13g2_buf_4
-eco_setup_fill = $(call orfs,$(1)) do-5_3_fillcell do-5_route do-finish do-gds && \
+eco_setup_fill = $(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	rm -rf $(BUILD)/$(1)/eco_fill && mkdir -p $(BUILD)/$(1)/eco_fill && \
 	$(PIN) $(PYTHON) flow/fill.py $(2)/6_final.gds $(1) $(BUILD)/$(1)/eco_fill/filled.gds --keep-out $(FILL_KEEP_OUT) \
 	  $(FILL_ARGS_$(1)) --threads $(THREADS) --clock-def $(2)/6_final.def --clock-keep-out $(FILL_CLOCK_KEEP_OUT) \
@@ -320,6 +320,8 @@ $(eval $(call final_rules,tbims,$(TOP_RESULTS),$(TOP_SRAM),$(LANE_VIEWS)/tbims_l
 $(TOP_RESULTS)/6_final.gds: $(LANE_FINAL)/tbims_lane.gds
 $(TOP_RESULTS)/4_cts.odb: $(LANE_RESULTS)/6_final.odb flow/clock_latency.tcl
 $(TOP_RESULTS)/5_route.odb: $(LANE_RESULTS)/6_final.odb flow/clock_balance.tcl flow/clock_latency.tcl flow/mean_latency.tcl
+# the first pass of the routed repair streams the top's GDS with the lane's in it
+$(TOP_RESULTS)/5_route.odb: $(if $(ECO_SETUP_FILL_tbims),$(LANE_FINAL)/tbims_lane.gds)
 
 $(BUILD)/tbims/tbims_placed.def: $(TOP_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$@ $(layout_run) flow/write_def.tcl
@@ -613,8 +615,9 @@ check-handoff-bad:
 # SIGNOFF_FLAGS=--release runs the release bars, with nothing open
 SIGNOFF_FLAGS ?=
 
-# sign-off of both levels, the lane first, since the top reads its result, and then the project's own
-# checks; each run takes many minutes and writes its own log, so the target suits a run in the background
+# sign-off of both levels, the lane first, since the top reads its result, then the project's own checks
+# and the ECO drill of both levels; each run takes many minutes and writes its own log, so the target suits
+# a run in the background
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top own-checks
@@ -634,6 +637,7 @@ signoff: lane-final lane-views top-final top-views
 	  $(foreach name,$(subst $(comma), ,$(pair)),tail -3 $(BUILD)/signoff-$(name).log; \
 	    [ "$$(cat $(BUILD)/signoff-$(name).status)" = 0 ] || failed=1;)) \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory eco-drill || failed=1; \
 	[ $$failed = 0 ]
 
 # Every own check runs, each with its log, and the target fails if one did. The checks that depend on the
