@@ -845,7 +845,9 @@ and at most two nets of its cone, four inputs in all, wherever the patterns show
 that, its cone is walked back in the new netlist until a net whose signature a layout net gives, in
 either polarity, and only what lies in front of those nets is kept. A net is reused only if its signature
 has at least 32 bits of its minority value, since a rare function could match an unrelated net on every
-pattern. What is kept is written as plain assignments and mapped by a synthesis restricted to the
+pattern, and only while one of the layout nets that give it has fewer than 8 loads. Where all of them are
+at the limit, the walk goes on past it, and the logic is rebuilt from the nets in front of it or taken
+from a net of the opposite polarity. What is kept is written as plain assignments and mapped by a synthesis restricted to the
 spare cells' types and the ties (``tools/``).
 
 The mapped cells go to the nearest free spares of their types: a new register to a spare flop nearest the

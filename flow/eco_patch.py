@@ -100,12 +100,20 @@ def cone(args):
 
     new_values = new.simulate(args.seed, WORDS)
     layout_values = layout.simulate(args.seed, WORDS)
-    found = {}
+    everywhere = {}
     for net, value in layout_values.items():
         driver = layout.driver.get(net, ("",))[0]
         if net.startswith("1'b") or SPARE_TIE.match(driver):
             continue
-        found.setdefault(signature(value), []).append(net)
+        everywhere.setdefault(signature(value), []).append(net)
+
+    # A net is reused only while it has room for another load. Where every layout net of a signature is at
+    # the fanout limit, the cone is walked back past it and its logic rebuilt on spares.
+    found = {}
+    for key, nets in everywhere.items():
+        open_nets = [net for net in nets if len(layout.loads.get(net, ())) < FANOUT_LIMIT]
+        if open_nets:
+            found[key] = open_nets
 
     # A new register that no endpoint of the layout reads, directly or through other new registers, is left
     # out: synthesis keeps some registers of the multipliers that the release's synthesis found redundant.
@@ -176,7 +184,7 @@ def cone(args):
                 target["candidates"] = []
                 target["constant"] = "1'b1"
             else:
-                candidates = found.get(signature(value), [])
+                candidates = everywhere.get(signature(value), [])
                 if target["kind"] == "clock":
                     candidates = [net for net in candidates if clock_leaf(layout, net)]
                 if not candidates:
@@ -277,7 +285,7 @@ class Cone:
         registers = [entry for entry in trial.inputs.values() if entry["kind"] == "register"]
         others = [entry for entry in trial.inputs.values() if entry["kind"] == "net"]
         value = self.layout_values[old]
-        old_entry = {"kind": "net", "candidates": self.found[signature(value)] if reliable(value) else [old]}
+        old_entry = {"kind": "net", "candidates": self.found.get(signature(value), [old]) if reliable(value) else [old]}
         extras = [[]] + [[entry] for entry in others] + [list(pair) for pair in itertools.combinations(others, 2)]
         for extra in extras:
             support = [old_entry] + registers + extra
