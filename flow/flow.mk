@@ -622,9 +622,10 @@ SIGNOFF_OUT = $(BUILD)/signoff
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -D build=$(BUILD) $(2) --out $(SIGNOFF_OUT)/$(1) > $(BUILD)/signoff-$(1).log 2>&1
 .PHONY: signoff signoff-lane signoff-top own-checks
 # The one layout is signed off at both clocks: the lane at 115 and 140 MHz side by side, then the top at
-# both, since the top reads the lane's run of the same clock. With SIGNOFF_FLAGS=--record the runs go one
-# at a time, as each writes the run record.
-SIGNOFF_PAIRS = tbims_lane,tbims_lane_140 tbims,tbims_140
+# each, since the top reads the lane's run of the same clock. The top's runs go one at a time: side by side
+# they took 41 of the machine's 47 GB and slowed the router's check to its time-out. With
+# SIGNOFF_FLAGS=--record every run goes alone, as each writes the run record.
+SIGNOFF_PAIRS = tbims_lane,tbims_lane_140 tbims tbims_140
 signoff_args_tbims = -D lane_views=$(LANE_VIEWS)
 signoff_args_tbims_140 = -D lane_views=$(LANE_VIEWS)
 comma = ,

@@ -1,6 +1,10 @@
 include = "signoff/tbims.limits.toml"
 design = "designs/tbims.json"
 
+# The router's rule check takes one tile of the top close to 30 minutes, the default time-out of a top
+# level, and past it with a second top run beside it.
+patience = 6
+
 # the layout flow's build folder; -D build=FOLDER reads another run
 [vars]
 build = "build"

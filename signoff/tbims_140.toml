@@ -3,6 +3,10 @@ include = "signoff/tbims.limits.toml"
 # the 140 MHz speed grade: the layout of tbims, with the core clock at 7.143 ns in func and mbist
 design = "designs/tbims_140.json"
 
+# The router's rule check takes one tile of the top close to 30 minutes, the default time-out of a top
+# level, and past it with a second top run beside it.
+patience = 6
+
 # the layout flow's build folder; -D build=FOLDER reads another run
 [vars]
 build = "build"

@@ -1,6 +1,10 @@
 include = ["signoff/tbims.limits.toml", "$build/eco/tbims/frozen.toml"]
 design = "$build/eco/src/tbims/designs/tbims_140.json"
 
+# The router's rule check takes one tile of the top close to 30 minutes, the default time-out of a top
+# level, and past it with a second top run beside it.
+patience = 6
+
 # the top's metal-only ECO (eco/tbims.patch) on its spare cells, built by flow/eco.mk from the release
 # layout, with the release's lane, and signed off at the 140 MHz speed grade; -D build=FOLDER reads
 # another run
