@@ -504,8 +504,8 @@ Layout checks
 -------------
 
 The sign-off command judges the layout of each level on its own. The checks below cover what it does not
-measure, and ``make signoff`` runs them, with the netlist checks, after both sign-off runs
-(``make own-checks`` runs them alone). Each writes its log to ``build/checks/`` and has a case that must
+measure, and ``make signoff`` runs them, with the netlist checks, after both sign-off runs and ahead of
+the ECO drill (``make own-checks`` runs them alone). Each writes its log to ``build/checks/`` and has a case that must
 fail.
 
 .. list-table::
@@ -708,6 +708,12 @@ From release 1.3 the ECO configurations sign off at the 140 MHz speed grade. Run
 layout equal to release 1.3's: the lane's change took a spare flop and four gates and gave SIGNOFF PASS (30 checks, ``frozen`` among
 them) with its worst setup slack at 7.143 ns unchanged, +0.082 ns; the top's took five gates and gave
 SIGNOFF PASS (31 checks) with its worst setup slack unchanged, +0.245 ns. Both drills hold at 140 MHz.
+
+``make signoff`` runs the drill after the own checks. Run 024 ran it on release 1.5's layouts, rebuilt from
+an empty build folder: the lane's change took a spare flop, two NOR gates and two inverters and gave
+SIGNOFF PASS (30 checks); the top's took eight gates, one of its inputs from the opposite polarity of
+another since every net of that input had 8 loads, and gave SIGNOFF PASS (31 checks). Slack in ``func`` is
+unchanged at both levels. Both runs wrote their rows of ``runs/signoff.csv``.
 
 Physical netlist in LVS
 -----------------------

@@ -446,3 +446,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,597
      - 333,438 cells, 7,083,574 die
+   * - 024
+     - lane
+     - ``make signoff`` on an empty build folder: built again from synthesis, every recorded figure equal to run 023's; SIGNOFF PASS at both clocks; the ECO signed off and recorded (+0.073 at 7.143 ns)
+     - +0.073
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 14,825
+     - 208,709 cells, 933,745 die
+   * - 024
+     - top
+     - ``make signoff`` on an empty build folder: the routed repair's first pass writes ``5_route.sdc`` and waits for the lane's GDS, the ECO cone walks past full nets; every recorded figure equal to run 023's; SIGNOFF PASS at both clocks (115 MHz made again alone after a time-out of the router's check), every own check passes; the ECO signed off and recorded (+0.288 at 7.143 ns)
+     - +0.288
+     - 0
+     - +0.066
+     - 1 edge
+     - 0
+     - 18,597
+     - 333,438 cells, 7,083,574 die

@@ -28,19 +28,19 @@ tbims_140,synth_cells,11803
 tbims_140,timed_endpoints,34116
 tbims_140,wire_length_um,2.51417e+06
 tbims_eco,bench_deconv_cycles,2331
-tbims_eco,cell_area_um2,331594
+tbims_eco,cell_area_um2,333438
 tbims_eco,core_area_um2,6.97624e+06
 tbims_eco,die_area_um2,7.08357e+06
-tbims_eco,excepted_endpoints,1052
+tbims_eco,excepted_endpoints,1044
 tbims_eco,exceptions,40
-tbims_eco,hold_slack_ns,0.062715
+tbims_eco,hold_slack_ns,0.066069
 tbims_eco,max_delays_ns,61.429
 tbims_eco,period_ns,7.143
-tbims_eco,power_mw,86.1992
-tbims_eco,setup_slack_ns,0.269539
-tbims_eco,synth_cells,11600
-tbims_eco,timed_endpoints,34200
-tbims_eco,wire_length_um,2.48928e+06
+tbims_eco,power_mw,70.2844
+tbims_eco,setup_slack_ns,0.287886
+tbims_eco,synth_cells,11766
+tbims_eco,timed_endpoints,34116
+tbims_eco,wire_length_um,2.51515e+06
 tbims_lane,bench_corr_multipliers,2
 tbims_lane,bench_correct_cycles,523
 tbims_lane,cell_area_um2,208709
@@ -75,17 +75,17 @@ tbims_lane_140,timed_endpoints,12688
 tbims_lane_140,wire_length_um,693020
 tbims_lane_eco,bench_corr_multipliers,2
 tbims_lane_eco,bench_correct_cycles,523
-tbims_lane_eco,cell_area_um2,208057
+tbims_lane_eco,cell_area_um2,208709
 tbims_lane_eco,core_area_um2,904497
 tbims_lane_eco,correct_cycles_by_multipliers,1046
 tbims_lane_eco,die_area_um2,933745
 tbims_lane_eco,excepted_endpoints,16
 tbims_lane_eco,exceptions,12
-tbims_lane_eco,hold_slack_ns,0.067466
+tbims_lane_eco,hold_slack_ns,0.066529
 tbims_lane_eco,max_delays_ns,7.143
 tbims_lane_eco,period_ns,7.143
-tbims_lane_eco,power_mw,15.4747
-tbims_lane_eco,setup_slack_ns,0.093726
-tbims_lane_eco,synth_cells,12369
-tbims_lane_eco,timed_endpoints,12704
-tbims_lane_eco,wire_length_um,682966
+tbims_lane_eco,power_mw,11.4352
+tbims_lane_eco,setup_slack_ns,0.072784
+tbims_lane_eco,synth_cells,12397
+tbims_lane_eco,timed_endpoints,12696
+tbims_lane_eco,wire_length_um,693545
