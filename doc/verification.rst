@@ -713,7 +713,9 @@ SIGNOFF PASS (31 checks) with its worst setup slack unchanged, +0.245 ns. Both d
 an empty build folder: the lane's change took a spare flop, two NOR gates and two inverters and gave
 SIGNOFF PASS (30 checks); the top's took eight gates, one of its inputs from the opposite polarity of
 another since every net of that input had 8 loads, and gave SIGNOFF PASS (31 checks). Slack in ``func`` is
-unchanged at both levels. Both runs wrote their rows of ``runs/signoff.csv``.
+unchanged at both levels. Both runs wrote their rows of ``runs/signoff.csv``. Run 025 made the drill
+again on a copy of a second clean build's layouts, which equal run 024's, and gave the same edited DEFs and
+netlists, with every ECO figure equal to those rows (SIGNOFF PASS, 30 and 31 checks).
 
 Physical netlist in LVS
 -----------------------

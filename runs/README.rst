@@ -466,3 +466,23 @@ One row for each run that decided something. Times are setup and hold worst slac
      - 0
      - 18,597
      - 333,438 cells, 7,083,574 die
+   * - 025
+     - lane
+     - one ``make signoff`` in a clean clone of 1bbf07a: synthesis to sign-off and every own check without a fault, final DEF and netlist equal to run 024's; SIGNOFF PASS at both clocks (29 checks, lock not applicable in the clone); stopped as the ECO drill began, the drill made on a copy of the build (ECO SIGNOFF PASS, +0.073 at 7.143 ns)
+     - +0.073
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 14,825
+     - 208,709 cells, 933,745 die
+   * - 025
+     - top
+     - one ``make signoff`` in a clean clone of 1bbf07a: synthesis to sign-off and all 28 own checks without a fault, final DEF and netlist equal to run 024's; SIGNOFF PASS at both clocks (30 checks, routing check 34 and 39 minutes alone); the ECO drill made on a copy of the build (ECO SIGNOFF PASS, +0.288 at 7.143 ns)
+     - +0.288
+     - 0
+     - +0.066
+     - 1 edge
+     - 0
+     - 18,597
+     - 333,438 cells, 7,083,574 die
